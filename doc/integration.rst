@@ -1,0 +1,165 @@
+=======================
+txs integration notes
+=======================
+
+``txs`` sits in the USB subsystem between the DMA engine and protocol engine on
+its west side, the receive side and the AHB fabric on its north side, and the
+PHY quad of four Gen 2 x1 lanes on its south side. It is delivered as one hard
+block. These notes list what the chip must provide and what it gets. The ports,
+registers and rules are defined in the interface document.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 28 42
+
+   * - Clock
+     - Period
+     - Source
+     - Pin
+   * - ``core_clk``
+     - 1.111 ns
+     - SoC clock controller
+     - north edge, in the channel mouth nearest its middle
+   * - ``pipe_clk``
+     - 3.2 ns
+     - PHY quad's common PLL
+     - middle of the south edge, between lanes 1 and 2
+   * - ``hclk``
+     - 2.0 ns
+     - SoC fabric
+     - north-west corner
+
+The three are asynchronous to each other, and all crossings inside the block
+are synchronized. The block forwards ``pipe_clk`` to each lane on
+``pipeN_tx_clk`` (clock ``txclkN``). A lane's forwarded clock can be stopped
+through LANE_CLOCK_ENABLE, and keeps running through a core or pipe reset.
+
+In scan shift all clock roots run at 100 MHz.
+
+
+Resets
+======
+
+``core_rst_n``, ``pipe_rst_n`` and ``hresetn`` are active low and may be
+asserted asynchronously, released at any time, and used alone. Each is
+synchronized inside the block. While ``scan_mode`` is 1 the reset pins drive the
+domains' flops directly, so the tester must hold them high in shift.
+
+A core reset clears all port enables. The engines and software must then
+follow the enable rule below, and each link is retrained when its port is
+enabled again. A pipe reset retrains all connected links. An AHB reset leaves
+the core running and its registers unchanged. The interface document, section
+Resets, gives what the ports show during and after each reset.
+
+
+Obligations of the engines
+==========================
+
+The DMA engine and the protocol engine must:
+
+* raise ``valid`` for a destination only while they find its room bit high,
+  and make at most 4 more transfers there once they find it low (interface
+  document, section Room bits),
+* deliver the payloads of each (port, class) in the order of their data packet
+  headers, with exactly ``header[31:16] / 16`` beats each, a length that is a
+  multiple of 16 from 16 to 1024 bytes, and ``dma_wr_last`` on the last beat,
+* before a port's enable is set, and after each core reset, abandon all
+  partly delivered packets for that port, so that each header and payload
+  after the enable is delivered new.
+
+Neither ``ready`` falls because a destination is full. Requests and beats for a
+disabled port are accepted, discarded and counted.
+
+
+Link state machine
+==================
+
+The block never trains a link itself. The link state machine drives
+``link_up`` high while the link is trained and in U0, and must answer each rise
+of ``link_recover_req`` with one retraining, taking ``link_up`` low for at least
+one core cycle and high again. After each retraining the block sends a SYNC
+block. Once the far end has received it, it must advertise its last received
+sequence number and return its credits.
+
+The receive side must deliver each credit exactly once on ``rx_credit_valid``
+and drop the acknowledgements and credits of a link that goes down.
+
+A retraining for a newly enabled port must restart the far end's sequence
+numbers, which ``link_recover_req`` cannot signal. Software therefore resets
+the link through the link state machine before it sets a port's enable. The
+interface document, section Link handshake, has the details.
+
+
+Lane timing at the pins
+=======================
+
+The PHY samples each lane on the rising edge of its ``pipeN_tx_clk``. The block
+meets 1.35 ns of setup and 1.35 ns of hold at its own pins, with the data
+switching near the forwarded clock's falling edge and 10 fF on each output. The
+routes from the pins to the PHY must keep the data and its forwarded clock
+matched, since the block's budget ends at its pins. ``pipeN_phy_status`` is
+sampled on ``pipe_clk`` with 1.6 ns of input delay.
+
+Lane 3's pins sit west of the 35 x 35 um keep-out in the south-east corner,
+which is left free for the PHY's PLL and supply filter. The keep-out has no
+cells, pins or signal routes of the block.
+
+
+Power
+=====
+
+The block's supply pins are on its M8 and M9 mesh. Its own static IR drop is
+held under 3% per rail at SS, counting 5 mW for each payload SRAM and 2 mW for
+each endpoint SRAM. The drop in the chip's grid adds to the block's, so the
+chip's budget must leave room for it.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views from the final routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Content
+   * - GDS
+     - The layout of the block.
+   * - LEF
+     - Abstract with the outline, pins, the keep-out and routing blockages.
+   * - Liberty
+     - Timing abstract at SS and FF, in the functional mode.
+   * - Netlist
+     - The scan-inserted Verilog netlist.
+   * - SPEF
+     - Parasitics extracted from the routed block.
+   * - SDC
+     - Constraints for ``func`` and for ``shift``.
+   * - Pin window report
+     - Per lane, the data's position against the forwarded clock's falling
+       edge at SS and FF, against the +154/-240 ps window derived in the
+       specification, section Lane timing.
+
+The SRAM macros have typical timing only, so all timing figures that rest on
+them are estimates.
+
+
+Scan
+====
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, split
+by clock domain so that no chain mixes clocks: about 13 on ``core_clk``, 2 on
+``pipe_clk`` and 1 on ``hclk``, balanced within each domain to 10%. The chain
+of each index is listed with the scan-inserted netlist.
+
+In shift, ``scan_en`` and ``scan_mode`` are 1, all clock roots run at
+100 MHz, and the forwarded clocks are held low. The reset synchronizers are
+bypassed and stay out of the chains. Scan ports have 30% of the shift period as
+their budget. In the functional mode ``scan_en`` and ``scan_mode`` must be tied
+or driven to 0.

@@ -1,0 +1,1264 @@
+=================
+txs specification
+=================
+
+``txs`` is the transmit packet scheduler of a four-port USB 3.2 Gen 2 host
+controller. The DMA engine writes packet payloads into it and the protocol
+engine gives it headers and link commands. For each of the four root ports it
+decides what to send next, frames it into scrambled 128b/132b blocks, keeps
+each sent header until the far end acknowledges it, and replays headers when
+asked. Four PIPE transmit lanes carry the blocks out as 32-bit words. The block
+is built in ASAP7 as one flat level of about 50,000 cells and 10 SRAM macros,
+with a 900 MHz core clock.
+
+Each port must keep up with its 10 Gb/s line rate with all four running at
+once. A 132-bit block lasts 13.2 ns on the line, which is 11.88 cycles of the
+1.111 ns core clock, so each port's builder produces one block every 11.88
+core cycles on average. Most sizes below follow from that figure.
+
+What is seen at the ports and registers, including the block format, is
+defined in the interface document. This document explains how the block works
+and derives its sizes and margins.
+
+
+Function
+========
+
+The traffic of one port is easiest to follow with an example. Take a 64-byte
+bulk packet for endpoint 5 on port 2.
+
+1. The DMA engine writes the payload as 4 beats tagged port 2, class 0, while
+   ``dma_wr_room[4]`` is high. ``txs_dma_in`` puts them at the write pointer of
+   the asynchronous payload buffer of port 2, an SRAM of 256 beats.
+2. The protocol engine sends the data packet header (kind 2, endpoint 5,
+   class 0, length 64). ``txs_req_in`` computes its CRC-16, writes it into
+   port 2's header queue, and starts an endpoint-state operation that counts
+   the packet. ``txs_dma_in`` pairs the header with the next 4 beats of the
+   buffer and gives it a descriptor ring index.
+3. Once all 4 beats are in the SRAM and the endpoint operation has returned,
+   the header is eligible. Port 2's scheduler picks it by weighted round robin
+   among the asynchronous endpoints and loads it into the port's pending slot.
+   At the same moment the hold queue gives it the next sequence number and
+   takes one credit.
+4. The builder frames a HEADER block, sends it at the next block boundary, and
+   then reads the 4 beats from the SRAM one by one and sends them as data
+   blocks, followed by an END block carrying their CRC-32. Each block is
+   scrambled and written into the lane's FIFO. A link command or a header-only
+   packet may be slipped in between any two of these blocks.
+5. The gearbox takes each block into the ``pipe_clk`` domain and sends it as
+   four 32-bit words.
+6. The far end acknowledges the sequence number. The hold queue retires the
+   header and tells ``txs_dma_in`` to free the 4 beats, which raises the room
+   bit again once enough space is free.
+
+Headers of one port are sent in the order the scheduler picks them, and link
+commands go ahead of everything else. A bad acknowledgement makes the port send
+a RETRY block and replay all held headers from the oldest, each data packet
+header with its full payload again. A lost window of acknowledgements ends in a
+timeout, a retraining of the link and a replay from where the far end stopped.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Unit
+     - Instances
+     - Clock
+     - Job
+   * - ``txs_req_in``
+     - 1
+     - core
+     - Request input register, decode by kind, CRC-16 of each header, routing
+       to the port's link-command queue or header queue (8 each), start of the
+       endpoint-state operation, room bits of the queues.
+   * - ``txs_dma_in``
+     - 1
+     - core
+     - Write input register, the eight payload SRAMs with their pointers and
+       two-entry write buffers, pairing of headers with payloads, descriptor
+       rings, payload room bits, the one-in-eight ready drop.
+   * - ``txs_sched``
+     - 1
+     - core
+     - One decision unit per port. Link commands first, then periodic traffic
+       by earliest deadline, then asynchronous traffic by weighted round robin.
+       Loads each port's pending slot.
+   * - ``txs_ep_state``
+     - 1
+     - core
+     - Read-modify-write pipeline over the two endpoint-state SRAMs.
+   * - ``txs_builder``
+     - 4
+     - core
+     - Payload reads, CRC-32, framing of control blocks, header insertion,
+       replay sequencing, scrambling, block register, FIFO pacing.
+   * - ``txs_hold_queue``
+     - 4
+     - core
+     - Port link state, sequence numbers, ``HOLD_DEPTH`` held headers,
+       acknowledgements, credits, timeout, replay control, release of payload
+       beats.
+   * - ``txs_cdc_fifo``
+     - 4
+     - core to pipe
+     - 132-bit blocks, 4 entries, Gray-coded pointers.
+   * - ``txs_gearbox``
+     - 4
+     - pipe
+     - Blocks to 32-bit words in the 33-cycle pattern, lane output registers on
+       the falling edge, forwarded clock gate, local idle LFSR, underrun toggle,
+       PHY status register.
+   * - ``txs_ahb_bridge``
+     - 1
+     - hclk to core
+     - AHB-Lite slave and a request and acknowledge handshake into the core.
+   * - ``txs_regs``
+     - 1
+     - core
+     - Registers, 4-bit weights of the 128 endpoints, error counters, schedule
+       time.
+
+All library cells sit behind wrappers: ``txs_sram_256x128``
+(fakeram_256x128), ``txs_sram_128x64`` (fakeram7_128x64), ``txs_clock_gate``
+(an ICG), ``txs_sync`` (two flops, no reset) and ``txs_reset_sync``. Storage
+written one entry at a time (header-queue, hold-queue, write-buffer and FIFO
+entries, and the weight words) is clocked through a ``txs_clock_gate`` per
+entry, with its test enable on ``scan_en``.
+
+Interfaces between units
+------------------------
+
+Each port has the same set of signals between ``txs_sched`` and its builder and
+hold queue. All are registered unless noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``slot_load``
+     - sched to builder and hold queue
+     - Pulse, the pending slot takes the fields below.
+   * - ``slot_kind[1:0]``
+     - sched
+     - 0 link command, 1 header-only packet, 2 data packet header.
+   * - ``slot_body[111:0]``
+     - sched
+     - Header and its CRC-16, or the link command word in [15:0].
+   * - ``slot_class``, ``slot_start[7:0]``, ``slot_beats[6:0]``,
+       ``slot_ring_idx[4:0]``
+     - sched
+     - Payload buffer, first beat, beat count and ring index of a data packet
+       header.
+   * - ``slot_free``, ``dph_ok``
+     - builder to sched
+     - The slot is empty. A data packet header may enter the slot (no payload
+       in progress, or its last beat has been read).
+   * - ``alloc_ok``, ``port_up``
+     - hold queue to sched
+     - A header may be committed (free entry, a credit, port UP, no replay due
+       or running). The port counts as up.
+   * - ``rd_req``, ``rd_addr[7:0]``
+     - builder to dma_in, per class
+     - Payload read request, held until granted.
+   * - ``rd_grant``, ``rd_valid``, ``rd_data[127:0]``
+     - dma_in to builder, per class
+     - Pulse when the SRAM is accessed, pulse with the read data.
+   * - ``release_valid``, ``release_class``, ``release_ring_idx[4:0]``
+     - hold queue to dma_in
+     - A retiring data packet header frees its ring entry.
+   * - ``wr_en``, ``wr_block[131:0]``
+     - builder to FIFO
+     - One block, {sync header, payload}.
+   * - ``wr_level[2:0]``
+     - FIFO to builder
+     - Write pointer minus the synchronized read pointer.
+
+The hold queue allocates on ``slot_load`` of kind 1 or 2 and returns nothing to
+the scheduler. The builder takes the sequence number from the hold queue. The
+``rx_`` inputs are registered once at the north edge and reach each hold queue
+as ``ack_valid``, ``ack_good``, ``ack_seq[3:0]`` and ``credit_valid``. Event
+pulses for the counters go to ``txs_regs``.
+
+
+Queues and room
+===============
+
+The west interfaces use per-destination room bits instead of back-pressure on
+``ready``. With a single ``ready``, one port whose far end withholds credits
+would fill its queue and stall the requests of the other three, and the two
+interfaces could even deadlock on each other. The rule and its proof are in the
+interface document, section Room bits. Here we derive the numbers.
+
+Threshold. An engine sees the room bit one edge after the block drives it, and
+may already have committed a transfer or two on the strength of the old value.
+We allow it 4 transfers after it finds the bit low, enough for an engine with
+two register stages of its own between the room input and its valid output.
+The bit is computed at every edge from the state after that edge, and at most
+one transfer is made per edge. So if the bit is high after edge t (free at
+least 5), at most one transfer at edge t+1 can follow, and at least 4 places
+remain when the bit falls. The threshold is therefore 4 + 1 = 5.
+
+In-flight count. The free count must include all transfers that are already
+inside the block but not yet in the queue. For a request, that is the one in
+the ``txs_req_in`` input register, which reaches its queue one edge later.
+For a payload beat, the buffer's write pointer counts a beat as soon as it is
+accepted, so beats in the input register, the column register and the write
+buffer are all counted. A rule that counted only the entries already in the
+queue would let an engine that uses its 4 extra transfers overflow by the one
+in the input register.
+
+Queue depth. With a capacity of 8 and a threshold of 5, the bit is high while
+up to 3 requests are held or in flight. A port therefore keeps up to 3 headers
+waiting for its scheduler, plus the one that may come at the edge after the bit
+was last high, plus the 4 that may follow once the engine finds it low. That is
+8. Three waiting headers are enough, because a port
+takes at most one header every block (11.88 cycles) while the engine can send
+one per cycle. The link-command queue has the same size for the same reason.
+
+
+Payload buffers
+===============
+
+Each (port, class) has a 256-beat circular buffer in its own fakeram_256x128.
+``txs_dma_in`` keeps four pointers per buffer, each 9 bits with a wrap bit:
+
+* the write pointer, counting beats accepted,
+* the committed pointer, counting beats written into the SRAM,
+* the allocation pointer, counting beats given to data packet headers,
+* the free pointer, counting beats released.
+
+A data packet header is paired with its payload when it is enqueued. It gets
+``start`` = the allocation pointer, and the allocation pointer advances by its
+beat count. The header is eligible for scheduling once ``committed - start >=
+beats`` (modulo 512), that is, once all its beats are in the SRAM. The
+beats held for the room bit are ``write - free``.
+
+Buffer size. Take one class of one port sending 1024-byte packets (64 beats,
+66 blocks, 871 ns each) back to back. While packet n is on the lane, packet
+n+1 must already be complete in the SRAM, so that its header can follow
+packet n's END directly, and the DMA engine is writing packet n+2. Packet n-1
+is freed early in packet n, since its acknowledgement returns about 250 ns
+after its header was sent. That is three packets, 192 beats. The fourth packet
+of space (64 beats) lets the DMA engine run a full packet ahead, and covers a
+round trip of up to one packet time before the oldest beats are freed. 256
+beats is also exactly one fakeram_256x128.
+
+Write buffer and SRAM arbitration
+---------------------------------
+
+Each payload SRAM is single-port and has a two-entry write buffer beside it.
+In every cycle, for each SRAM:
+
+* if a builder read is requested and the write buffer is not full, the read
+  goes and an arriving write enters the buffer,
+* if a read is requested and the buffer is full, the oldest buffered write goes
+  and the arriving write enters the buffer, and the read waits,
+* with no read, the oldest buffered write goes, or the arriving write goes
+  directly when the buffer is empty.
+
+``dma_wr_ready`` is low in one cycle of every eight, from a free-running 3-bit
+counter. Because the write pipeline has a fixed latency, every window of eight
+cycles at an SRAM then has at least one cycle with no arriving write. The bound
+on a read's wait follows. Without reads, the buffer never grows, since one
+write goes per cycle. It grows by one only in a cycle in which a read goes and
+a write arrives. A read that finds the buffer full waits while writes keep
+arriving, because each cycle one write leaves and one enters. In the first
+cycle with no arriving write the buffer drops to one entry, and the read goes
+in the next cycle. So a read waits at most 8 cycles.
+
+The SRAM has enough cycles for both. Writes take at most 7/8 of its cycles,
+even if all beats go to the same SRAM, and reads take at most one per block,
+1/11.88. Together that is 0.875 + 0.084 = 0.96 of its cycles. In normal traffic
+the buffer empties between two reads, and the second entry covers two reads
+close together, as at the start of a replay.
+
+The two never meet on one address. A beat becomes readable only when the
+committed pointer has passed it, which is after it has left the write buffer,
+and a write goes only to beats behind the free pointer.
+
+The idle cycle is what makes the buffer work. Without it, a DMA burst to one
+SRAM would either starve the builder's reads (write priority) or overflow the
+buffer (read priority), and ``dma_wr_ready`` cannot fall in the same cycle
+across 200 um of block from a column to the west pins.
+
+Read timing. The SRAM is accessed at the grant edge. Its output is captured in
+a register beside the macro, within 10 um of its read-data pins, at the next
+edge, and presented to the builder with ``rd_valid``. The builder reads one
+beat ahead. It requests beat k+1 as soon as beat k is staged, so the worst read,
+8 cycles of wait and 3 of access and transport, about 12 ns, is covered by the
+two blocks queued in the lane's FIFO (26.4 ns).
+
+
+Descriptor rings
+================
+
+Space in a payload buffer must be freed in allocation order, although the
+scheduler may send, and the far end acknowledge, the packets of one
+(port, class) out of order. A descriptor ring per (port, class) handles this.
+It has 32 entries of {beats[6:0], done}.
+
+* At enqueue, a data packet header gets ``ring_idx`` = the ring's allocation
+  index, which then advances by one.
+* When the header retires from the hold queue, ``release(class, ring_idx)``
+  marks the entry done.
+* While the oldest entry is done, the free pointer advances by its beats and
+  the entry is retired, one per cycle.
+
+Ring size. An entry lives from enqueue until its beats are freed. A port has at
+most 8 headers in its queue, one in the input register and ``HOLD_DEPTH`` in
+its hold queue, 17 at most. Entries that are done but wait behind an older one
+that is not are not bounded by that count. With many short packets of one
+endpoint sent ahead of an older one of another endpoint (a high weight, or an
+earlier deadline), they could fill any ring. So the header room bit of a port
+also falls when either of its rings has fewer than 5 free entries, counting
+each request in flight against both rings (see the interface document, section
+Room bits). The older packet is already queued, so it is still sent, and its
+release frees the ring. 32 entries leave the room bit high in all ordinary
+traffic.
+
+
+Scheduler
+=========
+
+``txs_sched`` has one decision unit per port. Each decides at most every
+second cycle, a compare stage followed by a commit stage, and together they
+own the decision register of edge 3 and load the slots at edge 4 (see Header
+path). A port needs a new slot entry at most once per block, so a decision
+every second cycle is ample.
+
+When its slot is free, a port's decision unit takes, in order of preference:
+
+1. the head of its link-command queue,
+2. if ``alloc_ok``, the eligible periodic entry with the earliest deadline,
+3. if ``alloc_ok``, the eligible asynchronous entry chosen by weighted round
+   robin.
+
+Deadlines are compared as ``deadline - SCHEDULE_TIME`` taken as a signed
+16-bit value, the smallest first, with ties going to the older queue entry.
+Header-only packets (kind 1) count as periodic with a deadline of now. They are
+transaction packets, and this puts them ahead of bulk data and in arrival order
+among themselves.
+
+Weighted round robin serves the current asynchronous endpoint for up to
+weight + 1 consecutive packets, with the weight from its WEIGHT register, and
+then moves to the next endpoint in round-robin order of queue position. Only
+the oldest queued entry of each endpoint is a candidate, periodic or not, so
+the packets of one endpoint keep their order.
+
+A data packet header is eligible when all its beats are committed, its
+endpoint-state operation has returned, and the builder reports ``dph_ok``. A
+header-only packet is eligible at once. Both kinds also need ``alloc_ok``. A
+request for a disabled port never reaches a queue.
+
+
+Endpoint state
+==============
+
+Two fakeram7_128x64 hold the state of the 128 endpoints, ``ep_progress_ram``
+and ``ep_schedule_ram``. Their word layouts are in the interface document,
+section Endpoint state. The kit's model of this macro is an empty stub, so we
+use our own behavioural model.
+
+Operations
+----------
+
+An enqueue operation is started by ``txs_req_in`` for each data packet header,
+tagged with its port and queue entry. It updates the progress word (packets
+plus one, bytes plus beats times 16, data sequence plus one) and checks the
+endpoint. If the endpoint is configured and its port or class differs from the
+request's, a protocol error of the request's port is counted and the packet is
+still sent. For a periodic header it also updates the schedule word. The
+deadline returned is the current next deadline, the count of packets in the
+interval goes up by one, and when it reaches the burst (0 means 1) it returns
+to 0 and the next deadline advances by the service interval. The deadline is
+returned to the header's queue entry. An asynchronous header gets 0, which is
+not used.
+
+An AHB read copies both words of one endpoint to the EP data registers, and an
+AHB write stores both.
+
+Pipeline
+--------
+
+Each SRAM is single-port, so one cycle cannot hold both the read of one
+operation and the write-back of another. ``txs_ep_state`` alternates a read slot
+and a write slot and takes a new operation every second cycle. Stage 1 reads
+both SRAMs in a read slot, stage 2 computes, and stage 3 writes both in a write
+slot. An operation on the same endpoint may read before the one ahead of it has
+written, so stage 2 compares its endpoint with the operation in stage 3 and
+with a pending write, and takes the newer value from either. Enqueue
+operations have priority, but an AHB operation that is waiting goes at least
+every fourth slot. Enqueue operations waiting for a slot are kept in arrival
+order, at most one per header-queue entry, so at most 32.
+
+Demand
+------
+
+The pipeline offers 0.5 operations per cycle. Only data packet headers need
+one, and a port sends at most one data packet per three blocks (HEADER, one
+beat, END).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Traffic on all four ports at line rate
+     - Operations per core cycle
+   * - 64-byte data packets (6 blocks)
+     - 4 / (6 x 11.88) = 0.056
+   * - 16-byte data packets (3 blocks), the worst case
+     - 4 / (3 x 11.88) = 0.11
+   * - Every block a header, an upper bound
+     - 4 / 11.88 = 0.34
+
+Even the last line leaves a third of the slots for AHB operations. A burst of
+requests at one per cycle can outrun the pipeline for a while, and the headers
+then wait in their queues, but no more than 32 can be waiting.
+
+
+Header path
+===========
+
+From the request input register to the block register a header takes six core
+cycles when nothing else competes, plus the wait for the next block boundary.
+Sequence numbers are allocated at the pending slot, at edge 4, so they follow
+the transmit order exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Edge
+     - Unit
+     - Register loaded
+   * - 1
+     - ``txs_req_in``
+     - Input register, at the edge that transfers the request.
+   * - 2
+     - ``txs_req_in``
+     - CRC-16 over header[95:0] and the port decode are computed in one cycle,
+       and the entry is written into the port's header queue (or link-command
+       queue).
+   * - 3
+     - ``txs_sched``
+     - The port's decision unit compares the eligible entries and registers
+       the winner.
+   * - 4
+     - ``txs_sched``, ``txs_hold_queue``
+     - The pending slot is loaded, and the hold queue allocates the sequence
+       number and an entry and takes a credit.
+   * - 5
+     - ``txs_builder``
+     - The header staging register holds the framed block, a control word with
+       the sequence number and its CRC-5 and the 112-bit body.
+   * - 6
+     - ``txs_builder``
+     - Block register, at the next block boundary.
+
+The block register is the tightest point. At each boundary it takes either the
+header staging register or the data staging register, and the 128 payload bits
+are XORed with the keystream. The choice is computed a cycle ahead from
+registered state and held in 9 replicated select flops, one per 16 bits. The
+keystream for the next block is also computed a cycle ahead, and is zero for a
+SYNC block. So the input of the block register is one 2:1 mux and one XOR deep.
+
+A data packet header also needs its endpoint-state operation and its payload
+before it is eligible, so the six cycles hold for it only once both are done.
+
+
+Builder
+=======
+
+Block order
+-----------
+
+A block boundary is every edge at which the builder writes its block register
+into the FIFO and takes the next block. At each boundary it picks the first of
+these that applies:
+
+1. SYNC, when START or RESYNC is due.
+2. The link command in the slot.
+3. The header-only packet in the slot.
+4. The payload in progress, that is its next beat, or its END block after the
+   last beat.
+5. RETRY, when a replay is due.
+6. The next replayed header. If it is a data packet header, its payload becomes
+   the payload in progress.
+7. The data packet header in the slot. Its payload becomes the payload in
+   progress.
+8. A logical idle block.
+
+If a payload is in progress and its next beat has not arrived, the builder
+sends nothing at that boundary rather than an idle block, unless one of items 1
+to 3 applies. A data packet header enters the slot only when ``dph_ok`` is high
+(no payload in progress, or its last beat has been read), and never while a
+replay is due or running. Its own payload therefore follows it directly, and
+the sequence numbers on the lane rise in the order the HEADER blocks are sent,
+header-only packets inserted into a payload included.
+The data staging register holds beats, END, RETRY, SYNC and idle blocks, and the
+header staging register holds framed link commands and headers, new or
+replayed.
+
+Pacing the FIFO
+---------------
+
+The builder keeps at most two blocks in its lane's FIFO. Its view of the
+occupancy is ``wr_level``, its own write count minus the synchronized read
+pointer. The read pointer can only be late, so the view can only overstate the
+occupancy. The builder writes its block register into the FIFO whenever the
+view is below 2. Two queued blocks keep header latency down (each block in the
+queue adds 13.2 ns) and still cover a payload read and the pointer crossings,
+as Lane and gearbox shows.
+
+CRC-32 is computed over the beats as they pass into the data staging register,
+one beat per cycle, and goes into the END block. For an aborted payload it
+covers the beats sent, and is inverted.
+
+
+Hold queue and replay
+=====================
+
+Each port's ``txs_hold_queue`` keeps ``HOLD_DEPTH`` entries of
+{header[95:0], crc16[15:0], is_data, class, start[7:0], beats[6:0],
+ring_idx[4:0]}. Sequence numbers are 4 bits, and the sequence number of an
+entry is the oldest held number plus its position.
+
+Allocation
+----------
+
+When the scheduler loads the slot with a header (kind 1 or 2), the hold queue
+allocates the next sequence number and an entry and takes one credit. The
+scheduler loads a header only while ``alloc_ok`` is high, meaning a free entry,
+a credit count above zero, the port in UP, and no replay due or running. Link
+commands take no sequence number, entry or credit.
+
+Acknowledgements
+----------------
+
+Acknowledgements are applied one per cycle, before an allocation in the same
+cycle. Let O be the oldest sequence number allocated and not yet acknowledged
+(the next one to allocate if there is none) and n the number of entries
+allocated and not yet acknowledged.
+
+* A good acknowledgement with sequence number s gives d = (s - O) mod 16. If
+  d < n, entries O to s are acknowledged. Otherwise, if (O - s) mod 16 is 1 to
+  8, it is a duplicate of an earlier acknowledgement and is ignored. Anything
+  else is counted as a protocol error and ignored.
+* A bad acknowledgement is counted and starts a replay.
+
+These rules hold in UP and, for the first acknowledgement, in REPLAY_WAIT (see
+Port link states). In RECOVER a good acknowledgement is applied as in UP,
+because it reports a real receipt that was on its way when the link went down,
+while a bad acknowledgement and a credit are ignored, since the recovery replay
+and the credits advertised after SYNC cover them. In DOWN, TRAIN, START and
+RESYNC acknowledgements and credits are ignored. The receive side drops those
+of a link that goes down, so none should arrive there.
+
+Acknowledged entries retire from the oldest end, one per cycle. A retiring data
+packet header sends ``release(class, ring_idx)`` to ``txs_dma_in``. An
+acknowledged data packet header whose payload the builder is still reading
+waits until the builder has read its last beat, and the entries behind it wait
+with it. Without that, its beats could be freed and overwritten by the DMA
+engine while they were still being sent, because the far end may acknowledge a
+header before its payload has arrived.
+
+Replay
+------
+
+On a bad acknowledgement the header in the pending slot and a header framed in
+the builder's header staging register but not yet sent are dropped. Both are
+already held, so the replay sends them. A link command in the slot is kept and
+sent. Allocation stops. The payload in progress on the lane ends normally with
+its remaining beats and END block. The builder then sends a RETRY block and
+all held headers from the oldest. Each replayed data packet header is followed
+directly by its whole payload, read again from the SRAM, and its END block.
+Link commands may still be inserted anywhere. Allocation resumes when the
+replay has sent the newest held entry. A bad acknowledgement with nothing held
+still produces the RETRY block, because the far end discards headers until it
+sees one.
+
+Acknowledgements that arrive during a replay are applied as usual, and an entry
+acknowledged before it is replayed is skipped. A bad acknowledgement during a
+replay starts it again, with a new RETRY block after the payload in progress
+ends. Replayed headers take no credits. Their beats are freed only on
+acknowledgement, like any others.
+
+Timeout
+-------
+
+A timer counts core cycles in three cases:
+
+* in UP while entries are held, restarting at every acknowledgement and when
+  the oldest held entry is sent (first or replayed),
+* in UP while the credit count is zero or below and a header waits in the
+  port's header queue, restarting at every acknowledgement and credit,
+* in REPLAY_WAIT, held entries or not, counted from the SYNC block.
+
+When it reaches ACK_TIMEOUT (3000 cycles, 3.3 us, at reset), the timeout is
+counted and the port goes to RECOVER. The second and third cases keep a lost
+credit advertisement or a lost SYNC block from hanging the port, since the far
+end advertises its buffers again after the retraining. Since the testbench
+measures at the pins, where the oldest header's first word appears up to about
+40 core cycles after it was sent into the FIFO, it checks the timeout with
+that tolerance.
+
+Credits
+-------
+
+Each port has a signed 4-bit credit count, from -``HOLD_DEPTH`` to 7. It is 0
+at START and at RESYNC, goes up by one for each ``rx_credit_valid``
+(saturating at 7), and goes down by one for each new header allocated.
+``alloc_ok`` needs it above zero. Headers replayed after a bad acknowledgement
+take no credit, because the far end discarded them and their buffers stay
+reserved. After a recovery it is different. The far end advertises all free
+buffers after SYNC, including those that the unaccepted held headers had
+reserved, so when the first acknowledgement after RESYNC is applied, the count
+goes down by the number of entries left to replay. The replay itself never
+waits for credits.
+
+Depth against round trip
+------------------------
+
+The round trip RT is the time from a header's last word at the lane pins to its
+acknowledgement at the ``rx_`` pins, nominally 200 ns. A held entry lives about
+RT + 50 ns. The 50 ns is the way from the slot to the pins. Framing and the
+wait for a block boundary take about 9 ns on average, the blocks ahead of the
+header in the FIFO up to 26.4 ns (the write pointer crosses meanwhile), and the
+HEADER block's own four words 12.8 ns. A 64-byte data packet takes 6 blocks
+(HEADER, 4 beats, END), 79.2 ns, so a depth D sustains line rate while
+D x 79.2 ns >= RT + 50 ns.
+Beyond that a port sends D packets per RT + 50 ns, and nothing is lost or
+reordered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 20 20
+
+   * - ``HOLD_DEPTH``
+     - D x 79.2 ns
+     - Longest RT at line rate
+     - Cycles per block at RT 600 ns
+     - Share of line rate at RT 600 ns
+   * - 4
+     - 316.8 ns
+     - 267 ns
+     - 24.38
+     - 49%
+   * - 5
+     - 396.0 ns
+     - 346 ns
+     - 19.50
+     - 61%
+   * - 6
+     - 475.2 ns
+     - 425 ns
+     - 16.25
+     - 73%
+   * - 7
+     - 554.4 ns
+     - 504 ns
+     - 13.93
+     - 85%
+   * - 8
+     - 633.6 ns
+     - 584 ns
+     - 12.19
+     - 97%
+
+At 600 ns an entry lives 650 ns, in which a port sends 6D non-idle blocks, so
+the cycles per block are 650 / (6D x 1.111). All depths from 4 to 8 keep line
+rate at the nominal 200 ns, so the depth is chosen by cell count (see
+Floorplan).
+
+The table assumes that credits do not limit the port. The far end has 4
+receive header buffers, so a far end that returns each credit only after the
+same round trip as its acknowledgement holds all depths to the row for 4. At
+the nominal 200 ns that costs nothing, since 4 x 79.2 ns covers 250 ns. A run
+that slows the acknowledgements must therefore keep returning credits after
+the nominal round trip, or it measures the credits instead of the depth.
+
+Far end
+-------
+
+The far end that the testbench models acknowledges good headers cumulatively
+after the round trip. It discards a header whose sequence number it has already
+received, together with its payload. After it sends a bad acknowledgement it
+discards headers until a RETRY block, and it treats a header whose number is
+ahead of the one it expects (one before it was lost) like a corrupted one. It
+returns one credit for each header it receives, after the credit round trip
+(200 ns unless a run sets it otherwise). After each SYNC block it resets its
+descrambler. After the first SYNC block of a link training it also advertises
+its last received sequence number as a good acknowledgement and returns one
+credit for each free receive buffer (4). A later SYNC block does not advertise
+again, or a repeated SYNC block would hand out the buffers twice.
+
+
+Port link states
+================
+
+The link state of each port is kept in its hold queue. The handshake with the
+link state machine is in the interface document, section Link handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 44
+
+   * - State
+     - ``link_recover_req``
+     - Lane sends
+     - Leaves when
+   * - DOWN
+     - 0
+     - idle
+     - enable set, to TRAIN
+   * - TRAIN
+     - 1
+     - idle
+     - ``link_up`` seen low and then high, to START
+   * - START
+     - 0
+     - one SYNC block. Sequence number 0, credits 0, hold queue empty.
+     - SYNC sent, to UP
+   * - UP
+     - 0
+     - traffic
+     - timeout, fall of ``link_up`` or pipe reset, to RECOVER
+   * - RECOVER
+     - 1
+     - idle. Allocation stopped, hold queue kept.
+     - ``link_up`` seen low and then high, to RESYNC
+   * - RESYNC
+     - 0
+     - one SYNC block. Credits 0.
+     - SYNC sent, to REPLAY_WAIT
+   * - REPLAY_WAIT
+     - 0
+     - idle and link commands. No allocation.
+     - first acknowledgement, to UP with a replay running, or timeout, fall of
+       ``link_up`` or pipe reset, to RECOVER
+
+The first acknowledgement in REPLAY_WAIT is taken as the last sequence number
+that the far end received, even if it is a duplicate. A good one with number s
+acknowledges the held entries up to s and replays the rest. If s is neither in
+the held window nor a duplicate, a protocol error is counted and all held
+entries are replayed. A bad one replays all held entries, after a RETRY block
+even if nothing is held. If a good one leaves nothing to replay, the port goes
+to UP without a RETRY block. Sequence numbers carry on across RECOVER and
+restart at 0 only in START.
+
+A fall of ``link_up`` or a pipe reset also sends a port in START or RESYNC to
+RECOVER. Entering RECOVER drops the header in the pending slot and a framed
+header not yet sent, and cancels a replay that is due or running, since the
+replay after the recovery sends them again. A payload in progress is ended by
+an END block with abort set, since the link is about to be retrained, and the
+replay later sends it whole.
+
+A cleared enable sends the port to DOWN from any state and flushes it (see the
+interface document, section Disabled ports). A core reset leaves all ports in
+DOWN with its enable cleared.
+
+We needed RECOVER, RESYNC and REPLAY_WAIT for two cases. If a whole window of
+headers is lost, the far end never acknowledges them and a plain replay would
+send numbers it may already hold. After a core reset under a connected far end,
+the block would restart its scrambler and sequence numbers while the far end
+kept its own. Both now go through a retraining and a SYNC block, and a replay
+starts only from the number the far end says it has.
+
+
+Lane and gearbox
+================
+
+FIFO
+----
+
+Each lane's ``txs_cdc_fifo`` carries 132-bit blocks from ``core_clk`` to
+``pipe_clk`` with Gray-coded 3-bit pointers through ``txs_sync`` in each
+direction. It has 4 entries, and the builder keeps at most 2 of them in use.
+
+It never overflows. The builder writes only when its view of the occupancy is
+below 2, and the true occupancy is never above the view, so at most 2 blocks are
+ever queued.
+
+It never runs dry in operation. The gearbox takes a block at each block start
+and then has one more queued, which it needs 4 or 5 ``pipe_clk`` cycles later.
+The block after that is needed no earlier than 8 cycles, 25.6 ns, after the
+first was taken. In between, the refill goes round this loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Worst case
+   * - Read pointer through two ``core_clk`` flops
+     - 3 core cycles, 3.3 ns
+   * - Builder sees a view below 2 and writes its block register
+     - 1 core cycle, 1.1 ns
+   * - Write pointer through two ``pipe_clk`` flops
+     - 3 pipe cycles, 9.6 ns
+   * - Total
+     - 14.0 ns
+
+That leaves 11.6 ns of margin, as long as the block register holds a block at
+that moment. It always does, with an idle block if there is nothing else, except
+when the builder waits for a payload beat, and the queued blocks cover that wait
+(see Payload buffers). With 2 entries the FIFO would have no slack at all. 4
+entries, the next size that Gray-coded pointers allow, leave 2 spare, so a view
+that misses the builder's own last write for a cycle still cannot overflow
+it.
+
+Gearbox
+-------
+
+The gearbox counts ``pipe_clk`` cycles from 0 to 32. At cycles 0, 4, ..., 28 it
+takes a block from the FIFO and sends it as four words in the pattern given in
+the interface document, section Lane output. Cycle 32 carries no data. Eight
+blocks of 128 bits fill 32 words, and the eight 4-bit sync headers go on their
+own pins, which is why one cycle in 33 is empty. A block lasts 33/8 cycles of
+3.2 ns, 13.2 ns, which is the line rate.
+
+If the FIFO is empty at a block start, the gearbox sends an idle block from its
+local LFSR and flips its ``underrun_toggle``. ``txs`` passes the toggle through
+a ``txs_sync`` into ``core_clk``, where ``txs_regs`` counts its edges in
+UNDERRUN_COUNT. The gearbox also registers ``pipeN_phy_status``, and each bit
+is synchronized into ``core_clk`` for LANE_STATUS.
+
+Lane timing
+-----------
+
+The PHY samples the lane on the rising edge of ``pipeN_tx_clk`` and needs 1.35
+ns of setup and 1.35 ns of hold at the pins. The lane output registers run on
+the falling edge of ``pipe_clk``, and ``pipeN_tx_clk`` is ``pipe_clk`` through
+the lane's clock gate, so the data switches near the forwarded clock's falling
+edge, half a period (1.6 ns) from each sampling edge. Let t be how far the data
+lags that falling edge at the pins.
+
+* Setup: 1.6 ns - t >= 1.35 ns + 96 ps of setup uncertainty, so t <= +154 ps.
+* Hold: 1.6 ns + t >= 1.35 ns + 10 ps of hold uncertainty, so t >= -240 ps.
+
+The window is +154/-240 ps, not the 250 ps either way that a quick reading of
+the 1.35 ns figures suggests. Its middle is t = -43 ps.
+
+A flop's clock-to-output is slower than the clock gate. At SS the lane's
+launch flop lags the gate by about 93 ps, so unmatched the data would sit at
+t = +93 ps, 61 ps from the setup edge. We add a delay of about 135 ps to the
+forwarded clock after its gate, which puts the data about 40 ps ahead of the
+falling edge at SS. At FF both paths shrink and the data stays inside the
+window. The launch flops of a lane, its clock gate and the delay form one
+cluster beside the lane's pins, on one leaf of the ``pipe_clk`` tree. The
+per-lane pin window report checks each lane at SS and FF, and trims the delay.
+
+Lane 3's pins sit west of the keep-out, away from builder 3. Its cluster is
+placed with its pins, and the path from builder 3 to its FIFO gets a pipeline
+register if placement shows it long.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 46
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 1.111 ns
+     - SoC clock controller
+     - ``txs_req_in``, ``txs_dma_in``, ``txs_sched``, ``txs_ep_state``,
+       builders, hold queues, ``txs_regs``, FIFO write sides, the bridge's
+       core side
+   * - ``pipe_clk``
+     - 3.2 ns
+     - PHY quad's common PLL
+     - FIFO read sides, gearboxes, lane outputs
+   * - ``hclk``
+     - 2.0 ns
+     - SoC fabric
+     - AHB-Lite slave
+   * - ``txclk0`` to ``txclk3``
+     - 3.2 ns
+     - ``pipe_clk`` through each lane's clock gate
+     - forwarded on ``pipeN_tx_clk``
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of
+each period (33.3, 96 and 60 ps) and hold uncertainty is 10 ps.
+
+Resets
+------
+
+Each domain has one ``txs_reset_sync``, which asserts asynchronously and
+releases through two flops. Its output is replaced by the raw reset pin while
+``scan_mode`` is 1. These three synchronizers hold the only flops with an
+asynchronous reset. Scan flops in ASAP7 have none, so all functional registers
+reset synchronously from its domain's synchronized reset. Storage that needs no
+reset (queue payload fields, FIFO words, write-buffer data) has none.
+
+Each domain sees the others' synchronized resets through a ``txs_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Seen in
+     - Effect
+   * - core
+     - pipe
+     - Each lane's read side holds its FIFO read pointer at zero, so the FIFO
+       looks empty, and sends idle blocks from its local LFSR. The underrun
+       toggle is held.
+   * - core
+     - hclk
+     - The bridge answers all transfers with ERROR and never waits for the
+       core.
+   * - pipe
+     - core
+     - Each FIFO's write pointer is held at zero. Each builder stops at a block
+       boundary. Ports in START, UP, RESYNC or REPLAY_WAIT go to
+       RECOVER and count as down to the scheduler. The underrun edge detector
+       is held.
+   * - hclk
+     - core
+     - The bridge's core side completes or drops a transfer in flight, discards
+       its result, and realigns its handshake.
+
+A FIFO restarts only when both sides are out of reset, each side's pointer
+being held at zero while the other side's synchronized reset is active. A core
+reset clears all port enables, so software must enable the ports again, and
+each link is retrained (see Port link states). What the ports show during and
+after each reset is in the interface document, section Resets.
+
+Modes
+-----
+
+The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
+``shift``, both are 1, all clock roots run at 100 MHz, and the forwarded
+clocks are held low.
+
+An ASAP7 ICG passes the clock whenever its test enable is high. All clock gates
+take ``scan_en`` on its test enable, except the four lane gates. Those tie
+their test enable low and take ``lane_enable & ~scan_mode`` on their enable, so
+the forwarded clocks stop in shift. ``lane_enable`` is the lane's bit of
+LANE_CLOCK_ENABLE (reset value 1), carried into the pipe domain by a
+``txs_sync`` without reset, so a lane's clock runs through a core reset. The
+shift constraints define no forwarded clock.
+
+There are 16 scan chains, split by domain so that no chain mixes clocks: about
+13 on ``core_clk``, 2 on ``pipe_clk`` and 1 on ``hclk``, each balanced to
+within 10% of the others of its domain. The falling-edge lane flops come first
+in their chains. The reset synchronizers stay out of the chains.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 8 16 30
+
+   * - Instance
+     - Macro
+     - Count
+     - Size
+     - Use
+   * - ``port{0..3}_async_ram``
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0 um
+     - asynchronous payloads, 4 KB per port
+   * - ``port{0..3}_periodic_ram``
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0 um
+     - periodic payloads, 4 KB per port
+   * - ``ep_progress_ram``
+     - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6 um
+     - transfer progress of 128 endpoints
+   * - ``ep_schedule_ram``
+     - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6 um
+     - periodic schedule of 128 endpoints
+
+The payload SRAMs are instantiated in ``txs_dma_in``, so their paths are
+``u_dma_in.port0_async_ram.u_ram`` and so on. By their LEFs the macros take
+8 x 1,404.5 + 2 x 361.2 = 11,958 um2. Both macros have typical timing only, so
+they take a 10% derate, and all figures that rest on their timing, such as
+the 218 ps access, is an estimate.
+
+
+Floorplan
+=========
+
+Data flows north to south, and the floorplan follows it. Each port owns a
+column. Its two payload SRAMs stand at the top, flush with the north edge,
+with their pins facing each other across a 20 um channel that holds the read
+capture and write-buffer registers. Below them are its builder and hold queue,
+and at the south edge its FIFO and gearbox above its lane's pins. A west strip
+holds the request and DMA input stages, the scheduler, the register block, the
+bridge and the two endpoint SRAMs.
+
+Outline
+-------
+
+The outline is computed from the first synthesis. Its standard-cell area, with
+each flop counted at the size of the scan flop that will replace it, and the
+macros' 11,958 um2 are divided by the 53% starting utilization (standard cells
+and macros over the core area, the keep-out included). The core is a rectangle
+of 1.6 to 1, long side south, so its width is the square root of 1.6 times the
+area and its height the area over the width. The width is rounded to a multiple
+of 0.432 um (sites and M5 tracks) and the height to a multiple of 2.16 um (rows
+and M4 tracks), so that macros flush with the north edge land on track. The die
+is the core. A column is two macros and a channel wide,
+2 x 16.72 + 20 = 53.44 um. The west strip is at least 40 um wide and takes the
+rest of the width, until the rest would leave gaps of 14 um or more between
+the columns, which then take it instead.
+
+``HOLD_DEPTH`` is set at the same time. Each entry of depth costs 134 flops per
+port, 536 in all, so we take the depth from 4 to 8 that brings the cell count
+nearest 50,000. The first estimate was 18,000 flops and 9,500 um2 of cells
+without scan flops, the hold queues taking about 3,400 flops at depth 6 and the
+write buffers about 2,200.
+
+The figures from the first synthesis are to be filled in below from its run
+record. Until then, the first estimate stands beside them for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 16 20
+
+   * - Figure
+     - Method
+     - First estimate
+     - First synthesis
+   * - Cell count
+     - synthesis at ``HOLD_DEPTH`` 6, before scan
+     - about 50,000
+     - to be filled
+   * - ``HOLD_DEPTH``
+     - 4 to 8, nearest 50,000 cells
+     - 6
+     - to be filled
+   * - Standard-cell area
+     - synthesis at the chosen depth, flops at scan-flop size
+     - 9,500 um2 (without scan)
+     - to be filled
+   * - Core area
+     - (cells + 11,958 um2) / 0.53
+     - 40,487 um2
+     - to be filled
+   * - Core width
+     - sqrt(1.6 x area), to a multiple of 0.432 um
+     - 254.448 um
+     - to be filled
+   * - Core height
+     - area / width, to a multiple of 2.16 um
+     - 159.84 um
+     - to be filled
+   * - West strip width
+     - width - 4 x 53.44 um
+     - 40.7 um
+     - to be filled
+   * - Rows below the payload SRAMs
+     - height - 84.0 um
+     - 75.8 um
+     - to be filled
+
+Macros
+------
+
+The fakeram pins are on M4 along one side edge, the west edge in the R0
+orientation. Macros stay upright. In each column the asynchronous SRAM, on the
+west, is mirrored (MY) so that its pins face east into the channel, and the
+periodic SRAM is placed in R0 with its pins facing west. Port 0's column is the
+westmost. Neighbouring columns stand back to back, so macros either abut back
+to back or leave at least 14 um between them. Each macro carries a 2 um halo.
+The two endpoint SRAMs are stacked in the south-west corner of the west strip,
+mirrored so that their pins face the strip's logic rather than the west edge.
+
+Keep-out
+--------
+
+A 35 x 35 um keep-out in the south-east corner is reserved for the PHY's PLL and
+supply filter. It takes no cells, pins or signal routes, so it carries a
+placement blockage and routing obstructions on M1 to M7. It takes about a third
+of column 3's rows below the macros, so column 3 runs at about 60% density
+against about 50% in the others. To give column 3 what room there is, the
+macros stand flush with the north edge, so no nearly empty band is left above
+them, and the ``rx_`` and ``ahb_`` registers sit at the channel mouths and in
+the west strip.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Edge
+     - Pins
+     - Place
+   * - West
+     - ``dma_wr_*``, ``pe_req_*``, ``link_up``, ``link_recover_req``
+     - from the north end down to the endpoint SRAMs, beside the input stages
+   * - North
+     - ``hclk``, ``hresetn``, ``ahb_*``
+     - the clock at the north-west corner, the AHB pins along the west strip
+   * - North
+     - ``rx_*``
+     - split in four groups, one over each channel mouth, with the input
+       registers just inside
+   * - North
+     - ``core_clk``, ``core_rst_n``
+     - in the channel mouth nearest the middle of the edge
+   * - South
+     - ``pipeN_*``
+     - below column N, the forwarded clock among its data, lane 3 west of the
+       keep-out
+   * - South
+     - ``pipe_clk``, ``pipe_rst_n``
+     - between lanes 1 and 2
+   * - South
+     - ``scan_*``
+     - along the west strip, east of the endpoint SRAMs
+
+Paths from the north pins into the columns hop over the macros on M5 to M7,
+which the macros leave free.
+
+Routing and power
+-----------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails on the rows, straps on
+M5 to M7, and a mesh on M8 and M9 that carries the block's supply pins. The M5
+straps cross the SRAMs, whose obstructions end at M4, and meet the macros' M4
+supply rails. Static IR drop must stay under 3% of the supply
+on each rail at SS, counting 5 mW for each fakeram_256x128 and 2 mW for each
+fakeram7_128x64.
+
+
+Clock trees
+===========
+
+The ``core_clk`` and ``pipe_clk`` trees are built for at most 350 ps of
+insertion delay and 80 ps of skew, measured by our own script over all sinks,
+macro clock pins included, after the tree and after routing. At about 52,000
+cells an LVT tree comes to about 300 ps on this kit, and RVT buffers are about
+1.28 times slower (about 365 ps), so the trees use LVT clock buffers of x12 or
+stronger (BUFx12_ASAP7_75t_L, BUFx12f_ASAP7_75t_L, BUFx16f_ASAP7_75t_L,
+BUFx24_ASAP7_75t_L), named in an explicit list. Clock wires are estimated on
+M5 or above.
+
+The SRAM clock pins are detached before tree synthesis, because the tree
+builder would otherwise give them a macro tree of their own. Joined to a leaf
+afterwards, a pin 65 um from the leaf built among its capture registers would
+arrive about 55 ps late with about 84 ps of slew, over the 60 ps limit. So after
+the tree each SRAM clock pin gets its own buffer beside it, on the branch of its
+capture registers, balanced to their leaf with ``insert_buffer -load_pins``.
+
+The lane clusters (see Lane timing) each sit on one ``pipe_clk`` leaf. The
+``hclk`` tree is small and has no target of its own beyond timing.
+
+
+Threshold voltages
+==================
+
+Registers are RVT, clock buffers LVT, and logic RVT and LVT. SLVT cells are used
+only by timing repair, capped at 28% of all cells, and our own script measures
+the share after each stage.
+
+
+Verification plan
+=================
+
+The specification, the interface document and a reference model
+(``tb/txs_ref_model.sv``) come before the RTL. The self-checking top-level
+testbench is written from the two documents by someone other than the RTL's
+author. It checks each lane's block stream against the reference model and
+checks all register and port rules. It has at most twelve runs, selected by
+plusargs, which take under 40 s together with Verilator. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - ``test=workload``
+     - All four ports saturated with 64-byte data packets mixed with link
+       commands and with periodic and asynchronous traffic, at the nominal
+       200 ns round trip and all clocks at their signed-off periods. Prints
+       ``FIGURE cycles_per_block N``, the core cycles per non-idle block on the
+       slowest port, over a window that starts once all ports are saturated.
+       The goal is at most 11.9. It also records the activity for power.
+   * - ``test=slow_ack``
+     - Acknowledgements at a 600 ns round trip, credits at 200 ns. The rate
+       must follow the table in Depth against round trip for the chosen depth,
+       with nothing lost or reordered.
+   * - ``test=review``
+     - One case for each row of the design review that names it.
+   * - ``test=reset``
+     - Each domain reset alone in mid-traffic, and a transfer or access in the
+       first cycle after each reset ends.
+   * - ``test=registers``
+     - Reset values, access types, word-only accesses and ERROR responses,
+       unmapped addresses, counter saturation and clearing, endpoint commands.
+   * - ``test=format``
+     - Block format, CRCs and scrambler, header-only packets and link commands
+       inside 1024-byte payloads, END with abort.
+   * - ``test=schedule``
+     - Deadline and weighted round-robin order, order within an endpoint,
+       endpoint-state updates.
+   * - ``test=link``
+     - All port link states, timeouts, recovery and replay after
+       REPLAY_WAIT, link commands during replays.
+
+The names of the cases that cover each review finding are kept in the design
+review.
+
+Model checking
+--------------
+
+The replay rules of the hold queue and the endpoint-state pipeline are
+model-checked in Murphi (``make model``, outside CI) before their RTL is
+written. The message model has one port at the smallest size at which requests
+collide, with channels that lose, duplicate and corrupt blocks and
+acknowledgements, timeouts and retraining. A message that a state does not
+expect is an error. It checks that the far end accepts each header exactly
+once and in order, that nothing is freed before the far end has accepted it,
+and that the port can always drain and allocate again. The pipeline model
+follows ``txs_ep_state`` cycle by cycle with its read and write slots and
+exactly the two bypasses above, and checks each operation against a
+sequential reference. The document Protocol models gives their sizes, what they
+leave out and their results. The rules their writer had to decide are in
+Hold queue and replay and Port link states above: acknowledgements in RECOVER,
+the timer in REPLAY_WAIT and without credits, the credit count after a
+recovery, and the far end's single advertisement per training. Each
+counterexample is also a testbench case.
+
+Other checks
+------------
+
+* A scan shift simulation through all chains, which also checks that each
+  ``pipeN_tx_clk`` stays low in shift.
+* A short four-state simulation (Icarus) in which no control output is unknown
+  after reset.
+* The insertion delay and skew script after the tree and after routing.
+* The SLVT share after each stage.
+* A floorplan check in CI on the placed design (utilization, keep-out, pin
+  sides, macro orientation, chains, routing layers) and the placed density per
+  column.
+* The per-lane pin window report at SS and FF.
+* The ``signoff`` command, configured in ``signoff/``, for everything else.
