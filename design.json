@@ -32,11 +32,23 @@
   ],
   "bench": {
     "top": "txs_tb",
-    "files": ["tb/txs_tb.sv"],
+    "files": ["tb/txs_ref_model.sv", "tb/txs_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=slow_ack",
+      "+test=reset +domain=core",
+      "+test=reset +domain=pipe",
+      "+test=reset +domain=hclk",
+      "+test=registers",
+      "+test=format",
+      "+test=schedule",
+      "+test=link",
+      "+test=review",
+      "+test=murphi"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",

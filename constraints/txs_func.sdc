@@ -1,0 +1,124 @@
+# Functional mode of txs (ps, fF)
+
+# Clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name pipe_clk -period 3200 [get_ports pipe_clk]
+create_clock -name hclk -period 2000 [get_ports hclk]
+
+# Forwarded lane clocks, pipe_clk through each lane's clock gate
+foreach lane {0 1 2 3} {
+  create_generated_clock -name txclk$lane -source [get_ports pipe_clk] -divide_by 1 \
+    [get_ports pipe${lane}_tx_clk]
+}
+
+# Ideal until the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 33.3 [get_clocks core_clk]
+set_clock_uncertainty -setup 96 [get_clocks {pipe_clk txclk*}]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Test controls
+# Scan shift is off in this mode, and every clock gate other than the lane gates follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizers drive their domains, and the lane clock gates take their enables.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {pipe*_tx_data* pipe*_tx_sync_header* pipe*_tx_start_block pipe*_tx_clk}]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk: DMA write and protocol requests, west edge
+set core_outside [at_mean_arrival core_clk]
+set west_inputs [get_ports -filter "direction == input" {dma_wr_* pe_req_*}]
+set west_outputs [get_ports -filter "direction == output" {dma_wr_* pe_req_*}]
+set_input_delay -max 500 {*}$core_outside $west_inputs
+set_input_delay -min 0 {*}$core_outside $west_inputs
+set_output_delay -max 500 {*}$core_outside $west_outputs
+set_output_delay -min 0 {*}$core_outside $west_outputs
+
+# core_clk: acknowledgements and credits, north edge
+set_input_delay -max 445 {*}$core_outside [get_ports rx_*]
+set_input_delay -min 0 {*}$core_outside [get_ports rx_*]
+
+# core_clk: link state
+set_input_delay -max 555.5 {*}$core_outside [get_ports link_up*]
+set_input_delay -min 0 {*}$core_outside [get_ports link_up*]
+set_output_delay -max 555.5 {*}$core_outside [get_ports link_recover_req*]
+set_output_delay -min 0 {*}$core_outside [get_ports link_recover_req*]
+
+# hclk: AHB-Lite slave, north edge
+set ahb_outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports -filter "direction == input" ahb_*]
+set ahb_outputs [get_ports -filter "direction == output" ahb_*]
+set_input_delay -max 1000 {*}$ahb_outside $ahb_inputs
+set_input_delay -min 0 {*}$ahb_outside $ahb_inputs
+set_output_delay -max 1000 {*}$ahb_outside $ahb_outputs
+set_output_delay -min 0 {*}$ahb_outside $ahb_outputs
+
+# pipe_clk: PHY status, south edge
+set pipe_outside [at_mean_arrival pipe_clk]
+set_input_delay -max 1600 {*}$pipe_outside [get_ports pipe*_phy_status*]
+set_input_delay -min 0 {*}$pipe_outside [get_ports pipe*_phy_status*]
+
+# txclk0 to txclk3: lane outputs at the pins, against the rising edge of their own forwarded clock
+foreach lane {0 1 2 3} {
+  set lane_outputs [get_ports "pipe${lane}_tx_data* pipe${lane}_tx_sync_header* pipe${lane}_tx_start_block"]
+  set_output_delay -max 1350 -clock txclk$lane $lane_outputs
+  set_output_delay -min -1350 -clock txclk$lane $lane_outputs
+}
+
+# Scan chains 0 to 12 shift core_clk flops, 13 and 14 pipe_clk flops and 15 hclk flops. The pipe_clk
+# chains start on falling-edge lane flops, so their inputs count from the falling edge.
+foreach {clock budget first last edge} {core_clk 555.5 0 12 {} pipe_clk 1600 13 14 -clock_fall hclk 1000 15 15 {}} {
+  set outside [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay -max $budget {*}$outside {*}$edge [get_ports "scan_in\[$chain\]"]
+    set_input_delay -min 0 {*}$outside {*}$edge [get_ports "scan_in\[$chain\]"]
+    set_output_delay -max $budget {*}$outside [get_ports "scan_out\[$chain\]"]
+    set_output_delay -min 0 {*}$outside [get_ports "scan_out\[$chain\]"]
+  }
+}
+
+# Clock domain crossings
+# core_clk, pipe_clk and hclk are asynchronous. Every crossing ends in a synchronizer or in FIFO words
+# that a synchronized pointer qualifies, so its delay is bounded to the faster period and hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pipe_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pipe_clk]
+# pipe_clk to core_clk: read pointers, underrun toggles, PHY status and the pipe reset, all synchronized
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pipe_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pipe_clk] -to [get_clocks core_clk]
+# core_clk to hclk: the bridge acknowledge and its read data, held until the synchronized acknowledge
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# hclk to core_clk: the bridge request and its address and data, held until the synchronized request
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# Asynchronous resets
+# Each reset pin asserts its synchronizer asynchronously and is released through two flops, so the pin
+# has no input delay. Its path is bounded to one period of its domain and hold is not checked.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+# The pipe domain reset, released by its own synchronizer
+set_max_delay 3200 -ignore_clock_latency -from [get_ports pipe_rst_n]
+set_false_path -hold -from [get_ports pipe_rst_n]
+# The AHB reset, released by its own synchronizer
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]

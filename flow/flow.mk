@@ -1,0 +1,79 @@
+# Physical flow, through placement. Each stage keeps a hash of its inputs' content and reruns only
+# when that changes, since a fresh checkout gives every file a new date.
+
+FLOW_WORK   := build/flow
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/txs/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/txs/base
+HOLD_DEPTH  ?= 6
+
+# The platform's own list with DFFHQx4 and DFFLQx4 added, which have no scan twins, and without SDF*,
+# so that repair can size the scan flops once they are in. Synthesis never maps a plain flop to a scan
+# flop. The list goes on the command line because the platform overwrites it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# A stage's hash file changes only with its content: $(1) is the stamp, $(2) the files, $(3) settings
+define content_hash
+	@mkdir -p $(FLOW_STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+endef
+
+NETLIST_INPUTS = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  flow/config.mk flow/synth_stat.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/place_report.tcl flow/image.tcl
+
+.PHONY: synth floorplan place check-floorplan early FORCE
+
+# Yosys reads only the clock period from the constraints; the whole file enters at the next step.
+$(FLOW_STAMPS)/netlist.hash: FORCE
+	$(call content_hash,$@,$(NETLIST_INPUTS),HOLD_DEPTH=$(HOLD_DEPTH) $(FLOW_DONT_USE) $(shell grep -m1 -e -period constraints/txs_func.sdc))
+
+$(FLOW_STAMPS)/synth.hash: $(FLOW_STAMPS)/netlist.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/netlist.hash constraints/txs_func.sdc,)
+
+$(FLOW_STAMPS)/floorplan.hash: $(FLOW_STAMPS)/synth.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/synth.hash $(FLOORPLAN_INPUTS),)
+
+$(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/floorplan.hash $(PLACE_INPUTS),)
+
+# Synthesis, and the size of the netlist as yosys counts it
+$(FLOW_STAMPS)/netlist.done: $(FLOW_STAMPS)/netlist.hash
+	$(ORFS) do-yosys-canonicalize do-yosys
+	NETLIST=$(FLOW_RESULTS)/1_2_yosys.v REPORT=$(FLOW_WORK)/synth_cells_hold$(HOLD_DEPTH).txt \
+	  LIBS="$$($(ORFS) print-LIB_FILES | sed 's/^LIB_FILES: //')" yosys -q -c flow/synth_stat.tcl
+	cat $(FLOW_WORK)/synth_cells_hold$(HOLD_DEPTH).txt
+	touch $@
+
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.hash $(FLOW_STAMPS)/netlist.done
+	cp constraints/txs_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-place
+	ODB=$(FLOW_RESULTS)/3_place.odb IMAGE=$(FLOW_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl
+	touch $@
+
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+place: $(FLOW_STAMPS)/place.done
+
+check-floorplan: $(FLOW_STAMPS)/place.done
+	env FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  $$($(ORFS) print-TARGET_UTILIZATION print-MAX_ROUTING_LAYER | sed 's/: /=/') \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+early: $(FLOW_STAMPS)/place.done
+	signoff run signoff/txs.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
