@@ -1,6 +1,7 @@
 # fayette-txs
 
 include flow/flow.mk
+include scripts/checks.mk
 
 SIGNOFF = signoff run signoff/txs.toml
 

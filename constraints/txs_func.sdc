@@ -33,7 +33,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Test controls
 # Scan shift is off in this mode, and every clock gate other than the lane gates follows its enable.
-set_case_analysis 0 [get_ports scan_en]
+# The implementation flow sets SCAN_EN_FREE and leaves scan_en switching, since repair would neither
+# buffer a net held constant nor give its port a buffer.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The reset synchronizers drive their domains, and the lane clock gates take their enables.
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -19,6 +19,10 @@ endif
 export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_HOME)/design.json"))["files"]))'))
 export SDC_FILE      = $(PROJECT_HOME)/constraints/txs_func.sdc
 
+# The functional constraints hold scan_en at 0 by case analysis, except in this flow, so that repair
+# builds the buffer tree of its 27,000 loads. Sign-off reads the constraints without it.
+export SCAN_EN_FREE = 1
+
 # Macros, read from the kit
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
@@ -39,7 +43,7 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SLVT_SLOW_LIBS) $(ADDITIONAL_LIB
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLVT_FAST_LIBS) $(ADDITIONAL_LIBS)
 
 # Synthesis
-HOLD_DEPTH ?= 6
+HOLD_DEPTH ?= 4
 export CORNER             = WC
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = HOLD_DEPTH $(HOLD_DEPTH)

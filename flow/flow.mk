@@ -5,12 +5,11 @@ FLOW_WORK   := build/flow
 FLOW_STAMPS := $(FLOW_WORK)/stamps
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/txs/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/txs/base
-HOLD_DEPTH  ?= 6
+HOLD_DEPTH  ?= 4
 
-# The platform's own list with DFFHQx4 and DFFLQx4 added, which have no scan twins, and without SDF*,
-# so that repair can size the scan flops once they are in. Synthesis never maps a plain flop to a scan
-# flop. The list goes on the command line because the platform overwrites it.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+# The platform's own list with DFFHQx4 and DFFLQx4 added, which have no scan twins. It goes on the
+# command line because the platform overwrites it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \

@@ -1,11 +1,5 @@
 # Pin placement, from the placed macros
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_right [expr {double([$die xMax]) / $dbu}]
-set die_top [expr {double([$die yMax]) / $dbu}]
-
 proc ports {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -39,6 +33,11 @@ proc spread {names side from to} {
     set position [expr {$position + $step}]
   }
 }
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_right [um [$die xMax]]
+set die_top [um [$die yMax]]
 
 # Macro geometry: each port's pair of payload SRAMs, and the endpoint SRAMs in the west strip
 set channels {}

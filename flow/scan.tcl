@@ -109,8 +109,9 @@ proc scan_hop {block net source target} {
   if {abs($target_x - $x) + abs($target_y - $y) <= 25 * [$block getDbUnitsPerMicron]} {
     return $net
   }
+  # Buffer and net get different names, since Verilog forbids an instance named like a net
   set name "scan_hop_[incr ::scan_hops]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set hop [odb::dbNet_create $block $name]

@@ -1,0 +1,41 @@
+# Own checks beside sign-off. Included after flow/flow.mk, whose stamps and result folders they use.
+
+CHECKS_WORK    := build/checks
+CHECKS_THREADS ?= 3
+CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+
+# Databases read by the checks, each of which can be pointed at another stage from the command line
+UTILIZATION_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
+VT_SHARE_ODB    ?= $(FLOW_RESULTS)/3_place.odb
+CLOCK_TREE_ODB  ?= $(FLOW_RESULTS)/4_cts.odb
+LANE_WINDOW_ODB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: checks scan-shift-sim xcheck clock-tree-report vt-share utilization lane-window
+
+checks: scan-shift-sim xcheck utilization vt-share clock-tree-report lane-window
+
+scan-shift-sim: $(FLOW_STAMPS)/place.done
+	scripts/scan_shift_sim --odb $(FLOW_RESULTS)/3_place.odb --chains $(FLOW_REPORTS)/scan_chains.rpt \
+	  --work $(CHECKS_WORK)/scan --threads $(CHECKS_THREADS)
+
+xcheck: $(FLOW_STAMPS)/netlist.done
+	scripts/xcheck --netlist $(FLOW_RESULTS)/1_2_yosys.v --work $(CHECKS_WORK)/xcheck
+
+utilization: $(FLOW_STAMPS)/floorplan.done
+	ODB=$(UTILIZATION_ODB) $(CHECKS_OPENROAD) scripts/utilization.tcl
+
+vt-share: $(FLOW_STAMPS)/place.done
+	ODB=$(VT_SHARE_ODB) $(CHECKS_OPENROAD) scripts/vt_share.tcl
+
+# The later databases have no stamps here. A missing one fails the check.
+clock-tree-report:
+	ODB=$(CLOCK_TREE_ODB) WORK=$(CHECKS_WORK)/clock_tree $(CHECKS_OPENROAD) scripts/clock_tree_report.tcl
+
+# Each corner in a session of its own, because one session with both mixes their clock latencies
+lane-window:
+	status=0; \
+	for corner in slow fast; do \
+	  ODB=$(LANE_WINDOW_ODB) CORNER=$$corner WORK=$(CHECKS_WORK)/lane_window \
+	    $(CHECKS_OPENROAD) scripts/lane_window.tcl || status=1; \
+	done; \
+	exit $$status
