@@ -8,9 +8,11 @@ Rows N1 to N6 are cases found later by reading the plan, and were fixed the
 same way. Each row gives the failing case, its severity, the fix now in the
 specification or the interface document, and the test or run that covers it.
 
-The names in the column "Covered by" are the planned names of testbench cases
-and runs. They are updated when the testbench and scripts exist. A row is open
-until its test or run exists and passes.
+The column "Covered by" names the testbench runs by their plusargs, the cases
+inside them (each announced in the run's log as ``case`` and its name), the
+Murphi models (``make model``) and our own scripts. All eleven testbench runs
+pass, and both models run without error. A row is closed once everything that
+covers it passes, and open otherwise, with the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +22,7 @@ until its test or run exists and passes.
      - Failing case
      - Severity
      - Fix
-     - Covered by (planned names)
+     - Covered by
      - Status
    * - R1
      - With one ``ready`` per west interface, port 2's far end withholds
@@ -32,8 +34,9 @@ until its test or run exists and passes.
      - Room bits per queue and payload buffer, ``ready`` low only in reset
        (and one cycle in eight for DMA, see N1), disabled ports drain and
        count. Specification, section Queues and room.
-     - bench run test=review, cases r1_credit_starve and r1_cross_deadlock
-     - open
+     - ``+test=review``, cases r1_credit_starve and r1_cross_deadlock (run
+       together)
+     - closed
    * - R2
      - Header 4 is allocated and on its way when a bad acknowledgement for 3
        arrives, so 4 is sent twice or out of order after the retry. With 3, 4
@@ -45,9 +48,10 @@ until its test or run exists and passes.
        Replay from the oldest held header. Cumulative acknowledgements in the
        held window, duplicates ignored, others counted. Specification,
        section Hold queue and replay.
-     - make model (message model), bench run test=review, cases
-       r2_bad_ack_in_flight and r2_lost_acks
-     - open
+     - ``make model`` (message model), ``+test=review``, cases
+       r2_bad_ack_in_flight and r2_lost_acks (the latter also in
+       ``+test=link``)
+     - closed
    * - R3
      - The endpoint-state SRAMs have one port, so a stage-1 read and a stage-3
        write cannot share a cycle, and two operations on one endpoint two
@@ -57,9 +61,9 @@ until its test or run exists and passes.
      - Alternating read and write slots, one operation every second cycle, and
        a bypass into stage 2 from stage 3 and the pending write.
        Specification, section Endpoint state.
-     - make model (pipeline model), bench run test=review, case
-       r3_endpoint_back_to_back
-     - open
+     - ``make model`` (pipeline model), ``+test=review`` and
+       ``+test=schedule``, case r3_endpoint_back_to_back
+     - closed
    * - R4
      - At a 400 ns round trip an entry lives about 470 ns, against 475 ns of
        64-byte packets held at depth 6. Depths 4 and 5 fall to 17.7 and 14.1
@@ -69,9 +73,9 @@ until its test or run exists and passes.
      - A nominal 200 ns round trip, the builder keeping two blocks in the FIFO,
        and a table of the longest round trip each depth sustains.
        Specification, section Depth against round trip.
-     - bench run test=workload (FIGURE cycles_per_block), bench run
-       test=slow_ack
-     - open
+     - ``+test=workload`` (``FIGURE cycles_per_block``) and
+       ``+test=slow_ack``
+     - open: both runs pass, but the workload figure is under investigation
    * - R5
      - An ASAP7 ICG passes the clock whenever its test enable is high, so with
        ``scan_en`` on all gates the forwarded clocks toggle at 100 MHz in
@@ -80,8 +84,9 @@ until its test or run exists and passes.
      - Lane gates with their test enable tied low and ``lane_enable &
        ~scan_mode`` on their enable. No forwarded clock in the shift
        constraints. Specification, section Modes.
-     - scan shift simulation, check that each ``pipeN_tx_clk`` stays low
-     - open
+     - ``scripts/scan_shift_sim``, which asserts that each ``pipeN_tx_clk``
+       stays low in shift
+     - open: runs on the next placed database
    * - R6
      - A DMA beat waits in its column register behind a builder read, and the
        next beat, already accepted, has nowhere to go. ``dma_wr_ready`` would
@@ -90,8 +95,9 @@ until its test or run exists and passes.
      - A two-entry write buffer beside each payload SRAM, read first unless the
        buffer is full, and a builder that reads one beat ahead.
        Specification, section Write buffer and SRAM arbitration.
-     - bench run test=review, case r6_write_read_collision
-     - open
+     - ``+test=review``, case r6_write_read_collision (run together with
+       n1_dma_burst_one_sram)
+     - closed
    * - R7
      - A data packet header takes sequence number 5 while a 65-block payload
        is still being sent. A transaction packet then takes 6 and is inserted
@@ -101,17 +107,18 @@ until its test or run exists and passes.
        order. A data packet header enters the slot only after the last beat
        of the payload before it has been read. Specification, sections Header
        path and Builder.
-     - bench run test=review, case r7_insert_in_long_payload (also checks the
-       six-cycle header path)
-     - open
+     - ``+test=review`` and ``+test=format``, case
+       r7_insert_in_long_payload (also checks the six-cycle header path)
+     - closed
    * - R8
      - An RVT ``core_clk`` tree of this size comes to about 365 ps, over the
        350 ps insertion limit.
      - high
      - LVT clock buffers of x12 or stronger in an explicit list, wires
        estimated on M5 or above. Specification, section Clock trees.
-     - insertion and skew script after the tree and after routing
-     - open
+     - ``scripts/clock_tree_report.tcl`` after the tree and after routing,
+       sign-off timing
+     - open: no clock tree has been built yet
    * - R9
      - An SRAM clock pin joined to a leaf 65 um away after tree synthesis
        arrives about 55 ps late with about 84 ps of slew, over the 60 ps
@@ -120,8 +127,8 @@ until its test or run exists and passes.
      - A buffer beside each SRAM clock pin on its capture registers' branch,
        balanced with ``insert_buffer -load_pins``, and macro pins counted in
        the skew script. Specification, section Clock trees.
-     - insertion and skew script, sign-off clock slew check
-     - open
+     - ``scripts/clock_tree_report.tcl``, sign-off timing (clock slew)
+     - open: no clock tree has been built yet
    * - R10
      - The lane window at the pins is +154/-240 ps around the forwarded clock's
        falling edge, not 250 ps either way, and the launch flop already lags
@@ -130,9 +137,9 @@ until its test or run exists and passes.
      - Data aimed at the middle of the window with a matched delay on the
        forwarded clock, and each lane's launch flops, gate and delay in one
        cluster on one leaf. Specification, section Lane timing.
-     - per-lane pin window report at SS and FF, sign-off output setup and hold
-       per lane
-     - open
+     - ``scripts/lane_window.tcl`` at SS and FF, sign-off timing (output
+       setup and hold per lane)
+     - open: no clock tree has been built yet
    * - R11
      - The keep-out leaves column 3 about 84% full after scan and the clock
        tree, while a 14 um band along the north edge holds almost nothing.
@@ -143,8 +150,10 @@ until its test or run exists and passes.
        mouths and ``ahb_`` registers in the west strip, and the outline
        recomputed from the LEF areas and the first synthesis. Specification,
        section Floorplan.
-     - floorplan check script, placed density per column
-     - open
+     - ``flow/check_floorplan.tcl`` (``make check-floorplan``) and the
+       placed density per column
+     - open: the floorplan check passed on the placed database of
+       runs/place-5.rst, but no script measures the density per column yet
    * - N1
      - A DMA burst into one payload SRAM while its builder reads it. Since
        ``ready`` never drops, write priority starves the reads and read
@@ -153,8 +162,8 @@ until its test or run exists and passes.
      - ``dma_wr_ready`` low one cycle in eight, so a read waits at most 8
        cycles and each SRAM is at most 0.96 busy. Specification, section Write
        buffer and SRAM arbitration.
-     - bench run test=review, case n1_dma_burst_one_sram
-     - open
+     - ``+test=review``, case n1_dma_burst_one_sram
+     - closed
    * - N2
      - A port disabled in the middle of a packet and enabled again. Its
        leftover beats or header pair with the partner of a new packet, because
@@ -164,8 +173,8 @@ until its test or run exists and passes.
        aborted END block. Before an enable, and after a core reset, both
        engines must abandon all partly delivered packets for the port.
        Interface document, sections Disabled ports and Enabling a port.
-     - bench run test=review, case n2_disable_mid_packet
-     - open
+     - ``+test=review``, case n2_disable_mid_packet
+     - closed
    * - N3
      - Room bits that count only the entries in a queue. An engine that makes
        its 4 extra transfers while a request is still in the input register
@@ -173,8 +182,8 @@ until its test or run exists and passes.
      - high
      - The room rule counts all transfers in the input stages, including the
        one accepted at the edge. Interface document, section Room bits.
-     - bench run test=review, case n3_room_extra_transfers
-     - open
+     - ``+test=review``, case n3_room_extra_transfers
+     - closed
    * - N4
      - A whole window of headers is lost. No acknowledgement ever comes back,
        and the port hangs with its hold queue full, or replays numbers the far
@@ -184,8 +193,9 @@ until its test or run exists and passes.
        block is sent, and the first acknowledgement after it is taken as the
        last number the far end received. The replay starts from there.
        Specification, sections Timeout and Port link states.
-     - make model (message model), bench run test=review, case n4_lost_window
-     - open
+     - ``make model`` (message model), ``+test=review`` and ``+test=link``,
+       case n4_lost_window
+     - closed
    * - N5
      - The replay does not say what happens to the payload in progress when a
        bad acknowledgement arrives, nor what follows a replayed data packet
@@ -196,9 +206,9 @@ until its test or run exists and passes.
        packet header is followed by its whole payload again, read from the
        SRAM, and beats are freed only on acknowledgement. Specification,
        section Replay.
-     - make model (message model), bench run test=review, case
+     - ``make model`` (message model), ``+test=review``, case
        n5_bad_ack_mid_payload
-     - open
+     - closed
    * - N6
      - A core reset while the far end stays connected. The block restarts its
        scrambler and sequence numbers while the far end keeps its own, so
@@ -207,5 +217,6 @@ until its test or run exists and passes.
      - A core reset clears all enables. Enabling a port retrains the link,
        and the port restarts its scrambler, sequence numbers and credits in
        step with the far end. Specification, section Port link states.
-     - bench run test=review, case n6_core_reset_connected
-     - open
+     - ``+test=review`` and ``+test=reset +domain=core``, case
+       n6_core_reset_connected
+     - closed

@@ -52,7 +52,9 @@ domains' flops directly, so the tester must hold them high in shift.
 A core reset clears all port enables. The engines and software must then
 follow the enable rule below, and each link is retrained when its port is
 enabled again. A pipe reset retrains all connected links. An AHB reset leaves
-the core running and its registers unchanged. The interface document, section
+the core running and its registers unchanged. The AHB master must keep HTRANS
+at IDLE while ``hresetn`` is low, and may start a transfer in the first cycle
+after it rises. The interface document, section
 Resets, gives what the ports show during and after each reset.
 
 
@@ -154,9 +156,11 @@ Scan
 ====
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, split
-by clock domain so that no chain mixes clocks: about 13 on ``core_clk``, 2 on
-``pipe_clk`` and 1 on ``hclk``, balanced within each domain to 10%. The chain
-of each index is listed with the scan-inserted netlist.
+by clock domain so that no chain mixes clocks: 13 on ``core_clk`` (1,965 or
+1,966 flops each at the first placement), 2 on ``pipe_clk`` (439) and 1 on
+``hclk`` (102), balanced within each domain to 10%. The falling-edge lane flops
+come first in their chains. The chain of each index is listed with the
+scan-inserted netlist.
 
 In shift, ``scan_en`` and ``scan_mode`` are 1, all clock roots run at
 100 MHz, and the forwarded clocks are held low. The reset synchronizers are

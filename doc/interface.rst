@@ -12,7 +12,7 @@ gives everything that is seen at the ports and registers. How the block does it
 is in the specification.
 
 The block has one parameter, ``HOLD_DEPTH``, the number of headers each port
-keeps until they are acknowledged (default 6, legal 4 to 8). It changes nothing
+keeps until they are acknowledged (4 in this block, legal 4 to 8). It changes nothing
 at the ports except how many headers a port can have in flight.
 
 
@@ -770,7 +770,8 @@ Acknowledgements and credits
 ============================
 
 The receive side reports at most one acknowledgement and one credit per core
-cycle, each for the port it names. A good acknowledgement carries the sequence
+cycle, each for the port it names. The ``rx_`` inputs are registered per port
+at the block's edge, so each takes effect one core cycle after the pins. A good acknowledgement carries the sequence
 number of a header that the far end received, and acknowledges that header and
 all before it. A bad acknowledgement asks for a replay. A credit tells
 the port that the far end has freed one receive header buffer. The
@@ -791,6 +792,8 @@ block to retrain a link with ``link_recover_req`` and watches ``link_up``. The
 port states and what the lane sends in each are in the specification, section
 Port link states.
 
+``link_up`` is registered at the block's edge, so a port sees it one core cycle
+after the pin, and the times below include that cycle.
 ``link_recover_req[p]`` rises when port p enters TRAIN (its enable has been set)
 or RECOVER (a timeout, a fall of ``link_up`` or a pipe domain reset). It stays
 high until ``link_up[p]`` has been low for at least one core cycle and has risen
@@ -806,6 +809,11 @@ it must advertise the sequence number of the last header it received as a good
 acknowledgement and return one credit for each free receive header buffer, once
 per training. The port ignores both until its SYNC block has been sent. After a
 link reset the far end has received nothing, and its last number is 15.
+
+A far end that has sent a bad acknowledgement discards headers until it
+receives a RETRY block, also across a retraining. So when the first
+acknowledgement after the SYNC block leaves headers to replay, the port sends a
+RETRY block before the replay, whether the acknowledgement is good or bad.
 
 After a retraining asked for in TRAIN, the far end must expect sequence number
 0, as after a link reset. After one asked for in RECOVER, it must keep its
@@ -906,7 +914,7 @@ slave. Addresses are byte offsets in the 4 KB window.
      - EP_PROGRESS_LO
      - RW
      - 0x0
-     - progress word [31:0]
+     - progress word [31:0], bits [15:9] read 0
    * - 0x08C
      - EP_PROGRESS_HI
      - RW
@@ -1077,12 +1085,14 @@ transfer into the logic behind it.
        until blocks from the core reach it. Ports in RECOVER leave it after the
        link handshake.
    * - hclk
-     - ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is
-       zero. Transfers are ignored. The core domain carries on and all
-       registers keep their values. A transfer in flight is abandoned. If it
-       was a write, it takes effect entirely or not at all.
-     - The first transfer after ``hresetn`` rises completes normally, with
-       the usual response, though it may take extra wait states.
+     - The master keeps ``ahb_htrans`` at IDLE, as AHB-Lite requires.
+       ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is
+       zero. The core domain carries on and all registers keep their values.
+       A transfer in flight is abandoned. If it was a write, it takes effect
+       entirely or not at all.
+     - The first transfer after ``hresetn`` rises is served, with the usual
+       response, also when its address phase is in the first cycle after the
+       rise. It may take extra wait states.
 
 A reset asserted while another domain is already in reset adds nothing to the
 rows above. The lanes restart only when both the core and pipe domains are out

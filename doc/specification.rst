@@ -8,8 +8,8 @@ engine gives it headers and link commands. For each of the four root ports it
 decides what to send next, frames it into scrambled 128b/132b blocks, keeps
 each sent header until the far end acknowledges it, and replays headers when
 asked. Four PIPE transmit lanes carry the blocks out as 32-bit words. The block
-is built in ASAP7 as one flat level of about 50,000 cells and 10 SRAM macros,
-with a 900 MHz core clock.
+is built in ASAP7 as one flat level of about 97,000 cells (before scan) and 10
+SRAM macros, with a 900 MHz core clock.
 
 Each port must keep up with its 10 Gb/s line rate with all four running at
 once. A 132-bit block lasts 13.2 ns on the line, which is 11.88 cycles of the
@@ -132,8 +132,8 @@ entry, with its test enable on ``scan_en``.
 Interfaces between units
 ------------------------
 
-Each port has the same set of signals between ``txs_sched`` and its builder and
-hold queue. All are registered unless noted.
+Each port has the same set of signals between the shared units and its builder
+and hold queue. All are registered unless noted.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +160,18 @@ hold queue. All are registered unless noted.
      - builder to sched
      - The slot is empty. A data packet header may enter the slot (no payload
        in progress, or its last beat has been read).
-   * - ``alloc_ok``, ``port_up``
+   * - ``alloc_ok``
      - hold queue to sched
      - A header may be committed (free entry, a credit, port UP, no replay due
-       or running). The port counts as up.
+       or running).
+   * - ``port_up``
+     - hold queue to builder and ``txs_regs``
+     - The port is in UP.
+   * - ``header_waiting``
+     - ``txs_req_in`` to hold queue
+     - A header is held back only by the missing credit. It is valid, its
+       endpoint operation has returned, its payload is committed, and it is the
+       oldest of its endpoint.
    * - ``rd_req``, ``rd_addr[7:0]``
      - builder to dma_in, per class
      - Payload read request, held until granted.
@@ -180,11 +188,15 @@ hold queue. All are registered unless noted.
      - FIFO to builder
      - Write pointer minus the synchronized read pointer.
 
-The hold queue allocates on ``slot_load`` of kind 1 or 2 and returns nothing to
-the scheduler. The builder takes the sequence number from the hold queue. The
-``rx_`` inputs are registered once at the north edge and reach each hold queue
-as ``ack_valid``, ``ack_good``, ``ack_seq[3:0]`` and ``credit_valid``. Event
-pulses for the counters go to ``txs_regs``.
+The scheduler takes no ``port_up``. ``alloc_ok`` already includes it, and the
+builder holds a link command in the slot until the port can send it. The hold queue allocates on ``slot_load`` of kind
+1 or 2 and returns nothing to the scheduler. The builder takes the sequence
+number from the hold queue. The ``rx_`` inputs are decoded by port into four
+register sets at the north edge and reach each hold queue as ``ack_valid``,
+``ack_good``, ``ack_seq[3:0]`` and ``credit_valid``. ``link_up`` is registered
+per port at the west edge. Both therefore reach the hold queues one cycle after
+the pins, and the link handshake timings in the interface document include that
+cycle. Event pulses for the counters go to ``txs_regs``.
 
 
 Queues and room
@@ -227,7 +239,8 @@ Payload buffers
 ===============
 
 Each (port, class) has a 256-beat circular buffer in its own fakeram_256x128.
-``txs_dma_in`` keeps four pointers per buffer, each 9 bits with a wrap bit:
+``txs_dma_in`` keeps four pointers per buffer, each 10 bits and counting beats
+modulo 1024:
 
 * the write pointer, counting beats accepted,
 * the committed pointer, counting beats written into the SRAM,
@@ -236,9 +249,18 @@ Each (port, class) has a 256-beat circular buffer in its own fakeram_256x128.
 
 A data packet header is paired with its payload when it is enqueued. It gets
 ``start`` = the allocation pointer, and the allocation pointer advances by its
-beat count. The header is eligible for scheduling once ``committed - start >=
-beats`` (modulo 512), that is, once all its beats are in the SRAM. The
-beats held for the room bit are ``write - free``.
+beat count. Its payload is committed, that is, all its beats are in the SRAM,
+once the 10-bit difference ``committed - (start + beats)`` is zero or positive,
+so the test is the sign bit of that difference. The difference lies between
+-512 and +255. The end of a payload can be up to 512 beats ahead of the
+committed pointer (seven queued headers of 64 beats whose payloads are still to
+come, and this one), and up to 255 beats behind it, because the buffer holds
+256. Ten bits cover that range, and 9 would not. The beats held for the room
+bit are ``write - free``.
+
+The committed flag is kept per header-queue entry. In the cycle an entry is
+written the compare still sees the previous entry's end, so the write masks
+that result, and a payload that is already in is found a cycle later.
 
 Buffer size. Take one class of one port sending 1024-byte packets (64 beats,
 66 blocks, 871 ns each) back to back. While packet n is on the lane, packet
@@ -327,11 +349,12 @@ traffic.
 Scheduler
 =========
 
-``txs_sched`` has one decision unit per port. Each decides at most every
-second cycle, a compare stage followed by a commit stage, and together they
-own the decision register of edge 3 and load the slots at edge 4 (see Header
-path). A port needs a new slot entry at most once per block, so a decision
-every second cycle is ample.
+``txs_sched`` has one decision unit per port. Together they own the decision
+register of edge 3 and load the slots at edge 4 (see Header path). The
+builder's ``slot_free`` register falls only in the cycle after ``slot_load``,
+so the queue and slot state that a unit sees are stale for two cycles after a
+decision, and each port decides at most every third cycle. A port needs a new
+slot entry at most once per block, so this is ample.
 
 When its slot is free, a port's decision unit takes, in order of preference:
 
@@ -355,7 +378,9 @@ the packets of one endpoint keep their order.
 A data packet header is eligible when all its beats are committed, its
 endpoint-state operation has returned, and the builder reports ``dph_ok``. A
 header-only packet is eligible at once. Both kinds also need ``alloc_ok``. A
-request for a disabled port never reaches a queue.
+link command needs neither ``alloc_ok`` nor a credit. It is loaded whenever the
+slot is free and goes out while the port is in UP or REPLAY_WAIT. A request for
+a disabled port never reaches a queue.
 
 
 Endpoint state
@@ -565,9 +590,11 @@ Acknowledged entries retire from the oldest end, one per cycle. A retiring data
 packet header sends ``release(class, ring_idx)`` to ``txs_dma_in``. An
 acknowledged data packet header whose payload the builder is still reading
 waits until the builder has read its last beat, and the entries behind it wait
-with it. Without that, its beats could be freed and overwritten by the DMA
-engine while they were still being sent, because the far end may acknowledge a
-header before its payload has arrived.
+with it. Retirement also waits while the builder has a data packet header
+staged and has not yet read its first beat, since an acknowledgement can
+overtake a replayed header there. Without these waits, its beats could be freed
+and overwritten by the DMA engine while they were still being sent, because the
+far end may acknowledge a header before its payload has arrived.
 
 Replay
 ------
@@ -597,8 +624,9 @@ A timer counts core cycles in three cases:
 
 * in UP while entries are held, restarting at every acknowledgement and when
   the oldest held entry is sent (first or replayed),
-* in UP while the credit count is zero or below and a header waits in the
-  port's header queue, restarting at every acknowledgement and credit,
+* in UP while the credit count is zero or below and a header is held back
+  only by the missing credit (``header_waiting``), restarting at every
+  acknowledgement and, while no entry is held, at every credit,
 * in REPLAY_WAIT, held entries or not, counted from the SYNC block.
 
 When it reaches ACK_TIMEOUT (3000 cycles, 3.3 us, at reset), the timeout is
@@ -690,7 +718,8 @@ Far end
 The far end that the testbench models acknowledges good headers cumulatively
 after the round trip. It discards a header whose sequence number it has already
 received, together with its payload. After it sends a bad acknowledgement it
-discards headers until a RETRY block, and it treats a header whose number is
+discards headers, and it leaves that state only at a RETRY block, also across a
+retraining. It treats a header whose number is
 ahead of the one it expects (one before it was lost) like a corrupted one. It
 returns one credit for each header it receives, after the credit round trip
 (200 ns unless a run sets it otherwise). After each SYNC block it resets its
@@ -749,9 +778,12 @@ that the far end received, even if it is a duplicate. A good one with number s
 acknowledges the held entries up to s and replays the rest. If s is neither in
 the held window nor a duplicate, a protocol error is counted and all held
 entries are replayed. A bad one replays all held entries, after a RETRY block
-even if nothing is held. If a good one leaves nothing to replay, the port goes
-to UP without a RETRY block. Sequence numbers carry on across RECOVER and
-restart at 0 only in START.
+even if nothing is held. A good one that leaves entries to replay also starts
+the replay with a RETRY block. A far end that sent a bad acknowledgement just
+before the link went down keeps discarding after the retraining until it sees
+one, and without it the port would retrain forever. If a good one leaves
+nothing to replay, the port goes to UP without a RETRY block. Sequence numbers
+carry on across RECOVER and restart at 0 only in START.
 
 A fall of ``link_up`` or a pipe reset also sends a port in START or RESYNC to
 RECOVER. Entering RECOVER drops the header in the pending slot and a framed
@@ -932,6 +964,12 @@ Each domain sees the others' synchronized resets through a ``txs_sync``.
      - The bridge's core side completes or drops a transfer in flight, discards
        its result, and realigns its handshake.
 
+The bridge's synchronized reset ends two or three ``hclk`` edges after
+``hresetn`` rises, but a master may start its first transfer in the first
+cycle after the rise. So the bridge keeps the address phases of the last three
+reset edges, holds ``ahb_hreadyout`` low for them, and starts the transfer once
+its reset has ended. A master keeps HTRANS at IDLE while ``hresetn`` is low, so
+nothing else is taken.
 A FIFO restarts only when both sides are out of reset, each side's pointer
 being held at zero while the other side's synchronized reset is active. A core
 reset clears all port enables, so software must enable the ports again, and
@@ -953,10 +991,29 @@ LANE_CLOCK_ENABLE (reset value 1), carried into the pipe domain by a
 ``txs_sync`` without reset, so a lane's clock runs through a core reset. The
 shift constraints define no forwarded clock.
 
-There are 16 scan chains, split by domain so that no chain mixes clocks: about
-13 on ``core_clk``, 2 on ``pipe_clk`` and 1 on ``hclk``, each balanced to
-within 10% of the others of its domain. The falling-edge lane flops come first
-in their chains. The reset synchronizers stay out of the chains.
+There are 16 scan chains, split by domain so that no chain mixes clocks, and
+balanced to within 10% of the others of their domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Clock
+     - Chains
+     - Flops per chain (first placement)
+   * - ``core_clk``
+     - 13
+     - 1,965 or 1,966
+   * - ``pipe_clk``
+     - 2
+     - 439
+   * - ``hclk``
+     - 1
+     - 102
+
+The falling-edge lane flops come first in their chains. The reset synchronizers
+stay out of the chains. A scan hop longer than 25 um gets a buffer beside the
+flop that drives it, so that the long wire has a strong driver.
 
 
 Memories
@@ -1013,27 +1070,22 @@ bridge and the two endpoint SRAMs.
 Outline
 -------
 
-The outline is computed from the first synthesis. Its standard-cell area, with
-each flop counted at the size of the scan flop that will replace it, and the
-macros' 11,958 um2 are divided by the 53% starting utilization (standard cells
-and macros over the core area, the keep-out included). The core is a rectangle
-of 1.6 to 1, long side south, so its width is the square root of 1.6 times the
-area and its height the area over the width. The width is rounded to a multiple
-of 0.432 um (sites and M5 tracks) and the height to a multiple of 2.16 um (rows
-and M4 tracks), so that macros flush with the north edge land on track. The die
-is the core. A column is two macros and a channel wide,
+The outline is computed from the synthesized netlist. Its standard-cell area,
+with each flop counted at the size of the scan flop that will replace it, and
+the macros' 11,958 um2 are divided by the 53% starting utilization (standard
+cells and macros over the core area, the keep-out included). The core is a
+rectangle of 1.6 to 1, long side south, so its width is the square root of 1.6
+times the area and its height the area over the width. The width is rounded to
+a multiple of 0.432 um (sites and M5 tracks) and the height to a multiple of
+2.16 um (rows and M4 tracks), so that macros flush with the north edge land on
+track. The die adds a 2.16 um margin on each side, which keeps the outer rails
+and their vias inside it. A column is two macros and a channel wide,
 2 x 16.72 + 20 = 53.44 um. The west strip is at least 40 um wide and takes the
 rest of the width, until the rest would leave gaps of 14 um or more between
 the columns, which then take it instead.
 
-``HOLD_DEPTH`` is set at the same time. Each entry of depth costs 134 flops per
-port, 536 in all, so we take the depth from 4 to 8 that brings the cell count
-nearest 50,000. The first estimate was 18,000 flops and 9,500 um2 of cells
-without scan flops, the hold queues taking about 3,400 flops at depth 6 and the
-write buffers about 2,200.
-
-The figures from the first synthesis are to be filled in below from its run
-record. Until then, the first estimate stands beside them for comparison.
+The figures below come from the first synthesis and placement runs
+(runs/synth-1.rst, runs/place-5.rst), beside the first estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1042,39 +1094,93 @@ record. Until then, the first estimate stands beside them for comparison.
    * - Figure
      - Method
      - First estimate
-     - First synthesis
+     - First synthesis and placement
    * - Cell count
      - synthesis at ``HOLD_DEPTH`` 6, before scan
      - about 50,000
-     - to be filled
+     - 99,648
+   * - Flops
+     - the same
+     - 18,000
+     - 26,469
    * - ``HOLD_DEPTH``
      - 4 to 8, nearest 50,000 cells
      - 6
-     - to be filled
+     - 4
    * - Standard-cell area
-     - synthesis at the chosen depth, flops at scan-flop size
+     - synthesis, flops at scan-flop size
      - 9,500 um2 (without scan)
-     - to be filled
+     - 17,192 um2 (depth 6)
    * - Core area
      - (cells + 11,958 um2) / 0.53
      - 40,487 um2
-     - to be filled
+     - 55,000 um2 (55,130 um2 after rounding)
    * - Core width
      - sqrt(1.6 x area), to a multiple of 0.432 um
      - 254.448 um
-     - to be filled
+     - 296.78 um
    * - Core height
      - area / width, to a multiple of 2.16 um
      - 159.84 um
-     - to be filled
+     - 185.76 um (1.60 to 1)
+   * - Die
+     - core + 2 x 2.16 um each way
+     - none
+     - 301.10 x 190.08 um
+   * - Utilization
+     - (cells + macros) / core area
+     - 53%
+     - 52.9%
    * - West strip width
-     - width - 4 x 53.44 um
+     - at least 40 um
      - 40.7 um
-     - to be filled
+     - 40 um
+   * - Gap between columns
+     - (width - strip - 4 x 53.44 um) / 3
+     - none
+     - 14.3 um
    * - Rows below the payload SRAMs
      - height - 84.0 um
      - 75.8 um
-     - to be filled
+     - 101.76 um
+
+The first count, on the RTL as first integrated, is the one in the table. The
+later RTL was synthesized at three depths (yosys area of standard cells and
+macros, before scan). About 7,900 of the cells in each row are synthesis
+buffers that placement removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``HOLD_DEPTH``
+     - Cells
+     - Flops
+     - Area
+   * - 4
+     - 97,195
+     - 25,317
+     - 26,464 um2
+   * - 6
+     - 99,182
+     - 26,543
+     - 26,935 um2
+   * - 8
+     - 101,504
+     - 27,695
+     - 27,418 um2
+
+``HOLD_DEPTH`` is 4, the depth nearest the planned 50,000 cells. Every depth
+from 4 to 8 keeps line rate at the nominal round trip (see Depth against round
+trip). The count is about twice the plan, and the hold queues are not the
+cause, since each two entries of depth move it by only about 2,200 cells. The
+flops sit in the header queues of ``txs_req_in`` (about 7,000), in the write
+buffers, read capture registers and descriptor rings of ``txs_dma_in`` (about
+6,400), and in the builders and FIFOs.
+
+The outline was computed from the depth-6 netlist and placed at that depth.
+At depth 4 the cells are about 470 um2 smaller before scan, so the same outline
+holds them at about 52% utilization.
 
 Macros
 ------
@@ -1084,7 +1190,7 @@ orientation. Macros stay upright. In each column the asynchronous SRAM, on the
 west, is mirrored (MY) so that its pins face east into the channel, and the
 periodic SRAM is placed in R0 with its pins facing west. Port 0's column is the
 westmost. Neighbouring columns stand back to back, so macros either abut back
-to back or leave at least 14 um between them. Each macro carries a 2 um halo.
+to back with 14.3 um between them. Each macro carries a 2 um halo.
 The two endpoint SRAMs are stacked in the south-west corner of the west strip,
 mirrored so that their pins face the strip's logic rather than the west edge.
 
@@ -1092,8 +1198,9 @@ Keep-out
 --------
 
 A 35 x 35 um keep-out in the south-east corner is reserved for the PHY's PLL and
-supply filter. It takes no cells, pins or signal routes, so it carries a
-placement blockage and routing obstructions on M1 to M7. It takes about a third
+supply filter. It takes no cells, pins or routes, so it carries a hard
+placement blockage and obstructions on M1 to M9, which keep out signal routes
+and the supply mesh with its pins. It takes about a third
 of column 3's rows below the macros, so column 3 runs at about 60% density
 against about 50% in the others. To give column 3 what room there is, the
 macros stand flush with the north edge, so no nearly empty band is left above
@@ -1158,7 +1265,8 @@ cells an LVT tree comes to about 300 ps on this kit, and RVT buffers are about
 1.28 times slower (about 365 ps), so the trees use LVT clock buffers of x12 or
 stronger (BUFx12_ASAP7_75t_L, BUFx12f_ASAP7_75t_L, BUFx16f_ASAP7_75t_L,
 BUFx24_ASAP7_75t_L), named in an explicit list. Clock wires are estimated on
-M5 or above.
+M5 or above. The 300 ps estimate was made for the planned size, and the block
+has come out at about twice as many cells, so the first tree must confirm it.
 
 The SRAM clock pins are detached before tree synthesis, because the tree
 builder would otherwise give them a macro tree of their own. Joined to a leaf
@@ -1184,46 +1292,56 @@ Verification plan
 
 The specification, the interface document and a reference model
 (``tb/txs_ref_model.sv``) come before the RTL. The self-checking top-level
-testbench is written from the two documents by someone other than the RTL's
-author. It checks each lane's block stream against the reference model and
-checks all register and port rules. It has at most twelve runs, selected by
-plusargs, which take under 40 s together with Verilator. Each run ends with
+testbench (``tb/txs_tb.sv``) is written from the two documents. It checks each
+lane's block stream against the reference model and checks all register and
+port rules. It has eleven runs, selected by plusargs, which must take under
+40 s together with Verilator (about 17 s at present). Each run ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
    * - Run
      - What it does
-   * - ``test=workload``
+   * - ``+test=workload``
      - All four ports saturated with 64-byte data packets mixed with link
        commands and with periodic and asynchronous traffic, at the nominal
        200 ns round trip and all clocks at their signed-off periods. Prints
        ``FIGURE cycles_per_block N``, the core cycles per non-idle block on the
        slowest port, over a window that starts once all ports are saturated.
        The goal is at most 11.9. It also records the activity for power.
-   * - ``test=slow_ack``
+   * - ``+test=slow_ack``
      - Acknowledgements at a 600 ns round trip, credits at 200 ns. The rate
        must follow the table in Depth against round trip for the chosen depth,
        with nothing lost or reordered.
-   * - ``test=review``
-     - One case for each row of the design review that names it.
-   * - ``test=reset``
-     - Each domain reset alone in mid-traffic, and a transfer or access in the
-       first cycle after each reset ends.
-   * - ``test=registers``
+   * - ``+test=reset +domain=core``
+     - A core reset in mid-traffic under connected far ends, AHB transfers
+       during it, the first transfer after it, and the enable and retraining
+       of all ports.
+   * - ``+test=reset +domain=pipe``
+     - A pipe reset in mid-traffic, the lanes' first block after it, and the
+       recovery of all ports.
+   * - ``+test=reset +domain=hclk``
+     - An AHB reset with transfers in flight, and a transfer in the first
+       cycle after ``hresetn`` rises.
+   * - ``+test=registers``
      - Reset values, access types, word-only accesses and ERROR responses,
-       unmapped addresses, counter saturation and clearing, endpoint commands.
-   * - ``test=format``
+       unmapped and unaligned addresses, counter saturation and clearing,
+       endpoint commands.
+   * - ``+test=format``
      - Block format, CRCs and scrambler, header-only packets and link commands
        inside 1024-byte payloads, END with abort.
-   * - ``test=schedule``
+   * - ``+test=schedule``
      - Deadline and weighted round-robin order, order within an endpoint,
        endpoint-state updates.
-   * - ``test=link``
+   * - ``+test=link``
      - All port link states, timeouts, recovery and replay after
        REPLAY_WAIT, link commands during replays.
+   * - ``+test=review``
+     - One case for each row of the design review that names it.
+   * - ``+test=murphi``
+     - The counterexamples of the message model, one case each.
 
 The names of the cases that cover each review finding are kept in the design
 review.
@@ -1251,14 +1369,36 @@ counterexample is also a testbench case.
 Other checks
 ------------
 
-* A scan shift simulation through all chains, which also checks that each
-  ``pipeN_tx_clk`` stays low in shift.
-* A short four-state simulation (Icarus) in which no control output is unknown
-  after reset.
-* The insertion delay and skew script after the tree and after routing.
-* The SLVT share after each stage.
-* A floorplan check in CI on the placed design (utilization, keep-out, pin
-  sides, macro orientation, chains, routing layers) and the placed density per
-  column.
-* The per-lane pin window report at SS and FF.
-* The ``signoff`` command, configured in ``signoff/``, for everything else.
+The flow and our own scripts check what the testbench cannot see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - What it does
+   * - ``scripts/scan_shift_sim``
+     - Scan shift simulation of the placed netlist through all 16 chains. It
+       also checks that each ``pipeN_tx_clk`` stays low in shift.
+   * - ``scripts/xcheck``
+     - Four-state simulation (Icarus) of the RTL and of the synthesized
+       netlist, in which no control output is unknown after reset.
+   * - ``scripts/utilization.tcl``
+     - Utilization at the floorplan, standard cells and macros over the core,
+       the keep-out included.
+   * - ``scripts/vt_share.tcl``
+     - SLVT share of the standard cells after each stage.
+   * - ``scripts/clock_tree_report.tcl``
+     - Insertion delay and skew of ``core_clk`` and ``pipe_clk`` over all clock
+       pins, macros included, after the tree and after routing.
+   * - ``scripts/lane_window.tcl``
+     - Each lane's data against its forwarded clock's falling edge at the
+       pins, at SS and FF.
+   * - ``flow/check_floorplan.tcl``
+     - Utilization, outline, keep-out, macro placement and orientation, pin
+       sides, routing layers and scan chains on the floorplan and placed
+       databases (``make check-floorplan``).
+
+The ``signoff`` command, configured in ``signoff/``, checks everything else.
+The block is one flat level with no hierarchy, so timing across a hierarchy
+does not apply.

@@ -1,0 +1,82 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS with scan flops, 5% OCV on cells and
+nets (10% on the SRAMs) and the specification's uncertainty; before the clock tree the clocks are ideal,
+so hold is not judged and the lane outputs lack their forwarded-clock delay. Area is the synthesized
+standard-cell and macro area from yosys. No run has reached the clock tree, routing or DRC yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Stage reached
+     - core_clk WNS (ps)
+     - core_clk TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - working tree after 93bdb7e, HOLD_DEPTH 6
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,967 (99,648 cells)
+     - `synth-1 <synth-1.rst>`_
+   * - place-1
+     - working tree after 93bdb7e, HOLD_DEPTH 6
+     - detailed placement
+     - -107.7
+     - -1,990
+     - not judged
+     - none at global placement end
+     - not run
+     - 26,967
+     - `place-1 <place-1.rst>`_
+   * - place-2
+     - same RTL, pins and lane constraints revised
+     - detailed placement
+     - -104.2
+     - -5,669
+     - not judged
+     - none
+     - not run
+     - 26,967
+     - table only
+   * - place-3
+     - same RTL, crossing bounds revised
+     - detailed placement
+     - -96.6
+     - -2,644
+     - not judged
+     - none
+     - not run
+     - 26,967
+     - table only
+   * - place-4
+     - RTL of 3014c40, HOLD_DEPTH 6
+     - detailed placement
+     - -35.3
+     - -51.0
+     - not judged
+     - none
+     - not run
+     - 26,935 (99,182 cells)
+     - `place-5 <place-5.rst>`_
+   * - place-5
+     - RTL of 3014c40, flow of e19ac47, HOLD_DEPTH 6
+     - detailed placement
+     - -25.0
+     - -48.1
+     - not judged
+     - none (a trial global route: 0 overflow, 16% of resources)
+     - not run
+     - 26,935
+     - `place-5 <place-5.rst>`_

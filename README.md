@@ -1,0 +1,90 @@
+# fayette-txs
+
+`txs` is the transmit packet scheduler of a four-port USB 3.2 Gen 2 host controller. It takes
+payloads from the DMA engine and headers and link commands from the protocol engine, decides what
+each root port sends next, frames it into scrambled 128b/132b blocks, holds every header until the
+far end acknowledges it, and hands the blocks to four PIPE transmit lanes. It is one flat level in
+ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
+[doc/specification.rst](doc/specification.rst), its ports and registers in
+[doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
+
+![Placed design, run place-5](runs/img/place-5.png)
+
+The block is **not signed off**: no run has yet gone past placement, and signing off needs a whole
+`signoff run signoff/txs.toml` that ends in SIGNOFF PASS. The state below is that of the commit
+that carries this file.
+
+## Targets
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core_clk setup, SS | 900 MHz, no violation | WNS -25.0 ps after placement, ideal clocks | [place-5](runs/place-5.rst) |
+| pipe_clk setup, SS | 312.5 MHz | WNS +747 ps after placement | [place-5](runs/place-5.rst) |
+| hclk setup, SS | 500 MHz | WNS +583 ps after placement | [place-5](runs/place-5.rst) |
+| Hold, SS and FF, both modes | no violation | not judged (no clock tree) | none |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | -14 to -34 ps after placement, before the forwarded-clock delay | [place-5](runs/place-5.rst) |
+| Insertion delay and skew | 350 ps and 80 ps | not measured (no clock tree) | none |
+| SLVT share | at most 28% | 0.1% after placement | [place-5](runs/place-5.rst) |
+| Static IR drop per rail | at most 3% | not run | none |
+| Line rate, bench_cycles_per_block | at most 11.9 | see the bench section below | test=workload |
+| Cells | about 50,000 | 97,195 at HOLD_DEPTH 4, before scan | [synth-1](runs/synth-1.rst) |
+| Utilization | 53% at the floorplan | 52.9% (core 296.78 x 185.76 um) | [place-5](runs/place-5.rst) |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | sign-off coverage, commit 3014c40 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | sign-off mutants, commit 3014c40 |
+
+Closed at this commit: the whole RTL at full size, the eleven bench runs passing on it, both Murphi
+models, constraints for both modes, and the flow through detailed placement within 5% of every
+period. Open: the clock tree, routing, GDS and every sign-off check after placement; the mutant
+score; the size against the plan's estimate. Each open sign-off item is listed in
+[signoff/pending](signoff/pending).
+
+## Testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run signoff/txs.toml --only lock,design,bench,mutants` beside the flow through
+detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`) and
+`signoff run --early` on the placed database (`make early`). The flow stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It takes
+about 35 minutes on 15 cores. Stages are redone when the content of their inputs changes.
+
+Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
+outside CI, with Debian's rumur), `make synth`, `make floorplan`, `make place`, and `make -k checks`
+for the project's own checks below.
+
+The testbench (`tb/`) checks every lane's block stream against the reference model in
+`tb/txs_ref_model.sv`: it descrambles and decodes each block, checks CRC-16, CRC-5 and CRC-32,
+per-endpoint order, sequence numbers and replay, and drains everything at the end. Its eleven runs
+take about 20 seconds together.
+
+## Own checks
+
+Sign-off does not trace scan chains, look for unknown outputs, or measure the trees, the
+threshold-voltage mix, the floorplan utilization or the lane pin window, so short scripts in
+`scripts/` do. Each exits non-zero when its figure misses, and also when it cannot run: a missing
+database or report, an unparsed line, or a tool that crashes or times out. Each was seen failing
+once on a deliberately broken copy.
+
+| Target | What it checks | Database |
+|---|---|---|
+| `scan-shift-sim` | Shift mode simulation of the placed netlist through all 16 chains, each pattern arriving after exactly its chain's length; every `pipeN_tx_clk` stays low | `3_place.odb` |
+| `xcheck` | Four-state Icarus run of the RTL and the synthesized netlist: no control output unknown after reset | RTL, `1_2_yosys.v` |
+| `utilization` | Standard cells and macros over the core at the floorplan, 50% to 56% | `2_floorplan.odb` |
+| `vt-share` | SLVT share of standard cells, at most 28% | `3_place.odb` |
+| `clock-tree-report` | Insertion delay (350 ps) and skew (80 ps) of core_clk and pipe_clk at SS over every sink, SRAM clock pins included | `4_cts.odb` |
+| `lane-window` | Each lane's data against the falling edge of its forwarded clock at the pins, within +154/-240 ps, at SS and FF | `6_final.odb` |
+
+`clock-tree-report` and `lane-window` fail at this commit because no tree has been built.
+`flow/check_floorplan.tcl` holds the placed design to the floorplan and scan targets (utilization,
+keep-out, pin sides, macro orientation, chains, routing layers).
+
+The block is one flat level, so timing across a hierarchy does not apply.
+
+## Tools
+
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the
+ASAP7 platform, yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, and
+Debian's rumur for the models. Nothing from the kit is copied into the repository; the macro model
+of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an empty stub.
