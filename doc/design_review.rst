@@ -75,7 +75,8 @@ covers it passes, and open otherwise, with the reason given.
        Specification, section Depth against round trip.
      - ``+test=workload`` (``FIGURE cycles_per_block``) and
        ``+test=slow_ack``
-     - open: both runs pass, but the workload figure is under investigation
+     - closed: both runs pass at HOLD_DEPTH 4, the workload at 11.881 cycles
+       per block on every port
    * - R5
      - An ASAP7 ICG passes the clock whenever its test enable is high, so with
        ``scan_en`` on all gates the forwarded clocks toggle at 100 MHz in

@@ -26,7 +26,7 @@ that carries this file.
 | Insertion delay and skew | 350 ps and 80 ps | not measured (no clock tree) | none |
 | SLVT share | at most 28% | 0.1% after placement | [place-5](runs/place-5.rst) |
 | Static IR drop per rail | at most 3% | not run | none |
-| Line rate, bench_cycles_per_block | at most 11.9 | see the bench section below | test=workload |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | test=workload, commit 93c0e72 |
 | Cells | about 50,000 | 97,195 at HOLD_DEPTH 4, before scan | [synth-1](runs/synth-1.rst) |
 | Utilization | 53% at the floorplan | 52.9% (core 296.78 x 185.76 um) | [place-5](runs/place-5.rst) |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | sign-off coverage, commit 3014c40 |
