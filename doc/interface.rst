@@ -482,9 +482,11 @@ has been sent in full.
 
 The header room bit also guards the port's two descriptor rings, which hold
 32 data packet headers per class from their arrival until their beats are
-freed. It is low when the header queue or either ring has fewer than 5 free
-places, each request in flight counting against the queue and both rings. The
-rings matter only when many short packets of one class are acknowledged out of
+freed. It is low when the header queue has fewer than 5 free places, or when
+either ring had fewer than 6 at the previous edge, each request in flight
+counting against the queue and both rings. The ring is judged a cycle late with
+one more place kept, which is safe because a ring fills by at most one place a
+cycle, and keeps the ring arithmetic off the room bit's path. The rings matter only when many short packets of one class are acknowledged out of
 order behind an older one (see the specification, section Descriptor rings).
 
 The engine may transfer to a destination at any edge at which it finds its room

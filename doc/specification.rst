@@ -339,9 +339,11 @@ its hold queue, 17 at most. Entries that are done but wait behind an older one
 that is not are not bounded by that count. With many short packets of one
 endpoint sent ahead of an older one of another endpoint (a high weight, or an
 earlier deadline), they could fill any ring. So the header room bit of a port
-also falls when either of its rings has fewer than 5 free entries, counting
-each request in flight against both rings (see the interface document, section
-Room bits). The older packet is already queued, so it is still sent, and its
+also falls when either of its rings had fewer than 6 free entries at the
+previous edge, counting each request in flight against both rings (see the
+interface document, section Room bits). Judging the ring a cycle late with one
+more place kept is safe, since a ring fills by at most one place a cycle, and
+it takes the pairing arithmetic off the room bit's path (run place-6). The older packet is already queued, so it is still sent, and its
 release frees the ring. 32 entries leave the room bit high in all ordinary
 traffic.
 

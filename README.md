@@ -30,13 +30,22 @@ that carries this file.
 | Cells | about 50,000 | 97,195 at HOLD_DEPTH 4, before scan | [synth-1](runs/synth-1.rst) |
 | Utilization | 53% at the floorplan | 52.9% (core 296.78 x 185.76 um) | [place-5](runs/place-5.rst) |
 | Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | sign-off coverage, commit 3014c40 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 16 of 20 | sign-off mutants, commit 3014c40 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (eight survivors listed below) | sign-off mutants, commit 93c0e72 |
 
-Closed at this commit: the whole RTL at full size, the eleven bench runs passing on it, both Murphi
-models, constraints for both modes, and the flow through detailed placement within 5% of every
-period. Open: the clock tree, routing, GDS and every sign-off check after placement; the mutant
-score; the size against the plan's estimate. Each open sign-off item is listed in
-[signoff/pending](signoff/pending).
+Closed at this commit: the whole RTL at full size, the eleven bench runs passing on it with the
+workload at 11.881 cycles per block, coverage and mutants above their bars, both Murphi models,
+constraints for both modes, and the flow through detailed placement within 5% of every period.
+Open: the clock tree, routing, GDS and every sign-off check after placement, which have not been
+run, so nothing is listed in `signoff/pending` yet; the size against the plan's estimate of 50,000
+cells.
+
+Known weaknesses. Eight mutants survive the bench: the reset of a hold queue's head pointer
+(`txs_hold_queue.sv:304`), the port compare of the discard logic (`txs_req_in.sv:234`), the
+scheduler's header pick, round-robin count and deadline-rank terms (`txs_sched.sv:223-225, 287,
+406`), and a buffer-enable condition of the descriptor-ring retirement (`txs_dma_in.sv:187`). They
+need better tests. The bench cannot read `HOLD_DEPTH`, so the slow-acknowledgement run infers it
+from the headers in flight. Deadlines are never taken through their 16-bit wrap, and round robin is
+tried with two endpoints per port.
 
 ## Testing
 
