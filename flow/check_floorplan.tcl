@@ -359,6 +359,22 @@ dict for {root count} $expected {
   }
 }
 
+# Supplies: every supply pin of every instance, macros included, on a supply net of its kind
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+check {![llength $unconnected]} "every supply pin on its supply net [lrange $unconnected 0 4]"
+
 if {$failures} {
   puts "$failures floorplan or scan checks failed"
   exit 1

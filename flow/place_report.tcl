@@ -1,3 +1,6 @@
+# Supplies of the buffers that placement repair added, which the flow leaves unconnected
+global_connect
+
 # Setup timing per clock at the slow corner after detailed placement, with the worst paths
 
 estimate_parasitics -placement
