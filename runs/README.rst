@@ -80,3 +80,13 @@ standard-cell and macro area from yosys. No run has reached the clock tree, rout
      - not run
      - 26,935
      - `place-5 <place-5.rst>`_
+   * - place-6
+     - e19ac47, HOLD_DEPTH 4, clean clone
+     - detailed placement
+     - -58.3
+     - -94.0
+     - not judged
+     - none
+     - not run
+     - 26,463 (97,034 cells)
+     - `place-6 <place-6.rst>`_

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 place-5: placement after the RTL path fixes
-==========================================
+===========================================
 
 RTL of commit 3014c40 at HOLD_DEPTH 6, flow of commit e19ac47, `make place` with 8 threads. The core
 is 296.78 by 185.76 um at 52.9% utilization, the eight payload SRAMs flush with the north edge in
