@@ -90,3 +90,13 @@ standard-cell and macro area from yosys. No run has reached the clock tree, rout
      - not run
      - 26,463 (97,034 cells)
      - `place-6 <place-6.rst>`_
+   * - place-7
+     - 5894268, HOLD_DEPTH 4, clean clone by CI's script
+     - detailed placement
+     - +3.4
+     - 0.0
+     - not judged
+     - none
+     - not run
+     - 26,436 (96,611 cells)
+     - `place-7 <place-7.rst>`_

@@ -8,7 +8,7 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-![Placed design, run place-5](runs/img/place-5.png)
+![Placed design, run place-7](runs/img/place-7.png)
 
 The block is **not signed off**: no run has yet gone past placement, and signing off needs a whole
 `signoff run signoff/txs.toml` that ends in SIGNOFF PASS. The state below is that of the commit
@@ -18,18 +18,18 @@ that carries this file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | WNS -25.0 ps after placement, ideal clocks | [place-5](runs/place-5.rst) |
-| pipe_clk setup, SS | 312.5 MHz | WNS +747 ps after placement | [place-5](runs/place-5.rst) |
-| hclk setup, SS | 500 MHz | WNS +583 ps after placement | [place-5](runs/place-5.rst) |
+| core_clk setup, SS | 900 MHz, no violation | WNS +3.4 ps after placement, ideal clocks | [place-7](runs/place-7.rst) |
+| pipe_clk setup, SS | 312.5 MHz | WNS +841 ps after placement | [place-7](runs/place-7.rst) |
+| hclk setup, SS | 500 MHz | WNS +543 ps after placement | [place-7](runs/place-7.rst) |
 | Hold, SS and FF, both modes | no violation | not judged (no clock tree) | none |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | -14 to -34 ps after placement, before the forwarded-clock delay | [place-5](runs/place-5.rst) |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | -12 to -27 ps after placement, before the forwarded-clock delay | [place-7](runs/place-7.rst) |
 | Insertion delay and skew | 350 ps and 80 ps | not measured (no clock tree) | none |
-| SLVT share | at most 28% | 0.1% after placement | [place-5](runs/place-5.rst) |
+| SLVT share | at most 28% | 0.2% after placement (`make vt-share`) | [place-7](runs/place-7.rst) |
 | Static IR drop per rail | at most 3% | not run | none |
 | Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | test=workload, commit 93c0e72 |
-| Cells | about 50,000 | 97,195 at HOLD_DEPTH 4, before scan | [synth-1](runs/synth-1.rst) |
-| Utilization | 53% at the floorplan | 52.9% (core 296.78 x 185.76 um) | [place-5](runs/place-5.rst) |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | sign-off coverage, commit 3014c40 |
+| Cells | about 50,000 | 96,611 at HOLD_DEPTH 4, before scan | [place-7](runs/place-7.rst), [synth-1](runs/synth-1.rst) |
+| Utilization | 53% at the floorplan | 52.9% (core 293.8 x 183.6 um) | [place-7](runs/place-7.rst) |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | sign-off coverage, commit 3014c40 (not in CI yet) |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (eight survivors listed below) | sign-off mutants, commit 93c0e72 |
 
 Closed at this commit: the whole RTL at full size, the eleven bench runs passing on it with the
@@ -57,7 +57,7 @@ It runs `signoff run signoff/txs.toml --only lock,design,bench,mutants` beside t
 detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`) and
 `signoff run --early` on the placed database (`make early`). The flow stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It takes
-about 35 minutes on 15 cores. Stages are redone when the content of their inputs changes.
+about 28 minutes on 15 cores (run place-7). Stages are redone when the content of their inputs changes.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), `make synth`, `make floorplan`, `make place`, and `make -k checks`
