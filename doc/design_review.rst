@@ -87,7 +87,8 @@ covers it passes, and open otherwise, with the reason given.
        constraints. Specification, section Modes.
      - ``scripts/scan_shift_sim``, which asserts that each ``pipeN_tx_clk``
        stays low in shift
-     - open: runs on the next placed database
+     - closed: passed on the placed database of runs/place-7.rst, all 16
+       chains with no wrong bit and no forwarded-clock edge in shift
    * - R6
      - A DMA beat waits in its column register behind a builder read, and the
        next beat, already accepted, has nowhere to go. ``dma_wr_ready`` would

@@ -41,4 +41,11 @@ for want of the forwarded-clock delay, which the clock tree stage has to supply;
 sit west of the keep-out, misses most. The floorplan check passed, with the new supply test, and so
 did the early sign-off check.
 
+The scan shift simulation (``scripts/scan_shift_sim``, 6 threads, 110 s) passed on this database:
+every chain shifted its pattern after exactly its length, and no forwarded clock changed in shift::
+
+    chain 15: length 102, 2032 bits checked, 0 wrong
+    forwarded clock changes in shift: 0
+    SCAN PASS
+
 Not run: the clock tree, routing and every check after placement.
