@@ -76,3 +76,51 @@ check-floorplan: $(FLOW_STAMPS)/place.done
 
 early: $(FLOW_STAMPS)/place.done
 	signoff run signoff/txs.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
+
+# Clock tree, routing and GDS, configured by flow/backend.mk on top of flow/config.mk
+ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
+  flow/stage_report.tcl
+GRT_INPUTS   = flow/backend.mk flow/lane_clock.tcl flow/clock_nets.tcl flow/route_report.tcl \
+  flow/stage_report.tcl
+ROUTE_INPUTS = flow/backend.mk
+FINAL_INPUTS = flow/backend.mk flow/final_prepare.tcl flow/image.tcl
+
+$(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/place.hash $(CTS_INPUTS),)
+
+$(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/cts.hash $(GRT_INPUTS),)
+
+$(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/grt.hash $(ROUTE_INPUTS),)
+
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/route.hash $(FINAL_INPUTS),)
+
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
+	$(ORFS_BACKEND) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
+	$(ORFS_BACKEND) do-grt
+	touch $@
+
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+	$(ORFS_BACKEND) do-finish do-gds
+	ODB=$(FLOW_RESULTS)/6_final.odb IMAGE=$(FLOW_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl
+	touch $@
+
+.PHONY: cts grt route final
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+final: $(FLOW_STAMPS)/final.done

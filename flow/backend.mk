@@ -1,0 +1,28 @@
+# ORFS configuration of txs from the clock tree on. The stages up to placement read config.mk alone.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# LVT buffers of x12 and up. The SRAM clock pins are detached before the tree and given their own
+# buffers after it, and repair runs once the constraints have been read again with the tree built.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export TXS_SDC_FILE           = $(PROJECT_HOME)/constraints/txs_func.sdc
+
+# Lane clusters, with delay cells on each forwarded clock
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_clock.tcl
+
+# Routing on M2 to M7. M8 and M9 carry only the grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Timing is repaired after the tree and by ECO on the routed database, not after global routing,
+# whose repair moves cells that detailed routing may then find without pin access (DRT-9419).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_report.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
+export SKIP_REPORT_METRICS  = 1
