@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 
 SIGNOFF = signoff run signoff/txs.toml
 
@@ -16,7 +17,21 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+
+# The whole level from its sources to GDS, the whole sign-off in both modes at every corner, and the
+# project's own checks on the routed database. It takes hours and runs outside CI. Every step runs
+# even after one fails, and the target fails when any did.
+signoff:
+	mkdir -p build
+	status=0; \
+	$(MAKE) --no-print-directory final || status=1; \
+	$(SIGNOFF) --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory -k checks SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  VT_SHARE_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_TREE_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	echo "signoff: make signoff ended with status $$status"; \
+	exit $$status
 
 # Continuous integration: the bench and its mutants beside the flow through placement
 ci:

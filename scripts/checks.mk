@@ -7,6 +7,7 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 # Databases read by the checks, each of which can be pointed at another stage from the command line
 UTILIZATION_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 VT_SHARE_ODB    ?= $(FLOW_RESULTS)/3_place.odb
+SCAN_ODB        ?= $(FLOW_RESULTS)/3_place.odb
 CLOCK_TREE_ODB  ?= $(FLOW_RESULTS)/4_cts.odb
 LANE_WINDOW_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
@@ -15,7 +16,7 @@ LANE_WINDOW_ODB ?= $(FLOW_RESULTS)/6_final.odb
 checks: scan-shift-sim xcheck utilization vt-share clock-tree-report lane-window
 
 scan-shift-sim: $(FLOW_STAMPS)/place.done
-	scripts/scan_shift_sim --odb $(FLOW_RESULTS)/3_place.odb --chains $(FLOW_REPORTS)/scan_chains.rpt \
+	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(FLOW_REPORTS)/scan_chains.rpt \
 	  --work $(CHECKS_WORK)/scan --threads $(CHECKS_THREADS)
 
 xcheck: $(FLOW_STAMPS)/netlist.done
