@@ -1088,8 +1088,13 @@ transfer into the logic behind it.
        link handshake.
    * - hclk
      - The master keeps ``ahb_htrans`` at IDLE, as AHB-Lite requires.
-       ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is
-       zero. The core domain carries on and all registers keep their values.
+       After the fifth ``hclk`` edge of the reset, ``ahb_hreadyout`` is high,
+       ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero. Before that the
+       outputs may still show the state from before the reset, or from
+       power-up: the reset reaches the synchronizer at the first edge and the
+       bridge's registers at the second, the three-edge address history that
+       holds ``ahb_hreadyout`` low is known after the fourth, and
+       ``ahb_hreadyout`` follows it at the fifth. The core domain carries on and all registers keep their values.
        A transfer in flight is abandoned. If it was a write, it takes effect
        entirely or not at all.
      - The first transfer after ``hresetn`` rises is served, with the usual

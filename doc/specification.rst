@@ -1297,7 +1297,7 @@ The specification, the interface document and a reference model
 testbench (``tb/txs_tb.sv``) is written from the two documents. It checks each
 lane's block stream against the reference model and checks all register and
 port rules. It has eleven runs, selected by plusargs, which must take under
-40 s together with Verilator (about 17 s at present). Each run ends with
+40 s together with Verilator (about 22 s at present). Each run ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
 
 .. list-table::
@@ -1330,13 +1330,19 @@ port rules. It has eleven runs, selected by plusargs, which must take under
    * - ``+test=registers``
      - Reset values, access types, word-only accesses and ERROR responses,
        unmapped and unaligned addresses, counter saturation and clearing,
-       endpoint commands.
+       endpoint commands, and discards of every kind counted on the port they
+       name.
    * - ``+test=format``
      - Block format, CRCs and scrambler, header-only packets and link commands
-       inside 1024-byte payloads, END with abort.
+       inside 1024-byte payloads, END with abort, a full header queue with
+       header-only packets at both ends inserted oldest first into a payload,
+       and the 252 beats that an idle payload buffer takes after a flush
+       before its room bit falls.
    * - ``+test=schedule``
-     - Deadline and weighted round-robin order, order within an endpoint,
-       endpoint-state updates.
+     - Deadline and weighted round-robin order (weights 0 to 3, each first
+       turn exactly weight plus one packets), order within an endpoint,
+       endpoint-state updates, and two rounds of a full queue of periodic
+       headers whose deadlines rise and then fall with arrival.
    * - ``+test=link``
      - All port link states, timeouts, recovery and replay after
        REPLAY_WAIT, link commands during replays.
