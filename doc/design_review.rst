@@ -120,7 +120,9 @@ covers it passes, and open otherwise, with the reason given.
        estimated on M5 or above. Specification, section Clock trees.
      - ``scripts/clock_tree_report.tcl`` after the tree and after routing,
        sign-off timing
-     - open: no clock tree has been built yet
+     - open: the LVT tree of run cts-1 has 643 ps of insertion delay and
+       184 ps of skew on ``core_clk``, because the tree builder balances the
+       ungated registers against the 150 gated branches with delay buffers
    * - R9
      - An SRAM clock pin joined to a leaf 65 um away after tree synthesis
        arrives about 55 ps late with about 84 ps of slew, over the 60 ps
@@ -130,7 +132,9 @@ covers it passes, and open otherwise, with the reason given.
        balanced with ``insert_buffer -load_pins``, and macro pins counted in
        the skew script. Specification, section Clock trees.
      - ``scripts/clock_tree_report.tcl``, sign-off timing (clock slew)
-     - open: no clock tree has been built yet
+     - open: each SRAM gets its own buffer one level above its capture
+       leaf (run cts-1, ``flow/cts_finish.tcl``), but the tree as a whole
+       misses its skew target (R8)
    * - R10
      - The lane window at the pins is +154/-240 ps around the forwarded clock's
        falling edge, not 250 ps either way, and the launch flop already lags
@@ -141,7 +145,9 @@ covers it passes, and open otherwise, with the reason given.
        cluster on one leaf. Specification, section Lane timing.
      - ``scripts/lane_window.tcl`` at SS and FF, sign-off timing (output
        setup and hold per lane)
-     - open: no clock tree has been built yet
+     - open: each lane's gate joins its launch flops' leaf and takes a
+       delay chain of 3 or 4 cells before global routing
+       (``flow/lane_clock.tcl``); the routed figures are in the runs table
    * - R11
      - The keep-out leaves column 3 about 84% full after scan and the clock
        tree, while a 14 um band along the north edge holds almost nothing.

@@ -114,10 +114,15 @@ cells, pins or signal routes of the block.
 Power
 =====
 
-The block's supply pins are on its M8 and M9 mesh. Its own static IR drop is
-held under 3% per rail at SS, counting 5 mW for each payload SRAM and 2 mW for
-each endpoint SRAM. The drop in the chip's grid adds to the block's, so the
-chip's budget must leave room for it.
+The block's supply pins are on its M8 and M9 mesh, whose M9 straps run north to
+south 21.6 um apart, VDD and VSS alternating. Its own static IR drop is held
+under 3% per rail at SS, counting 5 mW for each payload SRAM and 2 mW for each
+endpoint SRAM. The figure assumes that the chip feeds each rail on its M9
+straps at points about 45 um apart: on every second strap of the rail (43.2 um
+apart), at 40, 85, 130 and 175 um from the south edge, 28 points a rail, with
+VSS on the straps between VDD's. The sign-off configuration lists these points.
+A sparser feed raises the drop. The drop in the chip's grid adds to the
+block's, so the chip's budget must leave room for it.
 
 
 Hand-off views
@@ -136,11 +141,15 @@ The Makefile builds these views from the final routed database.
    * - LEF
      - Abstract with the outline, pins, the keep-out and routing blockages.
    * - Liberty
-     - Timing abstract at SS and FF, in the functional mode.
+     - Timing abstract at SS and FF, in the functional mode, each written in a
+       session with only its own corner loaded. The clock ports are undriven
+       in it, and the forwarded clocks must be defined again on the
+       ``pipeN_tx_clk`` pins at the chip level.
    * - Netlist
      - The scan-inserted Verilog netlist.
    * - SPEF
-     - Parasitics extracted from the routed block.
+     - Parasitics extracted from the routed block (one extraction corner, so the
+       SS and FF files are equal).
    * - SDC
      - Constraints for ``func`` and for ``shift``.
    * - Pin window report

@@ -46,8 +46,38 @@ repair's buffer limit and left 3,052 endpoints. The lane outputs miss setup by 1
 because the lane clock gates still hang near the root; the lane stage before global routing moves
 them (cts-2 and route-1).
 
-A trial with a BUFx12 at each clock port, so that the BUFx2 driver sees a short net, made it worse:
-the builder then added 831 delay buffers and pipe_clk skew rose to 493 ps. It was not kept.
+Trials on the same placed database, the tree alone with no repair or legalization (SS, no OCV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree builder setting
+     - core_clk insertion (ps)
+     - core_clk skew (ps)
+     - pipe_clk skew (ps)
+   * - as in the flow
+     - 632
+     - 135
+     - 115
+   * - ``-balance_levels``
+     - 632
+     - 135
+     - 115
+   * - clusters of 10 sinks within 20 um
+     - 652
+     - 176
+     - 83
+   * - ``-no_insertion_delay``
+     - 576
+     - 219
+     - 112
+   * - a BUFx12 at each clock port
+     - (831 delay buffers added)
+     - n/a
+     - 493
+
+None is kept. The 135 ps of the flow's own setting rises to 184 ps once the SRAM buffers join and
+detailed placement moves the leaves' loads.
 
 Fix for the next run: hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
 platform bars. Still open: the tree's insertion delay and skew, which need the gated branches

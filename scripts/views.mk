@@ -20,9 +20,15 @@ views: $(FLOW_STAMPS)/final.done
 	test -s $(VIEWS_GDS)
 	cp $(VIEWS_GDS) $(VIEWS_WORK)/txs.gds
 	cp constraints/txs_func.sdc constraints/txs_shift.sdc $(VIEWS_WORK)/
+	for corner in slow fast; do \
+	  ODB=$(VIEWS_ODB) CORNER=$$corner WORK=$(VIEWS_WORK)/lane_window $(VIEWS_OPENROAD) scripts/lane_window.tcl \
+	    > $(VIEWS_WORK)/lane_window_$$corner.log 2>&1; status=$$?; \
+	  grep -v '^\[' $(VIEWS_WORK)/lane_window_$$corner.log >> $(VIEWS_WORK)/txs_lane_window.txt; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 	VIEWS=$(VIEWS_WORK) $(VIEWS_OPENROAD) scripts/views_check_abstract.tcl
 	VIEWS=$(VIEWS_WORK) yosys -q -c scripts/views_check_netlist.tcl
 	VIEWS=$(VIEWS_WORK) CORNER=slow $(VIEWS_STA) scripts/views_check_timing.tcl
 	VIEWS=$(VIEWS_WORK) CORNER=fast $(VIEWS_STA) scripts/views_check_timing.tcl
 	cd $(VIEWS_WORK) && ls -l txs.gds txs.lef txs.v txs_slow.lib txs_fast.lib txs_slow.spef txs_fast.spef \
-	  txs_func.sdc txs_shift.sdc
+	  txs_func.sdc txs_shift.sdc txs_lane_window.txt
