@@ -1,6 +1,9 @@
 include = "signoff/txs.limits.toml"
 design = "design.json"
 
+# A flat level of over 100,000 cells: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/results/asap7/txs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/txs/base/6_final.odb"

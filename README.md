@@ -39,13 +39,13 @@ Open: the clock tree, routing, GDS and every sign-off check after placement, whi
 run, so nothing is listed in `signoff/pending` yet; the size against the plan's estimate of 50,000
 cells.
 
-Known weaknesses. Eight mutants survive the bench: the reset of a hold queue's head pointer
-(`txs_hold_queue.sv:304`), the port compare of the discard logic (`txs_req_in.sv:234`), the
-scheduler's header pick, round-robin count and deadline-rank terms (`txs_sched.sv:223-225, 287,
-406`), and a buffer-enable condition of the descriptor-ring retirement (`txs_dma_in.sv:187`). They
-need better tests. The bench cannot read `HOLD_DEPTH`, so the slow-acknowledgement run infers it
-from the headers in flight. Deadlines are never taken through their 16-bit wrap, and round robin is
-tried with two endpoints per port.
+Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
+pointer (`txs_hold_queue.sv:304`). We believe it cannot be seen at the ports: the DOWN state that
+the first reset edge enters resets the pointer one edge later, and its stale value is read only
+while `release_valid` is low. That is our reasoning, not a proof; the mutants check did not settle
+it. The bench cannot read `HOLD_DEPTH`, so the slow-acknowledgement run infers it from the headers
+in flight. The schedule time never passes its 16-bit wrap in the bench (the deadline_queue case
+wraps only a deadline sum), and round robin is tried with two endpoints per port.
 
 ## Testing
 
@@ -53,20 +53,28 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/txs.toml --only lock,design,bench,mutants` beside the flow through
-detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`) and
-`signoff run --early` on the placed database (`make early`). The flow stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It takes
-about 28 minutes on 15 cores (run place-7). Stages are redone when the content of their inputs changes.
+It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` beside the flow
+through detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`)
+and `signoff run --early` on the placed database (`make early`). The flow stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It took 33
+minutes on 15 cores from a clean clone of 513a87a, with a detailed route running beside it.
+Stages are redone when the content of their inputs changes.
+
+`make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
+lane stage, global and detailed routing, fill, final report and GDS), runs the whole
+`signoff run signoff/txs.toml` in both modes at every corner, then the own checks below on the
+routed database and `make views`. It takes hours.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
-outside CI, with Debian's rumur), `make synth`, `make floorplan`, `make place`, and `make -k checks`
-for the project's own checks below.
+outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
+`grt`, `route` and `final`, `make views` for the hand-off views, and `make -k checks` for the
+project's own checks below.
 
 The testbench (`tb/`) checks every lane's block stream against the reference model in
 `tb/txs_ref_model.sv`: it descrambles and decodes each block, checks CRC-16, CRC-5 and CRC-32,
 per-endpoint order, sequence numbers and replay, and drains everything at the end. Its eleven runs
-take about 20 seconds together.
+take about 22 seconds together. They cover 98.9% of the RTL's lines and 98.0% of its branches with
+no exclusion, and catch 29 of 30 mutants and 20 of 20 in control logic (CI run of 513a87a).
 
 ## Own checks
 
