@@ -147,7 +147,10 @@ covers it passes, and open otherwise, with the reason given.
        setup and hold per lane)
      - open: each lane's gate joins its launch flops' leaf and takes a
        delay chain of 3 or 4 cells before global routing
-       (``flow/lane_clock.tcl``); the routed figures are in the runs table
+       (``flow/lane_clock.tcl``). On the global-route database of run
+       route-1 the lane window report passes at SS (data from -103 to
+       +18 ps) and FF (-53 to +17 ps) with placement parasitics; the routed
+       figures and sign-off's output checks are still to come
    * - R11
      - The keep-out leaves column 3 about 84% full after scan and the clock
        tree, while a 14 um band along the north edge holds almost nothing.

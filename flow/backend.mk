@@ -23,6 +23,12 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_report.tcl
 
+# Fill, of every threshold voltage that repair can place. The platform lists only those of
+# ASAP7_USE_VT, and the filler placement stops at the first SLVT cell (DPL-0050).
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+  DECAPx10_ASAP7_75t_$(vt))
+
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
 export SKIP_REPORT_METRICS  = 1

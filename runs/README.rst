@@ -4,8 +4,9 @@ Runs
 
 Every run that decided something, newest last. Timing is at SS with scan flops, 5% OCV on cells and
 nets (10% on the SRAMs) and the specification's uncertainty; before the clock tree the clocks are ideal,
-so hold is not judged and the lane outputs lack their forwarded-clock delay. Area is the synthesized
-standard-cell and macro area from yosys. No run has reached the clock tree, routing or DRC yet.
+so hold is not judged and the lane outputs lack their forwarded-clock delay. From the clock tree on,
+timing is the flow's own report with both corners loaded (setup at SS, hold at FF). Area is the
+synthesized standard-cell and macro area from yosys. No run has finished detailed routing yet.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,23 @@ standard-cell and macro area from yosys. No run has reached the clock tree, rout
      - not run
      - 26,436 (96,611 cells)
      - `place-7 <place-7.rst>`_
+   * - cts-1
+     - RTL of cf63fd8, flow of 5ff0958 without delay cells for hold, HOLD_DEPTH 4
+     - clock tree and repair
+     - +0.6
+     - 0.0
+     - -64.6 ps at FF, 3,052 endpoints, after 19,839 hold buffers
+     - n/a
+     - not run
+     - 26,436
+     - `cts-1 <cts-1.rst>`_
+   * - route-1
+     - RTL of cf63fd8, flow of 5ff0958, HOLD_DEPTH 4
+     - detailed routing, pass 4 of up to 64, not finished (cts-2 and global route done)
+     - -57.2 at global route (-53.3 after the tree)
+     - -3,313 at global route
+     - -36.9 ps at FF, 552 endpoints, at global route
+     - none at global route (18% of resources)
+     - 3,066 router violations after pass 3
+     - 26,436
+     - `route-1 <route-1.rst>`_

@@ -8,36 +8,46 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-![Placed design, run place-7](runs/img/place-7.png)
+![Placed design with its clock tree, global-route database of run route-1](runs/img/route-1-grt.png)
 
-The block is **not signed off**: no run has yet gone past placement, and signing off needs a whole
-`signoff run signoff/txs.toml` that ends in SIGNOFF PASS. The state below is that of the commit
-that carries this file.
+The block is **not signed off**. No run has yet finished detailed routing, so there is no GDS and
+no whole `signoff run signoff/txs.toml`, which must end in SIGNOFF PASS. Every check that is not
+met stands in [signoff/pending](signoff/pending) with its figure or its reason. The state below is
+that of the commit that carries this file.
+
+RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
+gives 96,611 cells and 25,391 flops. The core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2) at
+53.3% utilization at the floorplan (run route-1). A later RTL change needs a reason from a report,
+a review or a failing test, written in its commit and in the run record.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | WNS +3.4 ps after placement, ideal clocks | [place-7](runs/place-7.rst) |
-| pipe_clk setup, SS | 312.5 MHz | WNS +841 ps after placement | [place-7](runs/place-7.rst) |
-| hclk setup, SS | 500 MHz | WNS +543 ps after placement | [place-7](runs/place-7.rst) |
-| Hold, SS and FF, both modes | no violation | not judged (no clock tree) | none |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | -12 to -27 ps after placement, before the forwarded-clock delay | [place-7](runs/place-7.rst) |
-| Insertion delay and skew | 350 ps and 80 ps | not measured (no clock tree) | none |
-| SLVT share | at most 28% | 0.2% after placement (`make vt-share`) | [place-7](runs/place-7.rst) |
-| Static IR drop per rail | at most 3% | not run | none |
-| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | test=workload, commit 93c0e72 |
+| core_clk setup, SS | 900 MHz, no violation | WNS -57.2 ps over 207 endpoints at global route (flow's estimate); +3.4 ps after placement with ideal clocks | [route-1](runs/route-1.rst), [place-7](runs/place-7.rst) |
+| pipe_clk setup, SS | 312.5 MHz | WNS +818 ps at global route | [route-1](runs/route-1.rst) |
+| hclk setup, SS | 500 MHz | WNS +506 ps at global route | [route-1](runs/route-1.rst) |
+| Hold, SS and FF, both modes | no violation | core_clk -36.9 ps at FF over 552 endpoints, -8.4 ps at SS, at global route; other clocks met | [route-1](runs/route-1.rst) |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -103 to +18 ps at SS and -53 to +17 ps at FF around the falling edge, placement parasitics | [route-1](runs/route-1.rst) |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 642.6 ps and 183.4 ps (missed) | [cts-1](runs/cts-1.rst), [route-1](runs/route-1.rst) |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 340.6 ps and 115.5 ps (skew missed) | [route-1](runs/route-1.rst) |
+| SLVT share | at most 28% | 0.9% at global route | [route-1](runs/route-1.rst) |
+| Static IR drop per rail | at most 3% | not computed (no routed database) | none |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | bench, CI run of 513a87a |
 | Cells | about 50,000 | 96,611 at HOLD_DEPTH 4, before scan | [place-7](runs/place-7.rst), [synth-1](runs/synth-1.rst) |
-| Utilization | 53% at the floorplan | 52.9% (core 293.8 x 183.6 um) | [place-7](runs/place-7.rst) |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches | sign-off coverage, commit 3014c40 (not in CI yet) |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (eight survivors listed below) | sign-off mutants, commit 93c0e72 |
+| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | [route-1](runs/route-1.rst) |
+| Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches, no exclusion | sign-off coverage, CI run of 513a87a |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants, CI run of 513a87a |
 
-Closed at this commit: the whole RTL at full size, the eleven bench runs passing on it with the
-workload at 11.881 cycles per block, coverage and mutants above their bars, both Murphi models,
-constraints for both modes, and the flow through detailed placement within 5% of every period.
-Open: the clock tree, routing, GDS and every sign-off check after placement, which have not been
-run, so nothing is listed in `signoff/pending` yet; the size against the plan's estimate of 50,000
-cells.
+Closed at this commit: the RTL at full size and frozen, the bench passing on it and, on the
+synthesized and global-route netlists, at gate level (22 of 22), coverage and mutants in CI, the
+flow through the clock tree, the lane stage and global routing with no overflow, the scan shift
+simulation through all 16 chains of the global-route netlist, and the structure, equivalence,
+crossings, placement, macros, grid and size checks of sign-off on that database. Open: detailed
+routing, which had 3,066 violations left after its third pass when this session ended, and so the
+GDS, every layout, timing and deck check, the IR drop and the whole sign-off run; the clock tree's
+insertion delay and skew; setup and hold at global route; and the size against the plan's estimate
+of 50,000 cells.
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). We believe it cannot be seen at the ports: the DOWN state that
@@ -63,7 +73,9 @@ Stages are redone when the content of their inputs changes.
 `make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
 lane stage, global and detailed routing, fill, final report and GDS), runs the whole
 `signoff run signoff/txs.toml` in both modes at every corner, then the own checks below on the
-routed database and `make views`. It takes hours.
+routed database and `make views`. It takes hours. It has not yet run to its end: detailed routing
+did not finish in the session of route-1, and `make views` has so far run only on a copy of a
+placed database.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
@@ -86,14 +98,17 @@ once on a deliberately broken copy.
 
 | Target | What it checks | Database |
 |---|---|---|
-| `scan-shift-sim` | Shift mode simulation of the placed netlist through all 16 chains, each pattern arriving after exactly its chain's length; every `pipeN_tx_clk` stays low | `3_place.odb` |
+| `scan-shift-sim` | Shift mode simulation of the netlist through all 16 chains, each pattern arriving after exactly its chain's length; every `pipeN_tx_clk` stays low | `3_place.odb`, `6_final.odb` in `make signoff` |
 | `xcheck` | Four-state Icarus run of the RTL and the synthesized netlist: no control output unknown after reset | RTL, `1_2_yosys.v` |
 | `utilization` | Standard cells and macros over the core at the floorplan, 50% to 56% | `2_floorplan.odb` |
-| `vt-share` | SLVT share of standard cells, at most 28% | `3_place.odb` |
-| `clock-tree-report` | Insertion delay (350 ps) and skew (80 ps) of core_clk and pipe_clk at SS over every sink, SRAM clock pins included | `4_cts.odb` |
+| `vt-share` | SLVT share of standard cells, at most 28% | `3_place.odb`, `6_final.odb` in `make signoff` |
+| `clock-tree-report` | Insertion delay (350 ps) and skew (80 ps) of core_clk and pipe_clk at SS over every sink, SRAM clock pins included | `4_cts.odb`, `6_final.odb` in `make signoff` |
 | `lane-window` | Each lane's data against the falling edge of its forwarded clock at the pins, within +154/-240 ps, at SS and FF | `6_final.odb` |
 
-`clock-tree-report` and `lane-window` fail at this commit because no tree has been built.
+Any database can be given on the command line (`SCAN_ODB`, `VT_SHARE_ODB`, `CLOCK_TREE_ODB`,
+`LANE_WINDOW_ODB`). On the global-route database of route-1, `scan-shift-sim`, `xcheck`,
+`utilization`, `vt-share` and `lane-window` pass and `clock-tree-report` fails (listed in
+`signoff/pending`).
 `flow/check_floorplan.tcl` holds the placed design to the floorplan and scan targets (utilization,
 keep-out, pin sides, macro orientation, chains, routing layers).
 
