@@ -120,9 +120,11 @@ covers it passes, and open otherwise, with the reason given.
        estimated on M5 or above. Specification, section Clock trees.
      - ``scripts/clock_tree_report.tcl`` after the tree and after routing,
        sign-off timing
-     - open: the LVT tree of run cts-1 has 643 ps of insertion delay and
-       184 ps of skew on ``core_clk``, because the tree builder balances the
-       ungated registers against the 150 gated branches with delay buffers
+     - open: the LVT tree of run route-1 has 532 ps of insertion delay and
+       165 ps of skew on ``core_clk`` after routing (643 and 184 ps at the
+       tree, run cts-1), because the tree builder balances the ungated
+       registers against about 440 gated branches with delay buffers.
+       ``pipe_clk`` meets with 258 and 60 ps
    * - R9
      - An SRAM clock pin joined to a leaf 65 um away after tree synthesis
        arrives about 55 ps late with about 84 ps of slew, over the 60 ps
@@ -147,10 +149,11 @@ covers it passes, and open otherwise, with the reason given.
        setup and hold per lane)
      - open: each lane's gate joins its launch flops' leaf and takes a
        delay chain of 3 or 4 cells before global routing
-       (``flow/lane_clock.tcl``). On the global-route database of run
-       route-1 the lane window report passes at SS (data from -103 to
-       +18 ps) and FF (-53 to +17 ps) with placement parasitics; the routed
-       figures and sign-off's output checks are still to come
+       (``flow/lane_clock.tcl``). On the routed database of run route-1
+       the lane window report passes at SS (data from -94 to +13 ps) and
+       FF (-45 to +10 ps), every lane within about 10 ps of the middle at
+       SS, and sign-off's output setup and hold on the lane pins pass; the
+       row stays open until a whole sign-off run passes
    * - R11
      - The keep-out leaves column 3 about 84% full after scan and the clock
        tree, while a 14 um band along the north edge holds almost nothing.

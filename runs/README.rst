@@ -6,7 +6,8 @@ Every run that decided something, newest last. Timing is at SS with scan flops, 
 nets (10% on the SRAMs) and the specification's uncertainty; before the clock tree the clocks are ideal,
 so hold is not judged and the lane outputs lack their forwarded-clock delay. From the clock tree on,
 timing is the flow's own report with both corners loaded (setup at SS, hold at FF). Area is the
-synthesized standard-cell and macro area from yosys. No run has finished detailed routing yet.
+synthesized standard-cell and macro area from yosys. route-1 is the first run to reach GDS; its timing is
+sign-off's, on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -112,12 +113,12 @@ synthesized standard-cell and macro area from yosys. No run has finished detaile
      - 26,436
      - `cts-1 <cts-1.rst>`_
    * - route-1
-     - RTL of cf63fd8, flow of 5ff0958, HOLD_DEPTH 4
-     - detailed routing, pass 4 of up to 64, not finished (cts-2 and global route done)
-     - -57.2 at global route (-53.3 after the tree)
-     - -3,313 at global route
-     - -36.9 ps at FF, 552 endpoints, at global route
+     - RTL of cf63fd8, flow of 5ff0958 with the fill list of 6667228, HOLD_DEPTH 4
+     - GDS, sign-off in four groups of checks
+     - -40.2 (sign-off, SS)
+     - -218.9 over 22 endpoints (sign-off, SS)
+     - -29.2 ps at FF over 410 endpoints, -8.0 ps at SS over 2
      - none at global route (18% of resources)
-     - 3,066 router violations after pass 3
-     - 26,436
+     - 1 router violation (M4 spacing); no DRC marker beyond a stock block's
+     - 26,436 (synthesized); 50,867 placed with macros, fill and taps
      - `route-1 <route-1.rst>`_

@@ -98,6 +98,79 @@ A read-data wire of one endpoint SRAM passes too close to an M4 pin or obstructi
 where the two stand one above the other in the west strip. Wire per layer: M2 163,886 um, M3
 275,792, M4 176,930, M5 27,432, M6 47,910, M7 78. check_antennas found no violation.
 
+The fill step then stopped at the first SLVT cell that repair had placed, since the platform lists
+fillers of ASAP7_USE_VT's threshold voltages only::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+``FILL_CELLS`` in ``flow/backend.mk`` now names the fillers and decaps of RVT, LVT and SLVT. Fill,
+the final report and the GDS were then run by hand with that setting
+(``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``), so that the routed database was
+kept; a fresh build runs the same steps from ``make final``.
+
 The global route left M5 to M7 almost empty while M2 and M3 carried 65% of the wire, and the
 first passes spent their time on the lower layers. Routing adjustments that move long nets up, and
 fewer hold cells from a better-balanced tree, are the levers for the next run.
+
+Sign-off on the routed database
+===============================
+
+``signoff run signoff/txs.toml`` was run in four groups side by side, each with its own ``--out``
+(timing; drc and lvs; the layout checks; the function and logic checks), not as one whole run, to
+fit the session. Every check ran except ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``routing`` and ``ir`` where noted below as not finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, size, goals
+     - pass (coverage 99.1% of lines and 98.2% of branches, mutants 29 of 30 and 20 of 20,
+       bench_cycles_per_block 11.881)
+   * - gatesim, equiv, structure, crossings
+     - pass (22 of 22 gate-level runs on the synthesized and final netlists)
+   * - rtl
+     - fails: 8 of 212 outputs (``pipeN_tx_sync_header[1]`` and ``[3]``) and 9,227 of 25,093
+       registers not proved equal to the RTL, 872 RTL registers without a partner
+   * - placement, macros, grid, antenna, power
+     - pass
+   * - drc
+     - pass: no marker beyond the 58,381 of a stock block
+   * - lvs
+     - pass
+   * - corners, parasitics
+     - pass
+   * - slack
+     - fails: setup func SS -40.2 ps over 22 endpoints; hold at FF -29.2 ps over 410, at TT
+       -17.2 ps over 69, at SS -8.0 ps over 2, the same in shift
+   * - electrical
+     - fails: slew over 0.32 ns on 10 to 61 pins per corner, worst 0.738 ns at SS; no port
+       buffer on ``scan_in[14]``, ``scan_in[8]`` and ``scan_out[3]``
+   * - ir
+     - fails: 8.36% on VDD and 8.01% on VSS, worst at ``u_ep_state.ep_progress_ram``
+   * - record
+     - open: no whole run has been recorded
+
+The own checks on the routed database: ``scan-shift-sim`` (all 16 chains), ``xcheck``,
+``utilization`` (53.3%), ``vt-share`` (SLVT 0.9%) and ``lane-window`` pass; ``clock-tree-report``
+fails on core_clk (532.1 ps of insertion delay and 165.0 ps of skew) and meets on pipe_clk (258.4
+and 59.5 ps). The lane window, extracted, one corner per session::
+
+    lane  corner  clock latency   least t    most t
+    0     SS        373.8-390.5     -88.8       3.1
+    1     SS        389.4-411.0     -92.1      12.8
+    2     SS        379.6-397.9     -94.2       5.7
+    3     SS        387.7-404.6     -77.0      -9.1
+    0     FF        209.3-220.1     -40.8       1.3
+    3     FF        210.6-221.1     -37.5       4.5
+
+Every lane sits within about 10 ps of the window's middle at SS (-43 ps) and well inside it at
+FF, lane 3 included.
+
+.. image:: img/route-1.png
+
+Next: a scripted ECO on the routed database for hold, the 22 setup endpoints and the slew
+violations, with the one spacing violation rerouted; more vias and straps below M5 around the
+endpoint SRAMs for the IR drop; the clock tree's balance of its gated branches; the register
+matching of the rtl check; and a whole ``make signoff`` from a clean checkout.

@@ -8,12 +8,13 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-![Placed design with its clock tree, global-route database of run route-1](runs/img/route-1-grt.png)
+![Routed design, run route-1](runs/img/route-1.png)
 
-The block is **not signed off**. No run has yet finished detailed routing, so there is no GDS and
-no whole `signoff run signoff/txs.toml`, which must end in SIGNOFF PASS. Every check that is not
-met stands in [signoff/pending](signoff/pending) with its figure or its reason. The state below is
-that of the commit that carries this file.
+The block is **not signed off**. Run route-1 took it through detailed routing to GDS, and
+`signoff run signoff/txs.toml` was run on it in four groups of checks rather than as one whole run,
+which must end in SIGNOFF PASS. Every check that is not met stands in
+[signoff/pending](signoff/pending) with its figure. The state below is that of the commit that
+carries this file.
 
 RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
 gives 96,611 cells and 25,391 flops. The core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2) at
@@ -22,32 +23,33 @@ a review or a failing test, written in its commit and in the run record.
 
 ## Targets
 
+Figures are sign-off's, on the routed and extracted database of route-1, unless the row says
+otherwise. Figures on paths through the SRAMs are estimates, since the macros have typical timing
+only.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | WNS -57.2 ps over 207 endpoints at global route (flow's estimate); +3.4 ps after placement with ideal clocks | [route-1](runs/route-1.rst), [place-7](runs/place-7.rst) |
-| pipe_clk setup, SS | 312.5 MHz | WNS +818 ps at global route | [route-1](runs/route-1.rst) |
-| hclk setup, SS | 500 MHz | WNS +506 ps at global route | [route-1](runs/route-1.rst) |
-| Hold, SS and FF, both modes | no violation | core_clk -36.9 ps at FF over 552 endpoints, -8.4 ps at SS, at global route; other clocks met | [route-1](runs/route-1.rst) |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -103 to +18 ps at SS and -53 to +17 ps at FF around the falling edge, placement parasitics | [route-1](runs/route-1.rst) |
-| Insertion delay and skew, core_clk | 350 ps and 80 ps | 642.6 ps and 183.4 ps (missed) | [cts-1](runs/cts-1.rst), [route-1](runs/route-1.rst) |
-| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 340.6 ps and 115.5 ps (skew missed) | [route-1](runs/route-1.rst) |
-| SLVT share | at most 28% | 0.9% at global route | [route-1](runs/route-1.rst) |
-| Static IR drop per rail | at most 3% | not computed (no routed database) | none |
-| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | bench, CI run of 513a87a |
+| core_clk setup, SS | 900 MHz, no violation | WNS -40.2 ps over 22 endpoints (missed) | [route-1](runs/route-1.rst) |
+| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | [route-1](runs/route-1.rst) |
+| Hold, SS, TT and FF, both modes | no violation | -29.2 ps at FF over 410 endpoints, -17.2 at TT, -8.0 at SS (missed) | [route-1](runs/route-1.rst) |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -94 to +13 ps at SS and -45 to +10 ps at FF around the falling edge, every lane (`make lane-window`) | [route-1](runs/route-1.rst) |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 532.1 ps and 165.0 ps (missed, `make clock-tree-report`) | [route-1](runs/route-1.rst) |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 258.4 ps and 59.5 ps | [route-1](runs/route-1.rst) |
+| SLVT share | at most 28% | 0.9% (`make vt-share`) | [route-1](runs/route-1.rst) |
+| Static IR drop per rail | at most 3% | 8.36% VDD, 8.01% VSS (missed) | [route-1](runs/route-1.rst) |
+| DRC and LVS | a stock block's markers only, LVS clean | pass | [route-1](runs/route-1.rst) |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | [route-1](runs/route-1.rst) |
 | Cells | about 50,000 | 96,611 at HOLD_DEPTH 4, before scan | [place-7](runs/place-7.rst), [synth-1](runs/synth-1.rst) |
 | Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | [route-1](runs/route-1.rst) |
-| Coverage | 90% of lines and branches | 98.9% of lines, 98.0% of branches, no exclusion | sign-off coverage, CI run of 513a87a |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants, CI run of 513a87a |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | [route-1](runs/route-1.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | [route-1](runs/route-1.rst) |
 
-Closed at this commit: the RTL at full size and frozen, the bench passing on it and, on the
-synthesized and global-route netlists, at gate level (22 of 22), coverage and mutants in CI, the
-flow through the clock tree, the lane stage and global routing with no overflow, the scan shift
-simulation through all 16 chains of the global-route netlist, and the structure, equivalence,
-crossings, placement, macros, grid and size checks of sign-off on that database. Open: detailed
-routing, which had 3,066 violations left after its third pass when this session ended, and so the
-GDS, every layout, timing and deck check, the IR drop and the whole sign-off run; the clock tree's
-insertion delay and skew; setup and hold at global route; and the size against the plan's estimate
-of 50,000 cells.
+Closed at this commit: the RTL at full size and frozen, the bench passing on it and at gate level
+on the synthesized and final netlists, coverage and mutants in CI, the flow to GDS, DRC and LVS,
+equivalence, crossings, structure and power, the lane windows and pipe_clk's tree. Open, each in
+`signoff/pending`: setup and hold, slew and three port buffers, the IR drop, core_clk's tree, the
+rtl check's register matching, the one router violation, and a whole `make signoff` from a clean
+checkout; also the size against the plan's estimate of 50,000 cells.
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). We believe it cannot be seen at the ports: the DOWN state that
@@ -73,9 +75,8 @@ Stages are redone when the content of their inputs changes.
 `make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
 lane stage, global and detailed routing, fill, final report and GDS), runs the whole
 `signoff run signoff/txs.toml` in both modes at every corner, then the own checks below on the
-routed database and `make views`. It takes hours. It has not yet run to its end: detailed routing
-did not finish in the session of route-1, and `make views` has so far run only on a copy of a
-placed database.
+routed database and `make views`. It takes hours. It has not yet run to its end from a clean checkout.
+Run route-1 ran its steps in the working build folder, with the sign-off in four groups of checks.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
@@ -86,7 +87,8 @@ The testbench (`tb/`) checks every lane's block stream against the reference mod
 `tb/txs_ref_model.sv`: it descrambles and decodes each block, checks CRC-16, CRC-5 and CRC-32,
 per-endpoint order, sequence numbers and replay, and drains everything at the end. Its eleven runs
 take about 22 seconds together. They cover 98.9% of the RTL's lines and 98.0% of its branches with
-no exclusion, and catch 29 of 30 mutants and 20 of 20 in control logic (CI run of 513a87a).
+no exclusion, and catch 29 of 30 mutants and 20 of 20 in control logic (CI run of 513a87a; 99.1%
+and 98.2% with the bench of d08d208, run route-1).
 
 ## Own checks
 
@@ -106,8 +108,8 @@ once on a deliberately broken copy.
 | `lane-window` | Each lane's data against the falling edge of its forwarded clock at the pins, within +154/-240 ps, at SS and FF | `6_final.odb` |
 
 Any database can be given on the command line (`SCAN_ODB`, `VT_SHARE_ODB`, `CLOCK_TREE_ODB`,
-`LANE_WINDOW_ODB`). On the global-route database of route-1, `scan-shift-sim`, `xcheck`,
-`utilization`, `vt-share` and `lane-window` pass and `clock-tree-report` fails (listed in
+`LANE_WINDOW_ODB`). On the routed database of route-1, `scan-shift-sim`, `xcheck`, `utilization`,
+`vt-share` and `lane-window` pass and `clock-tree-report` fails on core_clk (listed in
 `signoff/pending`).
 `flow/check_floorplan.tcl` holds the placed design to the floorplan and scan targets (utilization,
 keep-out, pin sides, macro orientation, chains, routing layers).
