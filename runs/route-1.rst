@@ -117,8 +117,7 @@ Sign-off on the routed database
 
 ``signoff run signoff/txs.toml`` was run in four groups side by side, each with its own ``--out``
 (timing; drc and lvs; the layout checks; the function and logic checks), not as one whole run, to
-fit the session. Every check ran except ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``routing`` and ``ir`` where noted below as not finished.
+fit the session. Every check ran to its end; the groups took 23 to 34 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -139,16 +138,23 @@ fit the session. Every check ran except ``clocks``, ``sdc``, ``constrained``, ``
      - pass: no marker beyond the 58,381 of a stock block
    * - lvs
      - pass
-   * - corners, parasitics
+   * - corners, parasitics, sdc, constrained, exceptions
      - pass
+   * - clocks
+     - pass: port registers within 46 ps of their mean arrival (clock_skew_ns 0.142 as sign-off
+       measures it), clock-pin slew 33 ps at TT
    * - slack
      - fails: setup func SS -40.2 ps over 22 endpoints; hold at FF -29.2 ps over 410, at TT
        -17.2 ps over 69, at SS -8.0 ps over 2, the same in shift
    * - electrical
      - fails: slew over 0.32 ns on 10 to 61 pins per corner, worst 0.738 ns at SS; no port
        buffer on ``scan_in[14]``, ``scan_in[8]`` and ``scan_out[3]``
+   * - routing
+     - fails: the router's one M4 spacing violation, found again by the fresh check; no open or
+       short
    * - ir
-     - fails: 8.36% on VDD and 8.01% on VSS, worst at ``u_ep_state.ep_progress_ram``
+     - fails: 8.36% on VDD and 8.01% on VSS, worst at ``u_ep_state.ep_progress_ram``, at 90.1 mW
+       from the workload (69.5 mW of it in the macros)
    * - record
      - open: no whole run has been recorded
 
@@ -167,6 +173,10 @@ and 59.5 ps). The lane window, extracted, one corner per session::
 
 Every lane sits within about 10 ps of the window's middle at SS (-43 ps) and well inside it at
 FF, lane 3 included.
+
+``make views`` then wrote the hand-off views from the routed database and read each one back: LEF
+(98 kB), netlist (16 MB), Liberty and SPEF at SS and FF each in a session of its own, the GDS
+(160 MB), both SDC files and the lane window report.
 
 .. image:: img/route-1.png
 

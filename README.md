@@ -46,7 +46,8 @@ only.
 
 Closed at this commit: the RTL at full size and frozen, the bench passing on it and at gate level
 on the synthesized and final netlists, coverage and mutants in CI, the flow to GDS, DRC and LVS,
-equivalence, crossings, structure and power, the lane windows and pipe_clk's tree. Open, each in
+equivalence, crossings, structure, power, the constraint checks and the port-register clocks, the
+lane windows and pipe_clk's tree. Open, each in
 `signoff/pending`: setup and hold, slew and three port buffers, the IR drop, core_clk's tree, the
 rtl check's register matching, the one router violation, and a whole `make signoff` from a clean
 checkout; also the size against the plan's estimate of 50,000 cells.
@@ -76,7 +77,8 @@ Stages are redone when the content of their inputs changes.
 lane stage, global and detailed routing, fill, final report and GDS), runs the whole
 `signoff run signoff/txs.toml` in both modes at every corner, then the own checks below on the
 routed database and `make views`. It takes hours. It has not yet run to its end from a clean checkout.
-Run route-1 ran its steps in the working build folder, with the sign-off in four groups of checks.
+Run route-1 ran its steps in the working build folder, with the sign-off in four groups of checks,
+and `make views` built and read back the hand-off views from its routed database.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
