@@ -84,7 +84,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
   flow/stage_report.tcl
-GRT_INPUTS   = flow/backend.mk flow/lane_clock.tcl flow/clock_nets.tcl flow/route_report.tcl \
+GRT_INPUTS   = flow/backend.mk flow/grt_prepare.tcl flow/lane_clock.tcl flow/clock_nets.tcl flow/route_report.tcl \
   flow/stage_report.tcl
 ROUTE_INPUTS = flow/backend.mk
 FINAL_INPUTS = flow/backend.mk flow/final_prepare.tcl flow/image.tcl
