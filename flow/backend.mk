@@ -10,11 +10,11 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TXS_SDC_FILE           = $(PROJECT_HOME)/constraints/txs_func.sdc
-# Margins of the repair after the tree (ps). route-1 repaired with 15 ps of hold margin and none for
-# setup, and lost 44 ps of hold at FF and 40 ps of setup at SS from placement to routed parasitics;
-# the setup margin also keeps hold repair from filling paths that have no setup slack to spare.
-export HOLD_SLACK_MARGIN      = 30
-export SETUP_SLACK_MARGIN     = 30
+# Setup margin of the repair after the tree (ps). route-1 repaired with none and lost 40 ps of setup
+# at SS from placement to routed parasitics. Hold keeps config.mk's 15 ps: with 30, hold repair was
+# still adding buffers after 15 minutes and 9,000 cells, held back by the same few endpoints. What
+# routing leaves is repaired by the ECO on the routed database.
+export SETUP_SLACK_MARGIN     = 20
 
 # Lane clusters, with delay cells on each forwarded clock, and the routing resources per layer
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
