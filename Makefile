@@ -21,12 +21,13 @@ mutants:
 
 # The whole level from its sources to GDS, the whole sign-off in both modes at every corner, and the
 # project's own checks on the routed database. It takes hours and runs outside CI. Every step runs
-# even after one fails, and the target fails when any did.
+# even after one fails, and the target fails when any did. RECORD=--record renews runs/signoff.csv.
+RECORD ?=
 signoff:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
-	$(SIGNOFF) --out build/signoff-full || status=1; \
+	$(SIGNOFF) $(RECORD) --out build/signoff-full || status=1; \
 	$(MAKE) --no-print-directory -k checks SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  VT_SHARE_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_TREE_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

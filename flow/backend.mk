@@ -12,8 +12,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TXS_SDC_FILE           = $(PROJECT_HOME)/constraints/txs_func.sdc
 # Setup margin of the repair after the tree (ps). route-1 repaired with none and lost 40 ps of setup
 # at SS from placement to routed parasitics. Hold keeps config.mk's 15 ps: with 30, hold repair was
-# still adding buffers after 15 minutes and 9,000 cells, held back by the same few endpoints. What
-# routing leaves is repaired by the ECO on the routed database.
+# still adding buffers after 15 minutes and 9,000 cells, held back by the same few endpoints.
 export SETUP_SLACK_MARGIN     = 20
 
 # Lane clusters, with delay cells on each forwarded clock, and the routing resources per layer
@@ -23,9 +22,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Timing is repaired after the tree and by ECO on the routed database, not after global routing,
-# whose repair moves cells that detailed routing may then find without pin access (DRT-9419).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing and slew are repaired again from the global route's parasitics, which read 8 to 17 ps
+# worse than the routed ones in route-1 (setup -57 against -40 ps, hold at FF -37 against -29 ps).
+# Buffer removal stays off, so that repair keeps the port buffers.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_BUFFER_REMOVAL     = 1
+export SLEW_MARGIN             = 15
+export CAP_MARGIN              = 10
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_report.tcl
 
 # Fill, of every threshold voltage that repair can place. The platform lists only those of

@@ -84,9 +84,10 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
   flow/stage_report.tcl
-GRT_INPUTS   = flow/backend.mk flow/grt_prepare.tcl flow/lane_clock.tcl flow/clock_nets.tcl flow/route_report.tcl \
+GRT_INPUTS   = flow/backend.mk flow/grt_prepare.tcl flow/port_buffers.tcl flow/lane_clock.tcl flow/clock_nets.tcl flow/route_report.tcl \
   flow/stage_report.tcl
 ROUTE_INPUTS = flow/backend.mk
+ECO_INPUTS   = flow/backend.mk flow/eco.tcl flow/port_buffers.tcl flow/stage_report.tcl
 FINAL_INPUTS = flow/backend.mk flow/final_prepare.tcl flow/image.tcl
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash FORCE
@@ -97,6 +98,9 @@ $(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.hash FORCE
 
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.hash FORCE
 	$(call content_hash,$@,$(FLOW_STAMPS)/grt.hash $(ROUTE_INPUTS),)
+
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/route.hash $(ECO_INPUTS),)
 
 $(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash FORCE
 	$(call content_hash,$@,$(FLOW_STAMPS)/route.hash $(FINAL_INPUTS),)
@@ -113,14 +117,21 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# ECO on the routed database (flow/eco.tcl), from 5_3_fillcell.odb to 5_4_eco.odb. Not yet a
+# stage of the flow: its detailed routing takes as much memory as the first.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
 	$(ORFS_BACKEND) do-finish do-gds
 	ODB=$(FLOW_RESULTS)/6_final.odb IMAGE=$(FLOW_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl
 	touch $@
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
+eco: $(FLOW_STAMPS)/eco.done
 final: $(FLOW_STAMPS)/final.done
