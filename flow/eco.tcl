@@ -16,11 +16,11 @@ proc eco_extract {name} {
   }
 }
 
-proc eco_report {name} {
-  set ::stage_report_name $name
+proc eco_report {stage} {
+  set ::stage_report_name $stage
   source $::env(FLOW_SCRIPTS)/stage_report.tcl
   report_check_types -max_slew -max_capacitance -max_fanout -violators > \
-    $::env(REPORTS_DIR)/${name}_electrical.rpt
+    $::env(REPORTS_DIR)/${stage}_electrical.rpt
 }
 
 # Parasitics of the routed nets

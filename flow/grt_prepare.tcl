@@ -14,6 +14,12 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.15
 
+# The forwarded clocks' latencies mix the two corners in this session, so the lane outputs read
+# 78 ps short of setup and 12 ps short of hold, and hold repair stalled on them without end. The
+# lane window report and sign-off judge them one corner at a time, so repair here leaves them
+# alone; the hook after global routing takes the exception out again.
+set_false_path -to [get_clocks {txclk0 txclk1 txclk2 txclk3}]
+
 # Hold repair after global routing may use the kit's delay cells, as after the tree. The flow bars
 # every *xp* cell again once this hook returns, so the list it applies is written out here
 # without them.
