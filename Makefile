@@ -20,17 +20,21 @@ mutants:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 # The whole level from its sources to GDS, the whole sign-off in both modes at every corner, and the
-# project's own checks on the routed database. It takes hours and runs outside CI. Every step runs
-# even after one fails, and the target fails when any did. RECORD=--record renews runs/signoff.csv.
+# project's own checks and the hand-off views on the routed database, which run beside sign-off in
+# one make of their own (build/signoff-checks.log). It takes hours and runs outside CI. Every step
+# runs even after one fails, and the target fails when any did. RECORD=--record renews
+# runs/signoff.csv.
 RECORD ?=
 signoff:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 checks views SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  VT_SHARE_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_TREE_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  > build/signoff-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(RECORD) --out build/signoff-full || status=1; \
-	$(MAKE) --no-print-directory -k checks SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  VT_SHARE_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_TREE_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff-checks.log; \
 	echo "signoff: make signoff ended with status $$status"; \
 	exit $$status
 
