@@ -114,13 +114,14 @@ cells, pins or signal routes of the block.
 Power
 =====
 
-The block's supply pins are on its M8 and M9 mesh, whose M9 straps run north to
-south 21.6 um apart, VDD and VSS alternating. Its own static IR drop is held
+The block's supply pins are on its M8 and M9 mesh. Its M9 straps are 2.0 um
+wide and run north to south, a VDD and a VSS strap every 14.4 um with one more
+pair in every second gap. Its own static IR drop is held
 under 3% per rail at SS, counting 5 mW for each payload SRAM and 2 mW for each
 endpoint SRAM. The figure assumes that the chip feeds each rail on its M9
-straps at points about 45 um apart: on every second strap of the rail (43.2 um
-apart), at 40, 85, 130 and 175 um from the south edge, 28 points a rail, with
-VSS on the straps between VDD's. The sign-off configuration lists these points.
+straps at points about 45 um apart: every 43.2 um across the block, at 40, 85,
+130 and 175 um from the south edge, 28 points a rail, with each VSS column
+19.6 um east of a VDD column. The sign-off configuration lists these points.
 A sparser feed raises the drop. The drop in the chip's grid adds to the
 block's, so the chip's budget must leave room for it.
 

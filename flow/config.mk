@@ -51,6 +51,9 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 
+# Register arrays keep the RTL's element names (see the hook)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_arrays.tcl
+
 # Floorplan
 export PRE_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan.tcl

@@ -23,7 +23,7 @@ define content_hash
 endef
 
 NETLIST_INPUTS = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  flow/config.mk flow/synth_stat.tcl
+  flow/config.mk flow/synth_arrays.tcl flow/synth_stat.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/place_report.tcl flow/image.tcl
 

@@ -16,9 +16,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+
+# M7 and M9 carry the current south of the lowest feed row to the endpoint SRAMs, and the dense
+# M8 spreads each feed point sideways. M8 and M9 carry no signals.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.7
+
+# The first M9 set lies under the feed points of the sign-off configuration (VDD at x = 9.56 um,
+# VSS at 29.16 um, every 43.2 um). The second puts one more strap in each wide gap, alternating
+# VDD and VSS. Every gap is at least 2.6 um, because pdngen dropped a whole set of straps that
+# stood 2 um from those of another command.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.2 -pitch 14.4 -offset 7.4 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 12.4 -pitch 28.8 -offset 2.8 -nets {VDD VSS}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -28,10 +38,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Without a wider pitch the V8 arrays break the GDS's wire rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# SRAM grids: the macros' M4 supply rails meet the M5 straps that cross them
+# SRAM grids: the macros' M4 supply rails meet M5 straps every 2.7 um, wide enough for five cuts
+# each, so that the current runs only a short way along the thin rails. Over the macros these
+# straps take no track from the busy layers below M5.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 1.65
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # The kit gives M8 and M9 no resistance, which stops the grid analysis. These are the extraction
 # rules' values.
