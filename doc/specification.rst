@@ -1195,6 +1195,10 @@ westmost. Neighbouring columns stand back to back, so macros either abut back
 to back with 14.3 um between them. Each macro carries a 2 um halo.
 The two endpoint SRAMs are stacked in the south-west corner of the west strip,
 mirrored so that their pins face the strip's logic rather than the west edge.
+They stand 4 um (two halos) apart. The upper SRAM's lowest read-data pin lies
+48 nm above its bottom edge, and when the two abutted, the wire leaving that pin
+broke the M4 spacing rule against the lower SRAM's obstruction (runs route-1
+and route-2).
 
 Keep-out
 --------

@@ -47,11 +47,14 @@ foreach inst $payload {
 }
 
 # Endpoint SRAMs: stacked in the south-west corner of the west strip, mirrored so that their pins
-# face the strip's logic rather than the west edge
+# face the strip's logic rather than the west edge. The upper one's rd_out[0] pin lies 48 nm above
+# its bottom edge, and a wire leaving it broke M4 spacing to the lower one's obstruction when they
+# abutted, so they stand two halos apart.
 set y $core_bottom
+set stack_gap [expr {2.0 * $::env(MACRO_HALO)}]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $endpoint] {
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
-  set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu}]
+  set y [expr {$y + double([[$inst getMaster] getHeight]) / $dbu + $stack_gap}]
 }
 
 # Halos
