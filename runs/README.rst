@@ -122,3 +122,53 @@ sign-off's, on the extracted layout.
      - 1 router violation (M4 spacing); no DRC marker beyond a stock block's
      - 26,436 (synthesized); 50,867 placed with macros, fill and taps
      - `route-1 <route-1.rst>`_
+   * - ct-1
+     - route-2's placed database, the flow's tree settings, trials of the tree alone
+     - clock tree, no repair
+     - n/a
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 26,436
+     - `ct-1 <ct-1.rst>`_
+   * - eco-1
+     - route-1's routed database, flow/eco.tcl of 942a074
+     - repair done, detailed route stopped at 28 GB
+     - +6.2 (ECO session, before routing)
+     - 0.0
+     - +8.0 ps at FF after 269 hold cells (ECO session, before routing)
+     - n/a
+     - not measured
+     - 26,436
+     - `eco-1 <eco-1.rst>`_
+   * - ir-1
+     - route-1's routed database, grid of flow/pdn.tcl in 43622d6 rebuilt on a copy
+     - static drop of the grid alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,436
+     - `ir-1 <ir-1.rst>`_
+   * - rtl-1
+     - floorplan databases of cf63fd8 with and without flow/synth_arrays.tcl
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,436
+     - `rtl-1 <rtl-1.rst>`_
+   * - route-2
+     - RTL of cf63fd8, flow of c3a71db, HOLD_DEPTH 4, from a clean checkout
+     - GDS; sign-off lost with the machine
+     - +17.4 (flow, global route)
+     - 0.0 (flow, global route)
+     - +14.3 ps at FF (flow, global route)
+     - none at global route
+     - 1 router violation (M4 spacing)
+     - 26,436
+     - `route-2 <route-2.rst>`_
