@@ -116,27 +116,31 @@ covers it passes, and open otherwise, with the reason given.
      - An RVT ``core_clk`` tree of this size comes to about 365 ps, over the
        350 ps insertion limit.
      - high
-     - LVT clock buffers of x12 or stronger in an explicit list, wires
-       estimated on M5 or above. Specification, section Clock trees.
+     - Faster clock cells than RVT, wires estimated on M5. The tree
+       builder's LVT tree missed, so ``core_clk``'s tree is now built by our
+       own script in SLVT with the same number of stages to every register;
+       ``pipe_clk`` keeps the tree builder's LVT tree. Specification, section
+       Clock trees.
      - ``scripts/clock_tree_report.tcl`` after the tree and after routing,
        sign-off timing
-     - open: the LVT tree of run route-1 has 532 ps of insertion delay and
-       165 ps of skew on ``core_clk`` after routing (643 and 184 ps at the
-       tree, run cts-1), because the tree builder balances the ungated
-       registers against about 440 gated branches with delay buffers.
-       ``pipe_clk`` meets with 258 and 60 ps
+     - open: the tree builder's LVT tree of run route-1 has 532 ps of
+       insertion delay and 165 ps of skew on ``core_clk`` after routing,
+       because it balances the ungated registers against about 440 gated
+       branches with delay buffers. Our own tree reads 328 and 76 ps at the
+       tree with M5 wire estimates (run ct-2) and has not yet been routed.
+       ``pipe_clk`` meets with 258 and 60 ps (route-1)
    * - R9
      - An SRAM clock pin joined to a leaf 65 um away after tree synthesis
        arrives about 55 ps late with about 84 ps of slew, over the 60 ps
        limit.
      - medium
-     - A buffer beside each SRAM clock pin on its capture registers' branch,
-       balanced with ``insert_buffer -load_pins``, and macro pins counted in
-       the skew script. Specification, section Clock trees.
+     - Each SRAM clock pin hangs on the ungated branch of its capture
+       registers through as many buffers as those registers have stages, the
+       last beside the pin, and macro pins are counted in the skew script.
+       Specification, section Clock trees.
      - ``scripts/clock_tree_report.tcl``, sign-off timing (clock slew)
-     - open: each SRAM gets its own buffer one level above its capture
-       leaf (run cts-1, ``flow/cts_finish.tcl``), but the tree as a whole
-       misses its skew target (R8)
+     - open: the SRAM pins are within the 76 ps skew of run ct-2's tree at
+       the tree (``flow/cts_finish.tcl``), not yet routed (R8)
    * - R10
      - The lane window at the pins is +154/-240 ps around the forwarded clock's
        falling edge, not 250 ps either way, and the launch flop already lags

@@ -1266,20 +1266,52 @@ Clock trees
 
 The ``core_clk`` and ``pipe_clk`` trees are built for at most 350 ps of
 insertion delay and 80 ps of skew, measured by our own script over all sinks,
-macro clock pins included, after the tree and after routing. At about 52,000
-cells an LVT tree comes to about 300 ps on this kit, and RVT buffers are about
-1.28 times slower (about 365 ps), so the trees use LVT clock buffers of x12 or
-stronger (BUFx12_ASAP7_75t_L, BUFx12f_ASAP7_75t_L, BUFx16f_ASAP7_75t_L,
-BUFx24_ASAP7_75t_L), named in an explicit list. Clock wires are estimated on
-M5 or above. The 300 ps estimate was made for the planned size, and the block
-has come out at about twice as many cells, so the first tree must confirm it.
+macro clock pins included, after the tree and after routing.
 
-The SRAM clock pins are detached before tree synthesis, because the tree
-builder would otherwise give them a macro tree of their own. Joined to a leaf
+``core_clk`` drives 24,417 sinks: 7,439 free registers, 16,968 registers behind
+436 clock gates, and the 10 SRAM clock pins. The tree builder, given these,
+built one tree to the gates and another to the free registers, both binary
+and up to 13 levels deep, and then padded the free registers with delay
+buffers to match the slowest gated branch. That gave 550 to 640 ps of
+insertion delay and 140 to 185 ps of skew (runs ct-1 and ct-2). We therefore
+build ``core_clk``'s tree ourselves (``flow/core_clock_tree.tcl``), before the
+tree builder runs, so that every register sits the same number of stages from
+the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Path from the root buffer
+   * - Free
+     - upper levels, tap, leaf buffer (up to 32 registers within 30 um)
+   * - Behind a gate with up to 16 registers
+     - upper levels, tap, the gate itself
+   * - Behind a larger gate
+     - upper levels but the last, the gate, middle buffer, leaf buffer
+
+Each level groups its loads by location, splitting at the median of the longer
+side, with at most 12 loads within 50 um for a tap and 8 for the levels above,
+and places one driver at the centre of each group, moved out of the macros and
+the keep-out. The root buffer stands beside the port. The port is on the north
+edge, about 100 um from the middle of the logic, and each stage costs 35 to
+45 ps at SS, so the seven stages need fast cells. The drivers are
+BUFx24_ASAP7_75t_SL and BUFx16f_ASAP7_75t_SL (leaves), and the gates are
+resized to ICGx4_ASAP7_75t_SL and ICGx5_ASAP7_75t_SL. The same tree in LVT came
+to 380 ps (run ct-2). Its 2,200 SLVT cells are about 2% of the cells.
+
+``pipe_clk`` and ``hclk`` are left to the tree builder, with LVT clock buffers of
+x12 or stronger (BUFx12_ASAP7_75t_L, BUFx12f_ASAP7_75t_L, BUFx16f_ASAP7_75t_L,
+BUFx24_ASAP7_75t_L) named in an explicit list. Clock wires are estimated on M5.
+
+The SRAM clock pins are detached before the tree, because the tree builder
+would otherwise give them a macro tree of their own. Joined to a leaf
 afterwards, a pin 65 um from the leaf built among its capture registers would
 arrive about 55 ps late with about 84 ps of slew, over the 60 ps limit. So after
-the tree each SRAM clock pin gets its own buffer beside it, on the branch of its
-capture registers, balanced to their leaf with ``insert_buffer -load_pins``.
+the tree each SRAM hangs on the first ungated net above the leaf of its capture
+registers, through as many buffers as those registers have stages below that
+net, the last one beside its clock pin. The SRAM is then clocked together with
+its capture registers and never through their clock gate.
 
 The lane clusters (see Lane timing) each sit on one ``pipe_clk`` leaf. The
 ``hclk`` tree is small and has no target of its own beyond timing.
@@ -1288,9 +1320,10 @@ The lane clusters (see Lane timing) each sit on one ``pipe_clk`` leaf. The
 Threshold voltages
 ==================
 
-Registers are RVT, clock buffers LVT, and logic RVT and LVT. SLVT cells are used
-only by timing repair, capped at 28% of all cells, and our own script measures
-the share after each stage.
+Registers are RVT and logic RVT and LVT. The ``core_clk`` tree and its clock
+gates are SLVT (see Clock trees), and the other trees LVT. Beyond that tree,
+SLVT cells are used only by timing repair. All SLVT cells together are capped
+at 28% of all cells, and our own script measures the share after each stage.
 
 
 Verification plan

@@ -3,8 +3,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Clock tree
-# LVT buffers of x12 and up. The SRAM clock pins are detached before the tree and given their own
-# buffers after it, and repair runs once the constraints have been read again with the tree built.
+# core_clk's tree is built by flow/core_clock_tree.tcl before the tree builder runs, which then
+# takes pipe_clk and hclk with LVT buffers of x12 and up. The SRAM clock pins are detached before
+# the tree and given their own buffers after it, and repair runs once the constraints have been
+# read again with the tree built.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L

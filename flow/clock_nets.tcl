@@ -92,14 +92,3 @@ proc capture_leaf {inst} {
   }
   return [[ord::get_db_block] findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
 }
-
-# The first ungated net above a leaf, which is where a new branch beside the leaf's own buffer hangs
-proc branch_point {leaf} {
-  set path [clock_path_to_root $leaf]
-  foreach {net gated} [lrange $path 2 end] {
-    if {!$gated} {
-      return $net
-    }
-  }
-  return [lindex $path end-1]
-}

@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins
-# Each SRAM joins the tree one level above the leaf that clocks its read-data capture registers,
-# through a buffer of the leaf's own size beside its clock pin, so that it is clocked together with
-# those registers. The net it hangs on must lead back to its old net without a clock gate.
+# Each SRAM hangs on the first ungated net above the leaf that clocks its read-data capture
+# registers, through as many buffers as there are stages between that net and the registers, so
+# that it is clocked together with them. The last buffer stands beside its clock pin.
 set index 0
 foreach {name original} $::sram_clock_nets {
   set sram [$block findInst $name]
@@ -17,39 +17,44 @@ foreach {name original} $::sram_clock_nets {
   if {$leaf eq "NULL"} {
     error "no capture register behind $name"
   }
-  set parent [branch_point $leaf]
-  set roots [lmap {net gated} [clock_path_to_root $parent] {set net}]
-  if {[[lindex $roots end] getName] ne $original} {
-    error "$name: [$parent getName] does not lead back to $original"
+  set path [clock_path_to_root $leaf]
+  if {[[lindex $path end-1] getName] ne $original} {
+    error "$name: [$leaf getName] does not lead back to $original"
+  }
+  set stages 0
+  foreach {parent gated} [lrange $path 2 end] {
+    incr stages
+    if {!$gated} {
+      break
+    }
   }
 
-  set leaf_driver [net_driver $leaf]
-  set buffer_cell BUFx12_ASAP7_75t_L
-  if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
-    set buffer_cell [[$leaf_driver getMaster] getName]
-  }
-
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] sram_clock_buffer_$index]
-  set branch [odb::dbNet_create $block sram_clock_$index]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $branch
-  $clock_pin connect $branch
-
-  # Beside the clock pin, outside the macro and its halo
+  # From the branch's driver to the pin, outside the macro and its halo
   set pin_box [$clock_pin getBBox]
   set macro_box [$sram getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - 3 * $dbu - [[$buffer getMaster] getWidth]}]
+    set end_x [expr {[$macro_box xMin] - 5 * $dbu}]
   } else {
-    set x [expr {[$macro_box xMax] + 3 * $dbu}]
+    set end_x [expr {[$macro_box xMax] + 3 * $dbu}]
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: clocked from %s through %s (%s), leaf %s" $name [$parent getName] \
-    [$buffer getName] $buffer_cell [$leaf getName]]
+  set start [[net_driver $parent] getBBox]
+  set master [[ord::get_db] findMaster $::tree_cell]
+  set net $parent
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_${index}_$stage]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block sram_clock_${index}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set fraction [expr {double($stage) / $stages}]
+    $buffer setLocation [expr {round([$start xMin] + ($end_x - [$start xMin]) * $fraction)}] \
+      [expr {round([$start yMin] + ($pin_y - [$start yMin]) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+  }
+  $clock_pin connect $net
+  puts [format "%s: clocked from %s through %d buffers, leaf %s" $name [$parent getName] $stages [$leaf getName]]
   incr index
 }
 global_connect

@@ -19,3 +19,6 @@ puts "Detached the clock pins of [expr {[llength $::sram_clock_nets] / 2}] SRAMs
 if {[llength $::sram_clock_nets] != 20} {
   error "expected 10 SRAMs, found [expr {[llength $::sram_clock_nets] / 2}]"
 }
+
+# core_clk's tree is built here, and the tree builder is left the other clocks
+source $::env(FLOW_SCRIPTS)/core_clock_tree.tcl

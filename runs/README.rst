@@ -172,3 +172,13 @@ sign-off's, on the extracted layout.
      - 1 router violation (M4 spacing)
      - 26,436
      - `route-2 <route-2.rst>`_
+   * - ct-2
+     - route-3's placed database, core_clk's tree by flow/core_clock_tree.tcl (trial i)
+     - clock tree and repair
+     - -42.3 (flow, two endpoints)
+     - -44.1
+     - +2.6 ps at FF after 12,732 hold cells
+     - n/a
+     - not run
+     - 26,439
+     - `ct-2 <ct-2.rst>`_
