@@ -172,6 +172,16 @@ sign-off's, on the extracted layout.
      - 1 router violation (M4 spacing)
      - 26,436
      - `route-2 <route-2.rst>`_
+   * - route-3
+     - RTL of cf63fd8, flow of 135f8cc, HOLD_DEPTH 4, from a clean checkout
+     - detailed routing, stopped after its first pass
+     - +16.4 (flow, global route)
+     - 0.0 (flow, global route)
+     - +14.2 ps at FF (flow, global route)
+     - none at global route
+     - 33,366 router violations after the first pass
+     - 26,439 (96,624 cells)
+     - `route-3 <route-3.rst>`_
    * - ct-2
      - route-3's placed database, core_clk's tree by flow/core_clock_tree.tcl (trial i)
      - clock tree and repair

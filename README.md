@@ -8,18 +8,20 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed design, run route-1](runs/img/route-1.png)
+![Routed design, run route-2](runs/img/route-2.png)
 
-The block is **not signed off**. Run route-1 took it through detailed routing to GDS, and
-`signoff run signoff/txs.toml` was run on it in four groups of checks rather than as one whole run,
-which must end in SIGNOFF PASS. Every check that is not met stands in
-[signoff/pending](signoff/pending) with its figure. The state below is that of the commit that
+The block is **not signed off**, and no run has yet gone through `make signoff` to its end. Run
+route-1 reached GDS and was signed off in four groups of checks. Run route-2 routed from a clean
+checkout, but its machine was replaced during sign-off. Run route-3 was stopped in detailed
+routing, whose first pass took 2.5 times as long as route-2's. Every check that is not met stands
+in [signoff/pending](signoff/pending) with its figure. The state below is that of the commit that
 carries this file.
 
 RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
-gives 96,611 cells and 25,391 flops. The core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2) at
-53.3% utilization at the floorplan (run route-1). A later RTL change needs a reason from a report,
-a review or a failing test, written in its commit and in the run record.
+gives 96,624 cells and 25,391 flops (run route-3, with the array hook `flow/synth_arrays.tcl`). The
+core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2) at 52.9% utilization at the floorplan (run
+route-3). A later RTL change needs a reason from a report, a review or a failing test, written in
+its commit and in the run record.
 
 ## Targets
 
@@ -33,24 +35,27 @@ only.
 | pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | [route-1](runs/route-1.rst) |
 | Hold, SS, TT and FF, both modes | no violation | -29.2 ps at FF over 410 endpoints, -17.2 at TT, -8.0 at SS (missed) | [route-1](runs/route-1.rst) |
 | Lane pin window, SS and FF | +154/-240 ps at the pins | data from -94 to +13 ps at SS and -45 to +10 ps at FF around the falling edge, every lane (`make lane-window`) | [route-1](runs/route-1.rst) |
-| Insertion delay and skew, core_clk | 350 ps and 80 ps | 532.1 ps and 165.0 ps (missed, `make clock-tree-report`) | [route-1](runs/route-1.rst) |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 532.1 ps and 165.0 ps after routing (missed, `make clock-tree-report`); our own tree, now in the flow, 321.4 and 75.4 ps at the tree with M5 wire estimates, not yet routed | [route-1](runs/route-1.rst), [ct-2](runs/ct-2.rst) |
 | Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 258.4 ps and 59.5 ps | [route-1](runs/route-1.rst) |
 | SLVT share | at most 28% | 0.9% (`make vt-share`) | [route-1](runs/route-1.rst) |
-| Static IR drop per rail | at most 3% | 8.36% VDD, 8.01% VSS (missed) | [route-1](runs/route-1.rst) |
+| Static IR drop per rail | at most 3% | 8.36% VDD, 8.01% VSS (missed); the denser grid now in the flow gave 2.16% and 2.13% in our own analysis on route-1's database, not yet in a routed layout | [route-1](runs/route-1.rst), [ir-1](runs/ir-1.rst) |
 | DRC and LVS | a stock block's markers only, LVS clean | pass | [route-1](runs/route-1.rst) |
 | Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | [route-1](runs/route-1.rst) |
-| Cells | about 50,000 | 96,611 at HOLD_DEPTH 4, before scan | [place-7](runs/place-7.rst), [synth-1](runs/synth-1.rst) |
-| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | [route-1](runs/route-1.rst) |
+| Cells | about 50,000 | 96,624 at HOLD_DEPTH 4, before scan | [route-3](runs/route-3.rst), [synth-1](runs/synth-1.rst) |
+| Utilization | 53% at the floorplan | 52.9% (core 293.8 x 183.6 um) | [route-3](runs/route-3.rst) |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | [route-1](runs/route-1.rst) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | [route-1](runs/route-1.rst) |
 
 Closed at this commit: the RTL at full size and frozen, the bench passing on it and at gate level
 on the synthesized and final netlists, coverage and mutants in CI, the flow to GDS, DRC and LVS,
 equivalence, crossings, structure, power, the constraint checks and the port-register clocks, the
-lane windows and pipe_clk's tree. Open, each in
-`signoff/pending`: setup and hold, slew and three port buffers, the IR drop, core_clk's tree, the
-rtl check's register matching, the one router violation, and a whole `make signoff` from a clean
-checkout; also the size against the plan's estimate of 50,000 cells.
+lane windows and pipe_clk's tree (all on route-1). Open, each in `signoff/pending`: setup and
+hold, slew and three port buffers, the IR drop, core_clk's tree, the rtl check's register
+matching and the one router violation, each with a change in the flow that no routed layout has
+yet shown (the grid, the array hook, the own core_clk tree, the port buffers and the repair after
+global routing, the endpoint SRAMs' spacing); the router's time with the denser grid (route-3);
+a whole `make signoff` from a clean checkout; and the size against the plan's estimate of 50,000
+cells.
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). We believe it cannot be seen at the ports: the DOWN state that
@@ -69,21 +74,24 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` beside the flow
 through detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`)
 and `signoff run --early` on the placed database (`make early`). The flow stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It took 33
-minutes on 15 cores from a clean clone of 513a87a, with a detailed route running beside it.
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It took 45
+minutes on 15 cores from a clean clone of 135f8cc, beside a whole run's synthesis and placement
+(route-3), and 33 minutes from 513a87a beside a detailed route.
 Stages are redone when the content of their inputs changes.
 
 `make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
-lane stage, global and detailed routing, fill, final report and GDS), runs the whole
-`signoff run signoff/txs.toml` in both modes at every corner, then the own checks below on the
-routed database and `make views`. It takes hours. It has not yet run to its end from a clean checkout.
-Run route-1 ran its steps in the working build folder, with the sign-off in four groups of checks,
-and `make views` built and read back the hand-off views from its routed database.
+lane stage and port buffers, global routing with repair from its parasitics, detailed routing,
+fill, final report and GDS), then runs the whole `signoff run signoff/txs.toml` in both modes at
+every corner, with the own checks below on the routed database and `make views` beside it.
+`make signoff RECORD=--record` also renews `runs/signoff.csv`. It has not yet run to its end: route-2
+was lost with its machine during sign-off, and route-3 was stopped in detailed routing.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
 `grt`, `route` and `final`, `make views` for the hand-off views, and `make -k checks` for the
-project's own checks below.
+project's own checks below. `make eco` repairs the routed database from extracted parasitics and
+routes the changed nets again (flow/eco.tcl, writing `5_4_eco.odb`). It is not a stage of
+`make final` yet, since its detailed routing needs as much memory as the first (run eco-1).
 
 The testbench (`tb/`) checks every lane's block stream against the reference model in
 `tb/txs_ref_model.sv`: it descrambles and decodes each block, checks CRC-16, CRC-5 and CRC-32,
