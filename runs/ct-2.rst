@@ -146,15 +146,48 @@ and leaf buffers (trial i, committed):
 The setup miss in i is on the same input-port paths that route-3's own tree step left at -72.4
 ps, which the repair after global routing then closed.
 
+Trial i through global routing
+==============================
+
+Once route-3 was stopped, trial i's database went through the flow's global routing step with its
+repair (8 threads, alone on the machine; route-3's step had trials beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routing step
+     - route-3 (tree builder)
+     - i (own tree)
+   * - Hold endpoints before its repair
+     - 2,209
+     - 793
+   * - Hold cells it inserted
+     - 971
+     - 207
+   * - core_clk setup, SS / hold, FF (ps)
+     - +16.4 / +14.2
+     - +20.2 / +15.0
+   * - Usage of M2, M3, M4, M5, M6
+     - 39.9, 36.0, 29.0, 8.0, 11.6%
+     - 39.1, 35.3, 27.5, 7.1, 10.7%
+   * - Time (pin access)
+     - 58 minutes (18)
+     - 37 minutes (17.5)
+
+Neither had overflow. The repair left the tree as it was: 321.4 and 75.4 ps with M5 wires, and
+396.1 and 106.9 ps with the platform's value, on the global route's database.
+
 Outcome
 =======
 
 Trial i is the flow's tree from this change on: ``flow/core_clock_tree.tcl``, sourced by
 ``flow/cts_prepare.tcl``, and the SRAM chains in ``flow/cts_finish.tcl``. It meets 350 and 80 ps
-on the M5 estimate at the tree, and ``pipe_clk`` keeps the tree builder's tree. What it does after
-routing, to hold repair, detailed routing and the sign-off clock checks was not measured here:
-route-3 was built with the tree builder's tree, and the next whole run is the first with this one.
+on the M5 estimate at the tree and after global routing, needs a fifth fewer hold cells, and
+``pipe_clk`` keeps the tree builder's tree. What it does in detailed routing and to the sign-off
+clock checks was not measured here: route-3 was built with the tree builder's tree, and the next
+whole run is the first with this one.
+
 The committed clock tree script still reads an unrouted tree with the platform's 51 ohm/um, on
-which trial i would read about 400 ps; the figures that count are those on the routed database.
+which trial i reads 396.1 ps; the figures that count are those on the routed database.
 The M5 readings above came from a copy of that script with ``set_wire_rc -clock -layer M5`` added,
 outside the repository.
