@@ -11,7 +11,7 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
 ![Routed design, run route-2](runs/img/route-2.png)
 
 The block is **not signed off**, and no run has yet gone through `make signoff` to its end. Run
-route-1 reached GDS and was signed off in four groups of checks. Run route-2 routed from a clean
+route-1 reached GDS, and `signoff run` was run on it in four groups of checks. Run route-2 routed from a clean
 checkout, but its machine was replaced during sign-off. Run route-3 was stopped in detailed
 routing, whose first pass took 2.5 times as long as route-2's. Every check that is not met stands
 in [signoff/pending](signoff/pending) with its figure. The state below is that of the commit that
