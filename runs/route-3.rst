@@ -102,14 +102,16 @@ shapes below, counted by pdngen on the same floorplan database with route-2's an
      - 110, 28, 18, 28
      - 218, 108, 61, 61
 
-Which of them slowed the router was not measured. Nothing else about the routing changed, and
-the machine was a different one from route-2's, whose speed was not compared.
+Which of them slowed the router was not measured. Nothing else about the routing changed, but
+the machine was a different one from route-2's and may itself be slower: ``make ci`` took 50
+minutes on it at 619c59a with nothing beside it, against 33 minutes at 513a87a on route-2's
+machine beside a detailed route.
 
 Outcome
 =======
 
 Neither sign-off nor the own checks ran on this run. The grid of ir-1 and the synthesis hook of
 rtl-1 are still not measured in a routed layout, and route-2's open items stand. Before the next
-whole run, the router's time has to come back near route-2's: the grid's M6 to M8 via arrays and
-the hold cells are the two suspects to separate, on a copy of this run's global route. The next
+whole run, the router's time has to come back near route-2's: the machine, the grid's M6 to M8
+via arrays and the hold cells are the suspects to separate, on a copy of this run's global route. The next
 whole run also takes the core_clk tree of run ct-2.
