@@ -1002,10 +1002,10 @@ balanced to within 10% of the others of their domain.
 
    * - Clock
      - Chains
-     - Flops per chain (first placement)
+     - Flops per chain (runs route-3 and scan-1)
    * - ``core_clk``
      - 13
-     - 1,965 or 1,966
+     - 1,877 or 1,878
    * - ``pipe_clk``
      - 2
      - 439
@@ -1013,9 +1013,23 @@ balanced to within 10% of the others of their domain.
      - 1
      - 102
 
+The chains are first stitched after global placement. Each domain's flops are
+cut into stripes from west to east, one stripe a chain, and each stripe is run
+as a U, north along its west half and south along its east half. After the
+clock tree the chains are taken apart and stitched again over the same stripes,
+now leaf by leaf: the flops on one leaf net follow each other, and the leaves
+are taken as a U by their centres. A link between two flops of one leaf sees
+almost no skew, so only the one link between two leaves can need a delay cell
+for hold. Stitched by location alone, most links joined different leaves, and
+the tree's skew between gated and free branches (about 75 ps at FF) took 10,115
+delay cells on scan inputs out of 12,732 hold cells after the tree (run ct-2).
+Stitched leaf by leaf, the whole hold repair after the tree took 3,929 (run
+scan-1).
+
 The falling-edge lane flops come first in their chains. The reset synchronizers
-stay out of the chains. A scan hop longer than 25 um gets a buffer beside the
-flop that drives it, so that the long wire has a strong driver.
+stay out of the chains, and no chain ends on a synchronizer's first stage. A
+scan hop longer than 25 um gets a buffer beside the flop that drives it, so that
+the long wire has a strong driver.
 
 
 Memories
@@ -1423,8 +1437,8 @@ The flow and our own scripts check what the testbench cannot see.
    * - Check
      - What it does
    * - ``scripts/scan_shift_sim``
-     - Scan shift simulation of the placed netlist through all 16 chains. It
-       also checks that each ``pipeN_tx_clk`` stays low in shift.
+     - Scan shift simulation through all 16 chains, on the routed netlist in
+       ``make signoff``. It also checks that each ``pipeN_tx_clk`` stays low in shift.
    * - ``scripts/xcheck``
      - Four-state simulation (Icarus) of the RTL and of the synthesized
        netlist, in which no control output is unknown after reset.

@@ -4,6 +4,15 @@ source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Scan chains, stitched again now that each flop's leaf is known: the same stripes, with the flops
+# of each leaf net in turn (flow/scan.tcl). The report of the chains is written anew.
+set ::scan_procs_only 1
+source $::env(FLOW_SCRIPTS)/scan.tcl
+unset ::scan_procs_only
+unstitch_scan_chains $block
+set ::scan_hops 0
+stitch_scan_chains $block $chain_domains $::env(REPORTS_DIR)/scan_chains.rpt leaf
+
 # SRAM clock pins
 # Each SRAM hangs on the first ungated net above the leaf that clocks its read-data capture
 # registers, through as many buffers as there are stages between that net and the registers, so

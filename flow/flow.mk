@@ -82,7 +82,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-CTS_INPUTS   = flow/backend.mk flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
+CTS_INPUTS   = flow/backend.mk flow/scan.tcl flow/cts_prepare.tcl flow/core_clock_tree.tcl flow/cts_finish.tcl flow/clock_nets.tcl \
   flow/stage_report.tcl
 GRT_INPUTS   = flow/backend.mk flow/grt_prepare.tcl flow/port_buffers.tcl flow/lane_clock.tcl flow/clock_nets.tcl flow/route_report.tcl \
   flow/stage_report.tcl

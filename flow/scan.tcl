@@ -1,6 +1,7 @@
-# Scan insertion on the database. It is sourced twice: after the floorplan it swaps the flops for
-# scan flops, after global placement it stitches the chains by location. OpenROAD's scan_replace
-# crashes on this kit, so neither step uses it.
+# Scan insertion on the database. It is sourced twice as a hook: after the floorplan it swaps the
+# flops for scan flops, after global placement it stitches the chains by location. OpenROAD's
+# scan_replace crashes on this kit, so neither step uses it. After the clock tree, cts_finish.tcl
+# sources it with ::scan_procs_only set and stitches the chains again, leaf by leaf.
 
 set scan_twins {DFFHQNx SDFHx DFFLQNx SDFLx}
 set chain_domains {core_clk 13 pipe_clk 2 hclk 1}
@@ -197,7 +198,111 @@ proc swap_scan_flops {block twins} {
   puts "Scan: $swapped flops swapped for scan flops"
 }
 
-proc stitch_scan_chains {block chain_domains report} {
+# After the clock tree: the flops of a stripe grouped by the net on their clock pins, the groups in
+# turn as a U by their centres, and each group's flops in turn. A link inside a group has almost no
+# skew; the tree's skew between groups (up to 75 ps at FF in run ct-2) then falls on one link a group
+# rather than on most links, which otherwise each need a delay cell or two for hold.
+proc leaf_groups {cells} {
+  set groups [dict create]
+  foreach cell $cells {
+    dict lappend groups [[[lindex $cell 0] findITerm CLK] getNet] $cell
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach cell $members {
+      incr x [lindex $cell 1]
+      incr y [lindex $cell 2]
+    }
+    set n [llength $members]
+    lappend centres [list $net [expr {$x / $n}] [expr {$y / $n}]]
+  }
+  return [list $groups [lsort -integer -index 1 $centres]]
+}
+
+proc stripe_order {cells order} {
+  if {$order eq "location"} {
+    set half [expr {[llength $cells] / 2}]
+    set west [serpentine [lrange $cells 0 [expr {$half - 1}]] increasing]
+    set east [serpentine [lrange $cells $half end] decreasing]
+    return [concat $west $east]
+  }
+  lassign [leaf_groups $cells] groups centres
+  set half [expr {[llength $centres] / 2}]
+  set result {}
+  foreach {part direction} [list [lrange $centres 0 [expr {$half - 1}]] increasing [lrange $centres $half end] decreasing] {
+    foreach net [serpentine $part $direction] {
+      lappend result {*}[serpentine [dict get $groups $net] $direction]
+    }
+  }
+  return $result
+}
+
+# Takes the chains apart: every scan input let go, the hop buffers removed, the scan outputs freed,
+# and any buffer left driving nothing removed, except those on a port.
+proc unstitch_scan_chains {block} {
+  set flops [scan_flops $block]
+  for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set sink $bterm
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_hop* [$inst getName]]} {
+        break
+      }
+      set sink [$inst findITerm A]
+      set net [$sink getNet]
+    }
+    $sink disconnect
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_hop_*_buffer [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  set dangling 1
+  while {$dangling} {
+    set dangling 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      # A buffer behind a removed hop buffer has lost its input too
+      if {$input ne "NULL" && ([llength [$input getBTerms]] || [$input getSigType] eq "CLOCK")} {
+        continue
+      }
+      if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set dangling 1
+    }
+  }
+  puts "Scan: chains taken apart, $removed buffers removed"
+}
+
+proc stitch_scan_chains {block chain_domains report {order location}} {
   set members {}
   foreach inst [scan_flops $block] {
     set root [clock_root [$inst findITerm CLK]]
@@ -215,14 +320,11 @@ proc stitch_scan_chains {block chain_domains report} {
     set total [llength $ordered]
     for {set stripe 0} {$stripe < $count} {incr stripe} {
       set cells [lrange $ordered [expr {$stripe * $total / $count}] [expr {($stripe + 1) * $total / $count - 1}]]
-      set half [expr {[llength $cells] / 2}]
-      set west [serpentine [lrange $cells 0 [expr {$half - 1}]] increasing]
-      set east [serpentine [lrange $cells $half end] decreasing]
 
       # Falling-edge flops lead, so that none is loaded before its value has moved on
       set falling {}
       set rising {}
-      foreach inst [concat $west $east] {
+      foreach inst [stripe_order $cells $order] {
         if {[string match SDFL* [[$inst getMaster] getName]]} {
           lappend falling $inst
         } else {
@@ -262,6 +364,9 @@ proc stitch_scan_chains {block chain_domains report} {
   global_connect
 }
 
+if {[info exists ::scan_procs_only]} {
+  return
+}
 set block [ord::get_db_block]
 set ::scan_hops 0
 if {[llength [scan_flops $block]] == 0} {

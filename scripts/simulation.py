@@ -49,3 +49,22 @@ def own_models():
     if not models:
         fail("no models in sim/models or tb/models")
     return models
+
+
+# The clock tree and repair use clock gates of other sizes and threshold voltages than synthesis.
+# Each one that a netlist instantiates without a model of ours gets sim/models/ICGx1_ASAP7_75t_R.sv
+# under its own name, since all of them share that function and those pins.
+def clock_gate_models(netlist, path):
+    with open(netlist) as text:
+        used = set(re.findall(r"^\s*(ICG\w+_ASAP7_75t_\w+)\s", text.read(), re.MULTILINE))
+    modelled = {os.path.basename(model)[:-3] for model in own_models()}
+    with open("sim/models/ICGx1_ASAP7_75t_R.sv") as template:
+        body = template.read()
+    if "module ICGx1_ASAP7_75t_R (" not in body:
+        fail("sim/models/ICGx1_ASAP7_75t_R.sv does not declare ICGx1_ASAP7_75t_R")
+    with open(path, "w") as out:
+        out.write("// Written by scripts/simulation.py from sim/models/ICGx1_ASAP7_75t_R.sv\n")
+        for cell in sorted(used - modelled):
+            out.write(body.replace("ICGx1_ASAP7_75t_R", cell) + "\n")
+    return path
+
