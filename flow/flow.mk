@@ -113,8 +113,14 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 	$(ORFS_BACKEND) do-grt
 	touch $@
 
+# Detailed routing runs alone on the machine, on 14 threads: it took 2.8 minutes for the first tenth
+# of its first pass there against 4.9 on 8, in about the same memory (19 against 18 GB at that
+# point, run scan-1). The thread count is fixed, since the router's result depends on it.
+ROUTE_CORES = 14
+
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # ECO on the routed database (flow/eco.tcl), from 5_3_fillcell.odb to 5_4_eco.odb. Not yet a
