@@ -192,3 +192,13 @@ sign-off's, on the extracted layout.
      - not run
      - 26,439
      - `ct-2 <ct-2.rst>`_
+   * - scan-1
+     - route-3's placed database, chains stitched again by leaf after the tree (flow of a089006)
+     - global route
+     - +23.5 (flow, global route)
+     - 0.0 (flow, global route)
+     - +15.0 ps at FF after 3,929 and 238 hold cells
+     - none at global route
+     - not run
+     - 26,439
+     - `scan-1 <scan-1.rst>`_
