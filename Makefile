@@ -24,12 +24,15 @@ mutants:
 # one make of their own (build/signoff-checks.log). It takes hours and runs outside CI. Every step
 # runs even after one fails, and the target fails when any did. RECORD=--record renews
 # runs/signoff.csv.
+# When the flow fails, the views are left out, since their make would start the failed stage again
+# beside sign-off.
 RECORD ?=
 signoff:
 	mkdir -p build
 	status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 checks views SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	if [ $$status -eq 0 ]; then targets="checks views"; else targets=checks; fi; \
+	$(MAKE) --no-print-directory -k -j 3 $$targets SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  VT_SHARE_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_TREE_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  > build/signoff-checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(RECORD) --out build/signoff-full || status=1; \
