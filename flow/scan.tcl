@@ -221,8 +221,8 @@ proc leaf_groups {cells} {
   return [list $groups [lsort -integer -index 1 $centres]]
 }
 
-proc stripe_order {cells order} {
-  if {$order eq "location"} {
+proc stripe_order {cells grouping} {
+  if {$grouping eq "location"} {
     set half [expr {[llength $cells] / 2}]
     set west [serpentine [lrange $cells 0 [expr {$half - 1}]] increasing]
     set east [serpentine [lrange $cells $half end] decreasing]
@@ -302,7 +302,7 @@ proc unstitch_scan_chains {block} {
   puts "Scan: chains taken apart, $removed buffers removed"
 }
 
-proc stitch_scan_chains {block chain_domains report {order location}} {
+proc stitch_scan_chains {block chain_domains report {grouping location}} {
   set members {}
   foreach inst [scan_flops $block] {
     set root [clock_root [$inst findITerm CLK]]
@@ -324,7 +324,7 @@ proc stitch_scan_chains {block chain_domains report {order location}} {
       # Falling-edge flops lead, so that none is loaded before its value has moved on
       set falling {}
       set rising {}
-      foreach inst [stripe_order $cells $order] {
+      foreach inst [stripe_order $cells $grouping] {
         if {[string match SDFL* [[$inst getMaster] getName]]} {
           lappend falling $inst
         } else {
