@@ -123,12 +123,11 @@ covers it passes, and open otherwise, with the reason given.
        Clock trees.
      - ``scripts/clock_tree_report.tcl`` after the tree and after routing,
        sign-off timing
-     - open: the tree builder's LVT tree of run route-1 has 532 ps of
-       insertion delay and 165 ps of skew on ``core_clk`` after routing,
-       because it balances the ungated registers against about 440 gated
-       branches with delay buffers. Our own tree reads 328 and 76 ps at the
-       tree with M5 wire estimates (run ct-2) and has not yet been routed.
-       ``pipe_clk`` meets with 258 and 60 ps (route-1)
+     - closed: our own tree has 307.0 ps of insertion delay and 78.4 ps of
+       skew on ``core_clk`` after routing, SRAM clock pins included, and
+       ``pipe_clk`` 248.6 and 50.8 ps (run route-4). The tree builder's LVT
+       tree of route-1 had 532 and 165 ps, because it balanced the ungated
+       registers against about 440 gated branches with delay buffers
    * - R9
      - An SRAM clock pin joined to a leaf 65 um away after tree synthesis
        arrives about 55 ps late with about 84 ps of slew, over the 60 ps
@@ -139,8 +138,8 @@ covers it passes, and open otherwise, with the reason given.
        last beside the pin, and macro pins are counted in the skew script.
        Specification, section Clock trees.
      - ``scripts/clock_tree_report.tcl``, sign-off timing (clock slew)
-     - open: the SRAM pins are within the 76 ps skew of run ct-2's tree at
-       the tree (``flow/cts_finish.tcl``), not yet routed (R8)
+     - closed: the SRAM pins are within the 78.4 ps skew of the routed tree,
+       and no clock pin is among sign-off's slew misses (run route-4)
    * - R10
      - The lane window at the pins is +154/-240 ps around the forwarded clock's
        falling edge, not 250 ps either way, and the launch flop already lags
@@ -151,13 +150,12 @@ covers it passes, and open otherwise, with the reason given.
        cluster on one leaf. Specification, section Lane timing.
      - ``scripts/lane_window.tcl`` at SS and FF, sign-off timing (output
        setup and hold per lane)
-     - open: each lane's gate joins its launch flops' leaf and takes a
+     - closed: each lane's gate joins its launch flops' leaf and takes a
        delay chain of 3 or 4 cells before global routing
-       (``flow/lane_clock.tcl``). On the routed database of run route-1
-       the lane window report passes at SS (data from -94 to +13 ps) and
-       FF (-45 to +10 ps), every lane within about 10 ps of the middle at
-       SS, and sign-off's output setup and hold on the lane pins pass; the
-       row stays open until a whole sign-off run passes
+       (``flow/lane_clock.tcl``). In the whole run route-4 the lane window
+       report passes at SS (data from -82.7 to +11.3 ps) and FF (-42.2 to
+       +6.4 ps), and sign-off's output setup and hold pass in both modes at
+       every corner
    * - R11
      - The keep-out leaves column 3 about 84% full after scan and the clock
        tree, while a 14 um band along the north edge holds almost nothing.

@@ -6,8 +6,11 @@ Every run that decided something, newest last. Timing is at SS with scan flops, 
 nets (10% on the SRAMs) and the specification's uncertainty; before the clock tree the clocks are ideal,
 so hold is not judged and the lane outputs lack their forwarded-clock delay. From the clock tree on,
 timing is the flow's own report with both corners loaded (setup at SS, hold at FF). Area is the
-synthesized standard-cell and macro area from yosys. route-1 is the first run to reach GDS; its timing is
-sign-off's, on the extracted layout.
+synthesized standard-cell and macro area from yosys. route-1 is the first run to reach GDS. Its
+timing and route-4's are sign-off's, on the extracted layout.
+
+``signoff.csv`` is generated: ``signoff run --record`` writes it in ``make signoff RECORD=--record``.
+It holds the figures of route-4.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +205,13 @@ sign-off's, on the extracted layout.
      - not run
      - 26,439
      - `scan-1 <scan-1.rst>`_
+   * - route-4
+     - RTL of cf63fd8, flow of 9d64481 (a089006 to global route), HOLD_DEPTH 4, from a clean checkout
+     - GDS and the whole sign-off, both modes, SS, TT and FF
+     - +19.6 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - -0.4 ps at FF on 1 endpoint; +15.9 at SS, +5.9 at TT
+     - none at global route (19% of resources)
+     - 0 router violations; no DRC marker beyond a stock block's
+     - 26,439 (96,614 cells); 17,583 standard cells after routing
+     - `route-4 <route-4.rst>`_

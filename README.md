@@ -8,54 +8,54 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed design, run route-2](runs/img/route-2.png)
+![Routed design, run route-4](runs/img/route-4.png)
 
-The block is **not signed off**, and no run has yet gone through `make signoff` to its end. Run
-route-1 reached GDS, and `signoff run` was run on it in four groups of checks. Run route-2 routed from a clean
-checkout, but its machine was replaced during sign-off. Run route-3 was stopped in detailed
-routing, whose first pass took 2.5 times as long as route-2's. Every check that is not met stands
-in [signoff/pending](signoff/pending) with its figure. The state below is that of the commit that
-carries this file.
+The block is **not signed off**. Run route-4 was the first whole `make signoff` from a clean
+checkout to run to its end: it routed with no violation, wrote the GDS and the hand-off views, and
+ran the whole `signoff run` in both modes at SS, TT and FF, with the project's own checks on the
+routed database. Sign-off is open on two items, each in [signoff/pending](signoff/pending) with its
+figure: one scan input misses hold at FF by 0.4 ps, and the `scan_mode` net, which has no buffer,
+breaks the slew limit. The state below is that of the commit that carries this file.
 
 RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
-gives 96,624 cells and 25,391 flops (run route-3, with the array hook `flow/synth_arrays.tcl`). The
-core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2) at 52.9% utilization at the floorplan (run
-route-3). A later RTL change needs a reason from a report, a review or a failing test, written in
+gives 96,624 cells and 25,391 flops by yosys's count, 96,614 cells by sign-off's (run route-4). The
+core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2) at 53.3% utilization at the floorplan (run
+route-4). A later RTL change needs a reason from a report, a review or a failing test, written in
 its commit and in the run record.
 
 ## Targets
 
-Figures are sign-off's, on the routed and extracted database of route-1, unless the row says
+Figures are sign-off's, on the routed and extracted database of route-4, unless the row says
 otherwise. Figures on paths through the SRAMs are estimates, since the macros have typical timing
 only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | WNS -40.2 ps over 22 endpoints (missed) | [route-1](runs/route-1.rst) |
-| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | [route-1](runs/route-1.rst) |
-| Hold, SS, TT and FF, both modes | no violation | -29.2 ps at FF over 410 endpoints, -17.2 at TT, -8.0 at SS (missed) | [route-1](runs/route-1.rst) |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -94 to +13 ps at SS and -45 to +10 ps at FF around the falling edge, every lane (`make lane-window`) | [route-1](runs/route-1.rst) |
-| Insertion delay and skew, core_clk | 350 ps and 80 ps | 532.1 ps and 165.0 ps after routing (missed, `make clock-tree-report`); our own tree, now in the flow, 321.4 and 75.4 ps at the tree with M5 wire estimates, not yet routed | [route-1](runs/route-1.rst), [ct-2](runs/ct-2.rst) |
-| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 258.4 ps and 59.5 ps | [route-1](runs/route-1.rst) |
-| SLVT share | at most 28% | 0.9% (`make vt-share`) | [route-1](runs/route-1.rst) |
-| Static IR drop per rail | at most 3% | 8.36% VDD, 8.01% VSS (missed); the denser grid now in the flow gave 2.16% and 2.13% in our own analysis on route-1's database, not yet in a routed layout | [route-1](runs/route-1.rst), [ir-1](runs/ir-1.rst) |
-| DRC and LVS | a stock block's markers only, LVS clean | pass | [route-1](runs/route-1.rst) |
-| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | [route-1](runs/route-1.rst) |
-| Cells | about 50,000 | 96,624 at HOLD_DEPTH 4, before scan | [route-3](runs/route-3.rst), [synth-1](runs/synth-1.rst) |
-| Utilization | 53% at the floorplan | 52.9% (core 293.8 x 183.6 um) | [route-3](runs/route-3.rst) |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | [route-1](runs/route-1.rst) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | [route-1](runs/route-1.rst) |
+| core_clk setup, SS | 900 MHz, no violation | met, worst +19.6 ps (func) | [route-4](runs/route-4.rst) |
+| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | [route-4](runs/route-4.rst) |
+| Hold, SS, TT and FF, both modes | no violation | -0.4 ps at FF on one scan input, func and shift (missed); +5.9 ps at TT, +15.9 ps at SS | [route-4](runs/route-4.rst) |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -82.7 to +11.3 ps at SS and -42.2 to +6.4 ps at FF around the falling edge, every lane (`make lane-window`) | [route-4](runs/route-4.rst) |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 307.0 ps and 78.4 ps at SS over every sink with the SRAM clock pins (`make clock-tree-report`) | [route-4](runs/route-4.rst) |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 248.6 ps and 50.8 ps | [route-4](runs/route-4.rst) |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew over 0.32 ns on the 10 pins of the unbuffered `scan_mode` net, 0.675 ns at SS (missed) | [route-4](runs/route-4.rst) |
+| SLVT share | at most 28% | 2.7% (`make vt-share`) | [route-4](runs/route-4.rst) |
+| Static IR drop per rail | at most 3% | 1.92% VDD, 1.98% VSS | [route-4](runs/route-4.rst) |
+| DRC and LVS | a stock block's markers only, LVS clean | pass, no router violation | [route-4](runs/route-4.rst) |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | [route-4](runs/route-4.rst) |
+| Cells | about 50,000 | 96,614 at HOLD_DEPTH 4, before scan (missed) | [route-4](runs/route-4.rst), [synth-1](runs/synth-1.rst) |
+| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | [route-4](runs/route-4.rst) |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | [route-4](runs/route-4.rst) |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | [route-4](runs/route-4.rst) |
 
-Closed at this commit: the RTL at full size and frozen, the bench passing on it and at gate level
-on the synthesized and final netlists, coverage and mutants in CI, the flow to GDS, DRC and LVS,
-equivalence, crossings, structure, power, the constraint checks and the port-register clocks, the
-lane windows and pipe_clk's tree (all on route-1). Open, each in `signoff/pending`: setup and
-hold, slew and three port buffers, the IR drop, core_clk's tree, the rtl check's register
-matching and the one router violation, each with a change in the flow that no routed layout has
-yet shown (the grid, the array hook, the own core_clk tree, the port buffers and the repair after
-global routing, the endpoint SRAMs' spacing); the router's time with the denser grid (route-3);
-a whole `make signoff` from a clean checkout; and the size against the plan's estimate of 50,000
-cells.
+Closed at this commit, on route-4: the RTL at full size and frozen, the bench passing on it and at
+gate level on the synthesized and final netlists, coverage and mutants in CI, the flow from a clean
+checkout to GDS with no router violation, DRC and LVS, equivalence and the rtl check, crossings,
+structure, power and IR drop, the constraint checks and the port-register clocks, setup in both
+modes at every corner, both clock trees, the lane windows, and the project's own checks. Open,
+each in `signoff/pending`: the hold miss on `scan_in[7]` and the slew of `scan_mode`. Also open:
+the size against the plan's estimate of 50,000 cells, the ECO stage, which is not yet part of
+`make final` because its detailed routing needs as much memory as the first (run eco-1), and the
+router's memory, which peaked at 46 GB of the machine's 47 (route-4).
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). We believe it cannot be seen at the ports: the DOWN state that
@@ -83,8 +83,10 @@ Stages are redone when the content of their inputs changes.
 lane stage and port buffers, global routing with repair from its parasitics, detailed routing,
 fill, final report and GDS), then runs the whole `signoff run signoff/txs.toml` in both modes at
 every corner, with the own checks below on the routed database and `make views` beside it.
-`make signoff RECORD=--record` also renews `runs/signoff.csv`. It has not yet run to its end: route-2
-was lost with its machine during sign-off, and route-3 was stopped in detailed routing.
+`make signoff RECORD=--record` also renews `runs/signoff.csv`. Route-4 ran it from a clean checkout
+in about 4 hours on 15 cores: 1 hour 15 minutes to the end of global routing on 8 threads, 1 hour 44
+minutes of detailed routing on 14 threads with nothing beside it (46 GB at its peak), 12 minutes to
+the GDS and 45 minutes of sign-off.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
@@ -118,9 +120,7 @@ once on a deliberately broken copy.
 | `lane-window` | Each lane's data against the falling edge of its forwarded clock at the pins, within +154/-240 ps, at SS and FF | `6_final.odb` |
 
 Any database can be given on the command line (`SCAN_ODB`, `VT_SHARE_ODB`, `CLOCK_TREE_ODB`,
-`LANE_WINDOW_ODB`). On the routed database of route-1, `scan-shift-sim`, `xcheck`, `utilization`,
-`vt-share` and `lane-window` pass and `clock-tree-report` fails on core_clk (listed in
-`signoff/pending`).
+`LANE_WINDOW_ODB`). On the routed database of route-4 all six pass.
 `flow/check_floorplan.tcl` holds the placed design to the floorplan and scan targets (utilization,
 keep-out, pin sides, macro orientation, chains, routing layers).
 
