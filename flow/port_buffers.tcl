@@ -64,3 +64,12 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "ECO: port buffer [$buffer getName] on $name"
 }
+
+# scan_mode net
+# Case analysis holds scan_mode in every mode, so repair never sees its slew, which sign-off judges
+# all the same (0.675 ns at SS on its nine loads in route-4). Its net is repaired here with the case
+# lifted, and the case is set again at once.
+unset_case_analysis [get_ports scan_mode]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]

@@ -14,8 +14,9 @@ The block is **not signed off**. Run route-4 was the first whole `make signoff` 
 checkout to run to its end: it routed with no violation, wrote the GDS and the hand-off views, and
 ran the whole `signoff run` in both modes at SS, TT and FF, with the project's own checks on the
 routed database. Sign-off is open on two items, each in [signoff/pending](signoff/pending) with its
-figure: one scan input misses hold at FF by 0.4 ps, and the `scan_mode` net, which has no buffer,
-breaks the slew limit. The state below is that of the commit that carries this file.
+figure: one scan input misses hold at FF by 0.4 ps, and the `scan_mode` net, which had no buffer,
+breaks the slew limit. The flow now buffers `scan_mode` before global routing (a trial through that
+step on route-4's database), which no routed layout has shown yet. The state below is that of the commit that carries this file.
 
 RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
 gives 96,624 cells and 25,391 flops by yosys's count, 96,614 cells by sign-off's (run route-4). The
