@@ -15,8 +15,10 @@ checkout to run to its end: it routed with no violation, wrote the GDS and the h
 ran the whole `signoff run` in both modes at SS, TT and FF, with the project's own checks on the
 routed database. Sign-off is open on two items, each in [signoff/pending](signoff/pending) with its
 figure: one scan input misses hold at FF by 0.4 ps, and the `scan_mode` net, which had no buffer,
-breaks the slew limit. The flow now buffers `scan_mode` before global routing (a trial through that
-step on route-4's database), which no routed layout has shown yet. The state below is that of the commit that carries this file.
+breaks the slew limit. The figures below are route-4's, built at 9d64481. The flow has changed
+since in two places that no whole run has shown yet: the stitch at global placement groups by
+location again in every stripe (16ee826), and `scan_mode` is buffered before global routing
+(b3f1cf9, tried through that step on route-4's database).
 
 RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
 gives 96,624 cells and 25,391 flops by yosys's count, 96,614 cells by sign-off's (run route-4). The
