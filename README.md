@@ -77,9 +77,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` beside the flow
 through detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`)
 and `signoff run --early` on the placed database (`make early`). The flow stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It took 50
-minutes on 15 cores from a clean clone of 619c59a with nothing beside it, and 33 minutes from
-513a87a on an earlier machine beside a detailed route.
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It took 44
+minutes on 15 cores from a clean clone of 16ee826 with an empty home, beside a global routing
+trial, and 50 minutes from 619c59a with nothing beside it.
 Stages are redone when the content of their inputs changes.
 
 `make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
