@@ -48,38 +48,50 @@ set_load 10 [get_ports {pipe*_tx_data* pipe*_tx_sync_header* pipe*_tx_start_bloc
 
 source /opt/signoff/sdc.tcl
 
+# Port hold in the implementation flow
+# Port delays count from a register clock pin near the mean arrival of their clock, which sign-off
+# chooses at each corner alone. The flow times both corners in one session, where the chosen pin
+# reached scan_in[7]'s hold check at FF 9.8 ps later than sign-off's, and global-route parasitics
+# read 5.1 ps kinder than extraction on the same path (run hold-1). The flow sets
+# TXS_PORT_HOLD_MARGIN, which lowers every minimum port delay by that much, so that its hold repair
+# covers both; sign-off reads the delays as 0.
+set port_min 0
+if {[info exists ::env(TXS_PORT_HOLD_MARGIN)]} {
+  set port_min [expr {-$::env(TXS_PORT_HOLD_MARGIN)}]
+}
+
 # core_clk: DMA write and protocol requests, west edge
 set core_outside [at_mean_arrival core_clk]
 set west_inputs [get_ports -filter "direction == input" {dma_wr_* pe_req_*}]
 set west_outputs [get_ports -filter "direction == output" {dma_wr_* pe_req_*}]
 set_input_delay -max 500 {*}$core_outside $west_inputs
-set_input_delay -min 0 {*}$core_outside $west_inputs
+set_input_delay -min $port_min {*}$core_outside $west_inputs
 set_output_delay -max 500 {*}$core_outside $west_outputs
-set_output_delay -min 0 {*}$core_outside $west_outputs
+set_output_delay -min $port_min {*}$core_outside $west_outputs
 
 # core_clk: acknowledgements and credits, north edge
 set_input_delay -max 445 {*}$core_outside [get_ports rx_*]
-set_input_delay -min 0 {*}$core_outside [get_ports rx_*]
+set_input_delay -min $port_min {*}$core_outside [get_ports rx_*]
 
 # core_clk: link state
 set_input_delay -max 555.5 {*}$core_outside [get_ports link_up*]
-set_input_delay -min 0 {*}$core_outside [get_ports link_up*]
+set_input_delay -min $port_min {*}$core_outside [get_ports link_up*]
 set_output_delay -max 555.5 {*}$core_outside [get_ports link_recover_req*]
-set_output_delay -min 0 {*}$core_outside [get_ports link_recover_req*]
+set_output_delay -min $port_min {*}$core_outside [get_ports link_recover_req*]
 
 # hclk: AHB-Lite slave, north edge
 set ahb_outside [at_mean_arrival hclk]
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set_input_delay -max 1000 {*}$ahb_outside $ahb_inputs
-set_input_delay -min 0 {*}$ahb_outside $ahb_inputs
+set_input_delay -min $port_min {*}$ahb_outside $ahb_inputs
 set_output_delay -max 1000 {*}$ahb_outside $ahb_outputs
-set_output_delay -min 0 {*}$ahb_outside $ahb_outputs
+set_output_delay -min $port_min {*}$ahb_outside $ahb_outputs
 
 # pipe_clk: PHY status, south edge
 set pipe_outside [at_mean_arrival pipe_clk]
 set_input_delay -max 1600 {*}$pipe_outside [get_ports pipe*_phy_status*]
-set_input_delay -min 0 {*}$pipe_outside [get_ports pipe*_phy_status*]
+set_input_delay -min $port_min {*}$pipe_outside [get_ports pipe*_phy_status*]
 
 # txclk0 to txclk3: lane outputs at the pins, against the rising edge of their own forwarded clock
 foreach lane {0 1 2 3} {
@@ -94,9 +106,9 @@ foreach {clock budget first last edge} {core_clk 555.5 0 12 {} pipe_clk 1600 13 
   set outside [at_mean_arrival $clock]
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay -max $budget {*}$outside {*}$edge [get_ports "scan_in\[$chain\]"]
-    set_input_delay -min 0 {*}$outside {*}$edge [get_ports "scan_in\[$chain\]"]
+    set_input_delay -min $port_min {*}$outside {*}$edge [get_ports "scan_in\[$chain\]"]
     set_output_delay -max $budget {*}$outside [get_ports "scan_out\[$chain\]"]
-    set_output_delay -min 0 {*}$outside [get_ports "scan_out\[$chain\]"]
+    set_output_delay -min $port_min {*}$outside [get_ports "scan_out\[$chain\]"]
   }
 }
 

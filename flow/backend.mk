@@ -16,6 +16,10 @@ export TXS_SDC_FILE           = $(PROJECT_HOME)/constraints/txs_func.sdc
 # at SS from placement to routed parasitics. Hold keeps config.mk's 15 ps: with 30, hold repair was
 # still adding buffers after 15 minutes and 9,000 cells, held back by the same few endpoints.
 export SETUP_SLACK_MARGIN     = 20
+# Hold at the ports: the minimum port delays stand 20 ps lower in the flow than in sign-off (see the
+# functional constraints), for the 14.8 ps that the flow's global-route timing read above sign-off's
+# on scan_in[7] in route-4 (run hold-1).
+export TXS_PORT_HOLD_MARGIN   = 20
 
 # Lane clusters, with delay cells on each forwarded clock, and the routing resources per layer
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_prepare.tcl
@@ -32,6 +36,14 @@ export SKIP_BUFFER_REMOVAL     = 1
 export SLEW_MARGIN             = 15
 export CAP_MARGIN              = 10
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_report.tcl
+
+# ECO on the routed database (ps). On route-4's layout the flow's extracted timing equalled
+# sign-off's to 0.1 ps on the worst 100 setup and hold paths between registers in each mode at SS
+# and FF; paths from input ports read up to 14.8 ps kinder, which TXS_PORT_HOLD_MARGIN covers, and
+# paths to the lane outputs up to 23 ps harsher (run hold-1). The margins are for the new and
+# resized cells' nets, which the ECO times from placement estimates until they are routed.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
 
 # Fill, of every threshold voltage that repair can place. The platform lists only those of
 # ASAP7_USE_VT, and the filler placement stops at the first SLVT cell (DPL-0050).
