@@ -41,12 +41,13 @@ signoff:
 	echo "signoff: make signoff ended with status $$status"; \
 	exit $$status
 
-# Continuous integration: the bench and its mutants beside the flow through placement
+# Continuous integration: the bench and its mutants beside the flow through global placement, with
+# the floorplan and scan targets and the early sign-off on the database that it placed
 ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory mutants > build/ci-mutants.log 2>&1 & \
 	  pid=$$!; \
-	  $(MAKE) --no-print-directory place check-floorplan early; flow=$$?; \
+	  $(MAKE) --no-print-directory PLACED=gp gp check-floorplan early; flow=$$?; \
 	  wait $$pid; bench=$$?; \
 	  tail -n 40 build/ci-mutants.log; \
 	  passed=0; failed=0; \

@@ -1,7 +1,4 @@
-# ECO on the routed database: port buffers, slew, setup and hold from extracted parasitics, then
-# incremental global and detailed routing of the nets that changed. Reads 5_3_fillcell.odb and
-# writes 5_4_eco.odb.
-# The before and after timing lands in reports/5_4_eco_*_timing.rpt.
+# ECO on the routed database, from 5_3_fillcell.odb to 5_4_eco.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -26,6 +23,7 @@ proc eco_report {stage} {
 # Parasitics of the routed nets
 define_process_corner -ext_model_index 0 X
 eco_extract 5_4_eco_before
+set ::parasitics_extracted 1
 eco_report 5_4_eco_before
 
 # Snapshot, to find what the ECO changes
@@ -69,9 +67,9 @@ set_false_path -to [get_clocks {txclk0 txclk1 txclk2 txclk3}]
 # Slew and capacitance first, then setup, then hold. Buffer removal is off, since it takes out
 # the port buffers. Hold may use the kit's delay cells, as after the tree.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_buffer_removal
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_buffer_removal
 
 # Legalize only what is new or resized
 set changed {}
@@ -84,6 +82,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $changed] new or resized cells"
+
+# Nothing to change: the routed database goes on as it is
+if {![llength $changed]} {
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  puts "ECO: no change, 5_3_fillcell.odb copied to 5_4_eco.odb"
+  exit
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,4 +1,4 @@
-# Physical flow, through placement. Each stage keeps a hash of its inputs' content and reruns only
+# Physical flow. Each stage keeps a hash of its inputs' content and reruns only
 # when that changes, since a fresh checkout gives every file a new date.
 
 FLOW_WORK   := build/flow
@@ -59,23 +59,36 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.hash $(FLOW_STAMPS)/synt
 	$(ORFS) do-floorplan
 	touch $@
 
-$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
-	$(ORFS) do-place
+# Placement in two steps: global placement with the scan stitch by location (CI stops here), then
+# the resizer's repair and detailed placement.
+$(FLOW_STAMPS)/gp.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.hash $(FLOW_STAMPS)/gp.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ODB=$(FLOW_RESULTS)/3_place.odb IMAGE=$(FLOW_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl
 	touch $@
 
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
+gp: $(FLOW_STAMPS)/gp.done
 place: $(FLOW_STAMPS)/place.done
 
-check-floorplan: $(FLOW_STAMPS)/place.done
-	env FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
+# The floorplan and scan targets and the early sign-off run on the globally placed database in CI
+# (PLACED=gp) and on the legalized one otherwise.
+PLACED ?= place
+PLACED_ODB_gp    = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_ODB_place = $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan: $(FLOW_STAMPS)/$(PLACED).done
+	env FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(PLACED_ODB_$(PLACED)) \
 	  $$($(ORFS) print-TARGET_UTILIZATION print-MAX_ROUTING_LAYER | sed 's/: /=/') \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
-early: $(FLOW_STAMPS)/place.done
-	signoff run signoff/txs.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
+early: $(FLOW_STAMPS)/$(PLACED).done
+	signoff run signoff/txs.toml --early $(PLACED_ODB_$(PLACED)) --out build/signoff-early
 
 # Clock tree, routing and GDS, configured by flow/backend.mk on top of flow/config.mk
 ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -102,8 +115,8 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.hash FORCE
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash FORCE
 	$(call content_hash,$@,$(FLOW_STAMPS)/route.hash $(ECO_INPUTS),)
 
-$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/route.hash FORCE
-	$(call content_hash,$@,$(FLOW_STAMPS)/route.hash $(FINAL_INPUTS),)
+$(FLOW_STAMPS)/final.hash: $(FLOW_STAMPS)/eco.hash FORCE
+	$(call content_hash,$@,$(FLOW_STAMPS)/eco.hash $(FINAL_INPUTS),)
 
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.hash $(FLOW_STAMPS)/place.done
 	$(ORFS_BACKEND) do-cts
@@ -123,13 +136,14 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed database (flow/eco.tcl), from 5_3_fillcell.odb to 5_4_eco.odb. Not yet a
-# stage of the flow: its detailed routing takes as much memory as the first.
+# ECO on the routed database (flow/eco.tcl), from 5_3_fillcell.odb to 5_4_eco.odb, which then
+# stands in for 5_route.odb. Its detailed routing, when there is a change, runs alone like the first.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
-	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/eco.done
 	$(ORFS_BACKEND) do-finish do-gds
 	ODB=$(FLOW_RESULTS)/6_final.odb IMAGE=$(FLOW_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl

@@ -69,7 +69,10 @@ foreach bterm [$block getBTerms] {
 # Case analysis holds scan_mode in every mode, so repair never sees its slew, which sign-off judges
 # all the same (0.675 ns at SS on its nine loads in route-4). Its net is repaired here with the case
 # lifted, and the case is set again at once.
+# The ECO stage has extracted parasitics by then, and keeps them.
 unset_case_analysis [get_ports scan_mode]
-estimate_parasitics -placement
+if {![info exists ::parasitics_extracted]} {
+  estimate_parasitics -placement
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
