@@ -151,6 +151,90 @@ for {set port 0} {$port < 4} {incr port} {
   lappend columns [list [[$west getBBox] xMin] [[$east getBBox] xMax]]
 }
 set strip_right [expr {[llength $columns] ? [lindex $columns 0 0] : [$core xMax]}]
+
+# Placed density of each port column (review row R11): standard-cell area whose centre lies in the
+# column, over the row area of the column that no macro or hard placement blockage covers. The
+# specification plans about 50% in columns 0 to 2 and about 60% in column 3, beside the keep-out.
+# A column may reach 70%, and column 3 may stand at most 15 points above the others' mean.
+proc free_row_area {left right} {
+  set block [ord::get_db_block]
+  set covers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend covers [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend covers [$blockage getBBox]
+    }
+  }
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [expr {max([$box xMin], $left)}]
+    set x1 [expr {min([$box xMax], $right)}]
+    if {$x1 <= $x0} {
+      continue
+    }
+    # Covered stretches of this row inside the column, merged
+    set spans {}
+    foreach cover $covers {
+      if {[$cover yMax] <= [$box yMin] || [$cover yMin] >= [$box yMax]} {
+        continue
+      }
+      set c0 [expr {max([$cover xMin], $x0)}]
+      set c1 [expr {min([$cover xMax], $x1)}]
+      if {$c1 > $c0} {
+        lappend spans [list $c0 $c1]
+      }
+    }
+    set covered 0
+    set reach $x0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span c0 c1
+      set c0 [expr {max($c0, $reach)}]
+      if {$c1 > $c0} {
+        incr covered [expr {$c1 - $c0}]
+        set reach $c1
+      }
+    }
+    set area [expr {$area + double($x1 - $x0 - $covered) * [$box dy]}]
+  }
+  return [expr {$area / $::dbu / $::dbu}]
+}
+if {[llength $columns] == 4} {
+  set column_cells [lrepeat 4 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    for {set port 0} {$port < 4} {incr port} {
+      lassign [lindex $columns $port] column_left column_right
+      if {$x >= $column_left && $x < $column_right} {
+        lset column_cells $port [expr {[lindex $column_cells $port] + [um [$master getWidth]] * [um [$master getHeight]]}]
+        break
+      }
+    }
+  }
+  set densities {}
+  for {set port 0} {$port < 4} {incr port} {
+    lassign [lindex $columns $port] column_left column_right
+    set free [free_row_area $column_left $column_right]
+    set density [expr {$free > 0 ? 100.0 * [lindex $column_cells $port] / $free : 1000.0}]
+    lappend densities $density
+    check {$density <= 70.0} [format "column %d placed density %.1f%% (%.0f of %.0f um2 of free rows, at most 70%%)" \
+      $port $density [lindex $column_cells $port] $free]
+  }
+  set others [expr {([lindex $densities 0] + [lindex $densities 1] + [lindex $densities 2]) / 3.0}]
+  check {[lindex $densities 3] - $others <= 15.0} [format "column 3 beside the keep-out %.1f%% against %.1f%% in the others (at most 15 points above)" \
+    [lindex $densities 3] $others]
+} else {
+  check 0 "placed density per column: the four columns were not found"
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
     check {[[$inst getBBox] xMax] <= $strip_right && [$inst getOrient] in {R0 MY}} "[$inst getName] upright in the west strip"

@@ -10,10 +10,11 @@ VT_SHARE_ODB    ?= $(FLOW_RESULTS)/3_place.odb
 SCAN_ODB        ?= $(FLOW_RESULTS)/3_place.odb
 CLOCK_TREE_ODB  ?= $(FLOW_RESULTS)/4_cts.odb
 LANE_WINDOW_ODB ?= $(FLOW_RESULTS)/6_final.odb
+ELECTRICAL_ODB  ?= $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: checks scan-shift-sim xcheck clock-tree-report vt-share utilization lane-window
+.PHONY: checks scan-shift-sim xcheck clock-tree-report vt-share utilization lane-window electrical-report
 
-checks: scan-shift-sim xcheck utilization vt-share clock-tree-report lane-window
+checks: scan-shift-sim xcheck utilization vt-share clock-tree-report lane-window electrical-report
 
 scan-shift-sim: $(FLOW_STAMPS)/place.done
 	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(FLOW_REPORTS)/scan_chains.rpt \
@@ -38,5 +39,17 @@ lane-window:
 	for corner in slow fast; do \
 	  ODB=$(LANE_WINDOW_ODB) CORNER=$$corner WORK=$(CHECKS_WORK)/lane_window \
 	    $(CHECKS_OPENROAD) scripts/lane_window.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Slew, capacitance and fanout at every corner in both modes, each corner and mode in a session of its
+# own; the second mode of a corner reads the first one's extraction again.
+electrical-report:
+	status=0; \
+	for corner in slow typical fast; do \
+	  for mode in func shift; do \
+	    ODB=$(ELECTRICAL_ODB) CORNER=$$corner MODE=$$mode REUSE_SPEF=1 WORK=$(CHECKS_WORK)/electrical \
+	      $(CHECKS_OPENROAD) scripts/electrical_report.tcl || status=1; \
+	  done; \
 	done; \
 	exit $$status

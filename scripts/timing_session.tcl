@@ -1,5 +1,6 @@
 # One corner of the built design for the clock tree and lane window reports
-# (ODB, CORNER slow or fast, and WORK from the environment; the caller names itself in ::check)
+# (ODB, CORNER slow, typical or fast, WORK and optionally MODE from the environment; the caller names itself
+# in ::check)
 
 proc fail {message} {
   puts "$::check: FAIL: $message"
@@ -14,10 +15,10 @@ foreach name {ODB CORNER WORK} {
 if {![file exists $::env(ODB)]} {
   fail "$::env(ODB) is missing"
 }
-if {![dict exists {slow SS fast FF} $::env(CORNER)]} {
-  fail "corner $::env(CORNER) is neither slow nor fast"
+if {![dict exists {slow SS typical TT fast FF} $::env(CORNER)]} {
+  fail "corner $::env(CORNER) is not slow, typical or fast"
 }
-set corner [dict get {slow SS fast FF} $::env(CORNER)]
+set corner [dict get {slow SS typical TT fast FF} $::env(CORNER)]
 file mkdir $::env(WORK)
 
 # The flow's Liberty of the corner, every threshold voltage, and the macros' typical views
@@ -46,8 +47,16 @@ foreach clock {core_clk pipe_clk} {
   }
 }
 
+# The functional constraints unless MODE names another
+set mode func
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+  set mode $::env(MODE)
+}
+if {![file exists constraints/txs_$mode.sdc]} {
+  fail "no constraints for mode $mode"
+}
 set ::clock_tree_built 1
-read_sdc constraints/txs_func.sdc
+read_sdc constraints/txs_$mode.sdc
 
 # Extracted parasitics once the design is routed, placement estimates before
 set routed 0
@@ -59,11 +68,16 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(WORK)/txs_$::env(CORNER).spef
-  read_spef $::env(WORK)/txs_$::env(CORNER).spef
+  # A caller that times several modes of one database sets REUSE_SPEF, and the extraction of an
+  # earlier session is read again when it is newer than the database.
+  set spef $::env(WORK)/txs_$::env(CORNER).spef
+  if {!([info exists ::env(REUSE_SPEF)] && [file exists $spef] && [file mtime $spef] > [file mtime $::env(ODB)])} {
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $spef
+  }
+  read_spef $spef
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
 }
-puts "Corner $corner, [expr {$routed ? {extracted} : {estimated}}] parasitics, $::env(ODB)"
+puts "Mode $mode, corner $corner, [expr {$routed ? {extracted} : {estimated}}] parasitics, $::env(ODB)"
