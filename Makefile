@@ -47,7 +47,7 @@ ci:
 	mkdir -p build
 	$(MAKE) --no-print-directory mutants > build/ci-mutants.log 2>&1 & \
 	  pid=$$!; \
-	  $(MAKE) --no-print-directory PLACED=gp gp check-floorplan early; flow=$$?; \
+	  $(MAKE) --no-print-directory PLACED=gp gp && $(MAKE) --no-print-directory -j 2 PLACED=gp check-floorplan early; flow=$$?; \
 	  wait $$pid; bench=$$?; \
 	  tail -n 40 build/ci-mutants.log; \
 	  passed=0; failed=0; \

@@ -166,10 +166,10 @@ covers it passes, and open otherwise, with the reason given.
        mouths and ``ahb_`` registers in the west strip, and the outline
        recomputed from the LEF areas and the first synthesis. Specification,
        section Floorplan.
-     - ``flow/check_floorplan.tcl`` (``make check-floorplan``) and the
-       placed density per column
-     - open: the floorplan check passed on the placed database of
-       runs/place-5.rst, but no script measures the density per column yet
+     - ``flow/check_floorplan.tcl`` (``make check-floorplan``), which
+       measures the placed density of each column (runs/density-1.rst)
+     - closed: 48.6, 44.0, 39.7 and 37.0% in columns 0 to 3 on route-4's
+       placed database, the check seen to fail on a crowded copy
    * - N1
      - A DMA burst into one payload SRAM while its builder reads it. Since
        ``ready`` never drops, write priority starves the reads and read

@@ -44,13 +44,15 @@ part of the path that moved between the sessions:
      - same to 0.1 ps
      - +9.3
    * - The flow after global routing (route-4's report)
-     - chosen in the flow's session
+     - ``port2_hold_queue.release_ring_idx[3]``, chosen at the tree step and carried in the
+       constraints that each stage writes for the next
      - not reported
      - global-route parasitics
      - +14.4
 
-So 9.7 ps of the 14.8 ps came from the reference pin: with both corners loaded, the pin nearest
-the mean over both corners reaches FF about 10 ps after the pin that sign-off, at FF alone, takes.
+So about 10 ps of the 14.8 ps came from the reference pin: the pin nearest the mean over both
+corners reaches FF about 10 ps after the pin that sign-off, at FF alone, takes. The flow's own
+stages go further, since they keep the pin that the tree step chose from placement estimates.
 The other 5.1 ps is the global route's parasitics against extraction. The first flop's leaf and
 the port buffer are as sign-off sees them in every session, so neither was the cause, and the
 library hold time (-2.3 ps), uncertainty (10 ps) and derates were the same throughout.
