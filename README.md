@@ -61,10 +61,10 @@ the size against the plan's estimate of 50,000 cells, the ECO stage, which is no
 router's memory, which peaked at 46 GB of the machine's 47 (route-4).
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
-pointer (`txs_hold_queue.sv:304`). We believe it cannot be seen at the ports: the DOWN state that
-the first reset edge enters resets the pointer one edge later, and its stale value is read only
-while `release_valid` is low. That is our reasoning, not a proof; the mutants check did not settle
-it. The bench cannot read `HOLD_DEPTH`, so the slow-acknowledgement run infers it from the headers
+pointer (`txs_hold_queue.sv:304`). `formal/hold_queue_equiv.py` proves it equal to the original at
+every output of the hold queue (ABC's PDR at HOLD_DEPTH 4 and 6, about 80 s; `formal/README.md`
+gives its assumptions: both copies from the same state, and the clock gates as their model), so no
+bench can catch it. It still counts as a survivor in the mutants check. The bench cannot read `HOLD_DEPTH`, so the slow-acknowledgement run infers it from the headers
 in flight. The schedule time never passes its 16-bit wrap in the bench (the deadline_queue case
 wraps only a deadline sum), and round robin is tried with two endpoints per port.
 
