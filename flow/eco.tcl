@@ -87,6 +87,7 @@ puts "ECO: [llength $changed] new or resized cells"
 if {![llength $changed]} {
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   puts "ECO: no change, 5_3_fillcell.odb copied to 5_4_eco.odb"
+  puts "ECO: done"
   exit
 }
 
@@ -151,3 +152,4 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 # Timing on the result
 eco_extract 5_4_eco_after
 eco_report 5_4_eco_after
+puts "ECO: done"

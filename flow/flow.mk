@@ -147,7 +147,10 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 # stands in for 5_route.odb. Its detailed routing, when there is a change, runs alone like the first.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
 	test -f $(JEMALLOC) || { echo "flow: $(JEMALLOC) is missing (Debian's libjemalloc2)"; exit 1; }
+	rm -f $(FLOW_WORK)/logs/asap7/txs/base/5_4_eco.log $(FLOW_RESULTS)/5_4_eco.odb
 	LD_PRELOAD=$(JEMALLOC) $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@# The flow's run target pipes the log through tee, which hides the tool's exit status.
+	grep -q '^ECO: done' $(FLOW_WORK)/logs/asap7/txs/base/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
