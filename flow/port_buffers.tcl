@@ -74,5 +74,8 @@ unset_case_analysis [get_ports scan_mode]
 if {![info exists ::parasitics_extracted]} {
   estimate_parasitics -placement
 }
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {![info exists ::repair_margins]} {
+  set ::repair_margins [list $::env(SLEW_MARGIN) $::env(CAP_MARGIN)]
+}
+repair_design -slew_margin [lindex $::repair_margins 0] -cap_margin [lindex $::repair_margins 1]
 set_case_analysis 0 [get_ports scan_mode]
