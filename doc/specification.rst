@@ -1311,8 +1311,11 @@ the keep-out. The root buffer stands beside the port. The port is on the north
 edge, about 100 um from the middle of the logic, and each stage costs 35 to
 45 ps at SS, so the seven stages need fast cells. The drivers are
 BUFx24_ASAP7_75t_SL and BUFx16f_ASAP7_75t_SL (leaves), and the gates are
-resized to ICGx4_ASAP7_75t_SL and ICGx5_ASAP7_75t_SL. The same tree in LVT came
-to 380 ps (run ct-2). Its 2,200 SLVT cells are about 2% of the cells.
+resized to ICGx4_ASAP7_75t_SL and ICGx5_ASAP7_75t_SL. A large gate with a single
+middle buffer beside it takes ICGx5_ASAP7_75t_R instead, because in SLVT its
+registers arrived about 55 ps before those of a gate that drives six middle
+buffers over 100 um, which set route-4's skew (run skew-1). The same tree in LVT
+came to 380 ps (run ct-2). Its 2,200 SLVT cells are about 2% of the cells.
 
 ``pipe_clk`` and ``hclk`` are left to the tree builder, with LVT clock buffers of
 x12 or stronger (BUFx12_ASAP7_75t_L, BUFx12f_ASAP7_75t_L, BUFx16f_ASAP7_75t_L,

@@ -24,6 +24,10 @@ set leaf_cell BUFx16f_ASAP7_75t_SL
 set tree_cell BUFx24_ASAP7_75t_SL
 set small_gate_cell ICGx4_ASAP7_75t_SL
 set large_gate_cell ICGx5_ASAP7_75t_SL
+# A large gate whose one middle buffer stands beside it switches 20 to 30 ps sooner than one that
+# drives four to six over 100 um, and its registers set route-4's earliest core_clk arrivals
+# (run skew-1). Such a gate takes the RVT cell of the same size.
+set lone_gate_cell ICGx5_ASAP7_75t_R
 
 # Centre of an instance in um
 proc centre {inst} {
@@ -174,6 +178,9 @@ foreach entry $large_gates {
   set middles [drive_groups [split_loads $leaves $middle_size $middle_diameter] $tree_cell core_clk_middle]
   foreach middle $middles {
     [lindex $middle 2] connect $gated_net
+  }
+  if {[llength $middles] == 1} {
+    $gate swapMaster [$db findMaster $lone_gate_cell]
   }
   dict lappend pool 3 [concat [place_at_centre $gate $middles] [$gate findITerm CLK]]
 }

@@ -131,24 +131,18 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.hash $(FLOW_STAMPS)/cts.done
 # point, run scan-1). The thread count is fixed, since the router's result depends on it.
 ROUTE_CORES = 14
 
-# The router runs on jemalloc (Debian's libjemalloc2). With glibc's allocator its resident memory
-# grew to 40 GB in the first pass and peaked at 46 GB of the machine's 47 (route-4), far above what
-# it holds, while glibc's arenas, one a thread, kept what the workers had freed. Two arenas
-# (MALLOC_ARENA_MAX=2) stalled pin access instead (run mem-1).
-JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-
+# The router's memory does not follow the thread count or the allocator: with jemalloc in place of
+# glibc's malloc its first pass held 28 GB at a fifth of the die as with glibc (run mem-1).
 $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
-	test -f $(JEMALLOC) || { echo "flow: $(JEMALLOC) is missing (Debian's libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(JEMALLOC) $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # ECO on the routed database (flow/eco.tcl), from 5_3_fillcell.odb to 5_4_eco.odb, which then
 # stands in for 5_route.odb. Its detailed routing, when there is a change, runs alone like the first.
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
-	test -f $(JEMALLOC) || { echo "flow: $(JEMALLOC) is missing (Debian's libjemalloc2)"; exit 1; }
 	rm -f $(FLOW_WORK)/logs/asap7/txs/base/5_4_eco.log $(FLOW_RESULTS)/5_4_eco.odb
-	LD_PRELOAD=$(JEMALLOC) $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@# The flow's run target pipes the log through tee, which hides the tool's exit status.
 	grep -q '^ECO: done' $(FLOW_WORK)/logs/asap7/txs/base/5_4_eco.log
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
