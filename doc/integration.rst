@@ -9,6 +9,86 @@ block. These notes list what the chip must provide and what it gets. The ports,
 registers and rules are defined in the interface document.
 
 
+Outline and pins
+================
+
+The block is 298.08 x 187.92 um, with its core inset 2.16 um on each side
+(293.76 x 183.60 um). Its origin is the south-west corner of the outline. The
+signal pins are on M4 on the west edge and on M5 on the north and south edges,
+none on the east edge, and they are placed by the flow from a fixed script, so
+each run puts them at the same place. Coordinates below are pin centres in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 42
+
+   * - Edge
+     - Pins
+     - Layer
+     - Place
+   * - West
+     - ``dma_wr_*`` (143)
+     - M4
+     - y 123.4 to 185.9, ``dma_wr_data`` from 129.2 upwards
+   * - West
+     - ``pe_req_*`` (150)
+     - M4
+     - y 56.9 to 123.0
+   * - West
+     - ``link_up``, ``link_recover_req`` (8)
+     - M4
+     - y 53.4 to 56.5
+   * - North
+     - ``hclk``, ``hresetn``
+     - M5
+     - x 0.5 and 1.5
+   * - North
+     - ``ahb_*`` (87)
+     - M5
+     - x 3.0 to 80.2
+   * - North
+     - ``rx_*`` (11)
+     - M5
+     - x 102.9 to 275.2, at the four channel mouths
+   * - North
+     - ``core_clk``, ``core_rst_n``
+     - M5
+     - x 162.3 and 163.3
+   * - South
+     - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M5
+     - x 21.9 to 81.2
+   * - South
+     - lane 0, ``pipe0_*`` (43)
+     - M5
+     - x 101.8 to 115.9, ``pipe0_tx_clk`` at 108.2
+   * - South
+     - lane 1, ``pipe1_*`` (43)
+     - M5
+     - x 155.2 to 169.4, ``pipe1_tx_clk`` at 161.6
+   * - South
+     - ``pipe_clk``, ``pipe_rst_n``
+     - M5
+     - x 188.6 and 189.5
+   * - South
+     - lane 2, ``pipe2_*`` (43)
+     - M5
+     - x 208.7 to 222.8, ``pipe2_tx_clk`` at 215.1
+   * - South
+     - lane 3, ``pipe3_*`` (43)
+     - M5
+     - x 245.2 to 259.4, ``pipe3_tx_clk`` at 251.6
+
+The 35 x 35 um keep-out fills the south-east corner, from x 263.08 and up to
+y 35.0. It has no cells, pins or routes of the block on any layer, the supply
+mesh included, so the chip may place the PHY's PLL and supply filter there and
+route to them from the east and south. The LEF carries it as obstructions.
+
+The block routes its signals on M1 to M7, and the LEF obstructs M1 to M7 over
+the whole outline. M8 and M9 carry only its supply mesh, whose straps are the
+supply pins (see Power).
+
+
 Clocks
 ======
 

@@ -215,3 +215,43 @@ It holds the figures of route-4.
      - 0 router violations; no DRC marker beyond a stock block's
      - 26,439 (96,614 cells); 17,583 standard cells after routing
      - `route-4 <route-4.rst>`_
+   * - hold-1
+     - route-4's routed database, timed again in three sessions and against sign-off
+     - timing only
+     - +0.0 against sign-off (worst 100, between registers)
+     - n/a
+     - -0.4 ps at sign-off, +9.3 with both corners loaded
+     - n/a
+     - n/a
+     - n/a
+     - `hold-1 <hold-1.rst>`_
+   * - density-1
+     - route-4's placed databases, placed density per port column
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48.6, 44.0, 39.7 and 37.0% in columns 0 to 3
+     - `density-1 <density-1.rst>`_
+   * - mem-1
+     - route-4's global-route database, detailed routing with two other allocator settings
+     - detailed routing, stopped in its first pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28.4 GB at a fifth of the first pass (jemalloc), 30.0 (glibc)
+     - `mem-1 <mem-1.rst>`_
+   * - skew-1
+     - route-4's routed database, core_clk's sinks and branches
+     - timing only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - skew 78.4 ps, 66.9 with 59 gates in RVT on a copy
+     - `skew-1 <skew-1.rst>`_
