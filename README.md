@@ -75,28 +75,36 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` beside the flow
-through detailed placement (`make place`), the floorplan and scan check (`make check-floorplan`)
-and `signoff run --early` on the placed database (`make early`). The flow stops on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It took 44
-minutes on 15 cores from a clean clone of 16ee826 with an empty home, beside a global routing
-trial, and 50 minutes from 619c59a with nothing beside it.
+through global placement (`make gp`), then the floorplan and scan check (`make check-floorplan`)
+and `signoff run --early` on the globally placed database (`make early`) side by side, both with
+`PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply. It took 30.6 minutes on 15 cores from a clean clone of
+ced0fc6 with an empty home, beside the synthesis and placement of a whole run and an ECO trial
+(44 minutes at 16ee826, when CI still ran detailed placement). Synthesis takes about 7 minutes,
+the floorplan 4.5, global placement 13.5 (8.5 of them in the placer itself) and the early
+sign-off 5.5; the bench, coverage and mutants take about 6 beside them.
 Stages are redone when the content of their inputs changes.
 
 `make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
 lane stage and port buffers, global routing with repair from its parasitics, detailed routing,
-fill, final report and GDS), then runs the whole `signoff run signoff/txs.toml` in both modes at
-every corner, with the own checks below on the routed database and `make views` beside it.
-`make signoff RECORD=--record` also renews `runs/signoff.csv`. Route-4 ran it from a clean checkout
-in about 4 hours on 15 cores: 1 hour 15 minutes to the end of global routing on 8 threads, 1 hour 44
-minutes of detailed routing on 14 threads with nothing beside it (46 GB at its peak), 12 minutes to
-the GDS and 45 minutes of sign-off.
+fill, the ECO stage, final report and GDS), then runs the whole `signoff run signoff/txs.toml` in
+both modes at every corner, with the own checks below on the routed database and `make views`
+beside it. `make signoff RECORD=--record` also renews `runs/signoff.csv`. Detailed routing runs
+on 14 threads with nothing beside it: it needs about 46 GB of the machine's 47 (runs route-4 and
+mem-1).
+
+The ECO stage (`flow/eco.tcl`) extracts the routed database, times it at both corners, repairs
+slew and capacitance to the limits and setup and hold to 5 ps, and writes `5_4_eco.odb`, which
+then stands in for `5_route.odb`. When nothing needs repair it copies the routed database on.
+When something does, it routes again, and that routing redoes pin access and the whole die in its
+first pass, with the first route's memory (run eco-2).
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
-`grt`, `route` and `final`, `make views` for the hand-off views, and `make -k checks` for the
-project's own checks below. `make eco` repairs the routed database from extracted parasitics and
-routes the changed nets again (flow/eco.tcl, writing `5_4_eco.odb`). It is not a stage of
-`make final` yet, since its detailed routing needs as much memory as the first (run eco-1).
+`grt`, `route`, `eco` and `final`, `make views` for the hand-off views, `make -k checks` for the
+project's own checks below, `formal/hold_queue_equiv.py` for the proof on the surviving mutant, and
+`scripts/timing_agreement.py`, which compares the flow's timing of a routed database with a sign-off
+run over the worst 100 setup and hold endpoints in each mode at SS and FF (run hold-1).
 
 The testbench (`tb/`) checks every lane's block stream against the reference model in
 `tb/txs_ref_model.sv`: it descrambles and decodes each block, checks CRC-16, CRC-5 and CRC-32,
@@ -121,17 +129,20 @@ once on a deliberately broken copy.
 | `vt-share` | SLVT share of standard cells, at most 28% | `3_place.odb`, `6_final.odb` in `make signoff` |
 | `clock-tree-report` | Insertion delay (350 ps) and skew (80 ps) of core_clk and pipe_clk at SS over every sink, SRAM clock pins included | `4_cts.odb`, `6_final.odb` in `make signoff` |
 | `lane-window` | Each lane's data against the falling edge of its forwarded clock at the pins, within +154/-240 ps, at SS and FF | `6_final.odb` |
+| `electrical-report` | Every pin over a slew, capacitance or fanout limit at SS, TT and FF in both modes, each in a session of its own, and the nets that each mode's case analysis holds constant | `6_final.odb` |
 
 Any database can be given on the command line (`SCAN_ODB`, `VT_SHARE_ODB`, `CLOCK_TREE_ODB`,
-`LANE_WINDOW_ODB`). On the routed database of route-4 all six pass.
-`flow/check_floorplan.tcl` holds the placed design to the floorplan and scan targets (utilization,
-keep-out, pin sides, macro orientation, chains, routing layers).
+`LANE_WINDOW_ODB`, `ELECTRICAL_ODB`). The electrical report was seen to fail on route-4's routed
+database, where it found the 10 pins of the `scan_mode` net at SS and 3 at FF that sign-off found.
+`flow/check_floorplan.tcl` (`make check-floorplan`) holds the placed design to the floorplan and
+scan targets (utilization, keep-out, pin sides, macro orientation, chains, routing layers) and
+measures the placed density of each port column (run density-1).
 
 The block is one flat level, so timing across a hierarchy does not apply.
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts with the
-ASAP7 platform, yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, and
-Debian's rumur for the models. Nothing from the kit is copied into the repository; the macro model
+ASAP7 platform, yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog,
+SymbiYosys with ABC for the proof in `formal/`, and Debian's rumur for the models. Nothing from the kit is copied into the repository; the macro model
 of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an empty stub.
