@@ -1,18 +1,17 @@
-# LEF abstract and netlist of txs (ODB and VIEWS from the environment)
+# LEF abstract, netlist and parasitics of txs (ODB and VIEWS from the environment)
 
 proc fail {message} {
   puts "views: FAIL: $message"
   exit 1
 }
 
-set odb build/flow/results/asap7/txs/base/6_final.odb
-if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
-  set odb $::env(ODB)
+foreach name {ODB VIEWS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not given"
+  }
 }
-set views build/views
-if {[info exists ::env(VIEWS)] && $::env(VIEWS) ne ""} {
-  set views $::env(VIEWS)
-}
+set odb $::env(ODB)
+set views $::env(VIEWS)
 if {![file exists $odb]} {
   fail "$odb is missing"
 }
@@ -123,9 +122,31 @@ set netlist $views/txs.v
 file delete -force $netlist
 write_verilog -remove_cells $physical $netlist
 
-foreach file [list $lef $netlist] {
+# Parasitics
+# The kit's extraction rules describe one corner, as in sign-off's extraction, so the three corners
+# take one extraction. A database that is not routed has no views.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  fail "$odb is not routed"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef $views/txs_SS.spef
+file delete -force $spef
+write_spef $spef
+foreach corner {TT FF} {
+  file copy -force $spef $views/txs_$corner.spef
+}
+
+foreach file [list $lef $netlist $spef $views/txs_TT.spef $views/txs_FF.spef] {
   if {![file exists $file] || [file size $file] == 0} {
     fail "$file was not written"
   }
 }
-puts "views: abstract and netlist of $odb, [llength $physical] physical-only masters left out"
+puts "views: abstract, netlist and parasitics of $odb, [llength $physical] physical-only masters left out"
