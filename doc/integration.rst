@@ -135,7 +135,28 @@ enabled again. A pipe reset retrains all connected links. An AHB reset leaves
 the core running and its registers unchanged. The AHB master must keep HTRANS
 at IDLE while ``hresetn`` is low, and may start a transfer in the first cycle
 after it rises. The interface document, section
-Resets, gives what the ports show during and after each reset.
+Resets, gives what the ports show during and after each reset. The first
+transfers after each release are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Release of
+     - First transfer accepted
+   * - ``core_rst_n``
+     - ``dma_wr_ready``, ``pe_req_ready`` and the room bits rise at the third
+       rising edge of ``core_clk`` after the release (the fourth if the release
+       falls in the first edge's setup window), so the first request or beat
+       is taken at the next edge. AHB transfers get OKAY from 8 ``hclk``
+       cycles after the release; earlier ones may get ERROR, with no effect.
+   * - ``pipe_rst_n``
+     - Each lane raises ``pipeN_tx_start_block`` within 5 ``pipe_clk`` cycles
+       and sends idle blocks until blocks from the core reach it.
+       ``pipeN_phy_status`` is read again from the release.
+   * - ``hresetn``
+     - The first AHB transfer is served, also with its address phase in the
+       first ``hclk`` cycle after the release. It may take extra wait states.
 
 
 Obligations of the engines
@@ -209,48 +230,82 @@ block's, so the chip's budget must leave room for it.
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database.
+``make views`` builds the views from the final routed database into
+``build/views`` once ``make final`` has run, and checks each against that
+database before it passes. ``make views-only VIEWS_ODB=... VIEWS_GDS=...`` does
+the same for any routed database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The layout of the block.
-   * - LEF
-     - Abstract with the outline, pins, the keep-out and routing blockages.
-   * - Liberty
-     - Timing abstract at SS and FF, in the functional mode, each written in a
-       session with only its own corner loaded. The clock ports are undriven
-       in it, and the forwarded clocks must be defined again on the
-       ``pipeN_tx_clk`` pins at the chip level.
-   * - Netlist
-     - The scan-inserted Verilog netlist.
-   * - SPEF
-     - Parasitics extracted from the routed block (one extraction corner, so the
-       SS and FF files are equal).
-   * - SDC
-     - Constraints for ``func`` and for ``shift``.
-   * - Pin window report
-     - Per lane, the data's position against the forwarded clock's falling
-       edge at SS and FF, against the +154/-240 ps window derived in the
-       specification, section Lane timing.
+   * - ``txs.gds``
+     - The layout, fill included.
+   * - ``txs.lef``
+     - Outline, every pin with its layer and edge, obstructions over the whole
+       block on M1 to M7, the keep-out, and the supply pins on M8 and M9.
+   * - ``txs.v``, ``txs_scan_chains.txt``
+     - The scan-inserted netlist, and each chain's flops in shift order.
+   * - ``txs_SS.spef``, ``txs_TT.spef``, ``txs_FF.spef``
+     - Parasitics of the routed block. The kit has one extraction corner, so
+       the three files hold the same extraction.
+   * - ``txs_MODE_CORNER.lib`` and ``txs_MODE_CORNER_min.lib``
+     - Timing models for ``func`` and ``shift`` at SS, TT and FF, the first for
+       setup (``read_liberty -max``) and the second for hold (``-min``). Each
+       is written in a session with only its own corner loaded, without the
+       SDC's driving cells and derates, so the parent applies its own. Their
+       output tables hold the latest and the earliest arrivals of the flat
+       design at each load point.
+   * - ``txs_func.sdc``, ``txs_shift.sdc``
+     - The block's constraints for each mode, with every port delay's
+       reference register written out as chosen at SS on the routed layout.
+   * - ``txs_lane_window.txt``
+     - The per-lane pin window report (see Lane timing at the pins).
 
-The SRAM macros have typical timing only, so all timing figures that rest on
-them are estimates.
+The checks compare every port slack of each model pair with the flat netlist's
+at the same corner and mode within 3 ps, the LEF's pins, obstructions and
+keep-out with the database exactly, and the netlist's instances, connections
+and traced scan chains with the database exactly. Each check was seen to fail
+on a deliberately broken input.
+
+The forwarded clocks must be defined again on the ``pipeN_tx_clk`` pins at the
+chip level. The SRAM macros have typical timing only, so every timing figure
+that rests on them is an estimate.
 
 
 Scan
 ====
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, split
-by clock domain so that no chain mixes clocks: 13 on ``core_clk`` (1,965 or
-1,966 flops each at the first placement), 2 on ``pipe_clk`` (439) and 1 on
-``hclk`` (102), balanced within each domain to 10%. The falling-edge lane flops
-come first in their chains. The chain of each index is listed with the
-scan-inserted netlist.
+by clock domain so that no chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 12
+     - ``core_clk``
+     - 1,877 (chains 3, 6, 9 and 12 have 1,878)
+   * - 13 and 14
+     - ``pipe_clk``
+     - 439, the falling-edge lane flops first
+   * - 15
+     - ``hclk``
+     - 102
+
+That is 25,385 scan flops. The chains are stitched again by clock leaf after the
+clock tree, so their order follows the tree and not the RTL. The order of each
+chain is in ``txs_scan_chains.txt``. The scan flops (SDFH, and SDFL for the
+falling-edge lane flops) have only an inverted output, so every flop inverts
+the data, and a chain of odd length delivers it
+inverted at its scan output. The shift-mode
+simulation of the routed netlist (``make scan-shift-sim``) passes a pattern
+through all 16 chains, each arriving after exactly its chain's length.
 
 In shift, ``scan_en`` and ``scan_mode`` are 1, all clock roots run at
 100 MHz, and the forwarded clocks are held low. The reset synchronizers are
