@@ -87,8 +87,8 @@ covers it passes, and open otherwise, with the reason given.
        constraints. Specification, section Modes.
      - ``scripts/scan_shift_sim``, which asserts that each ``pipeN_tx_clk``
        stays low in shift
-     - closed: passed on the placed database of runs/place-7.rst, all 16
-       chains with no wrong bit and no forwarded-clock edge in shift
+     - closed: passed on the placed database of run place-7, all 16 chains
+       with no wrong bit and no forwarded-clock edge in shift
    * - R6
      - A DMA beat waits in its column register behind a builder read, and the
        next beat, already accepted, has nowhere to go. ``dma_wr_ready`` would
@@ -118,7 +118,7 @@ covers it passes, and open otherwise, with the reason given.
      - high
      - Faster clock cells than RVT, wires estimated on M5. The tree
        builder's LVT tree missed, so ``core_clk``'s tree is now built by our
-       own script in SLVT with the same number of stages to every register;
+       own script in SLVT with the same number of stages to every register.
        ``pipe_clk`` keeps the tree builder's LVT tree. Specification, section
        Clock trees.
      - ``scripts/clock_tree_report.tcl`` after the tree and after routing,
@@ -167,7 +167,7 @@ covers it passes, and open otherwise, with the reason given.
        recomputed from the LEF areas and the first synthesis. Specification,
        section Floorplan.
      - ``flow/check_floorplan.tcl`` (``make check-floorplan``), which
-       measures the placed density of each column (runs/density-1.rst)
+       measures the placed density of each column (run density-1)
      - closed: 48.6, 44.0, 39.7 and 37.0% in columns 0 to 3 on route-4's
        placed database, the check seen to fail on a crowded copy
    * - N1

@@ -12,8 +12,8 @@ gives everything that is seen at the ports and registers. How the block does it
 is in the specification.
 
 The block has one parameter, ``HOLD_DEPTH``, the number of headers each port
-keeps until they are acknowledged (4 in this block, legal 4 to 8). It changes nothing
-at the ports except how many headers a port can have in flight.
+keeps until they are acknowledged (4 in this block, legal 4 to 8). It changes
+nothing at the ports except how many headers a port can have in flight.
 
 
 Ports
@@ -480,14 +480,15 @@ which already covers the beats in flight. A payload buffer frees a packet's
 beats only after its data packet header has been acknowledged and its payload
 has been sent in full.
 
-The header room bit also guards the port's two descriptor rings, which hold
-32 data packet headers per class from their arrival until their beats are
-freed. It is low when the header queue has fewer than 5 free places, or when
-either ring had fewer than 6 at the previous edge, each request in flight
-counting against the queue and both rings. The ring is judged a cycle late with
-one more place kept, which is safe because a ring fills by at most one place a
-cycle, and keeps the ring arithmetic off the room bit's path. The rings matter only when many short packets of one class are acknowledged out of
-order behind an older one (see the specification, section Descriptor rings).
+The header room bit also guards the port's two descriptor rings, which hold 32
+data packet headers per class from their arrival until their beats are freed.
+It is low when the header queue has fewer than 5 free places, or when either
+ring had fewer than 6 at the previous edge, each request in flight counting
+against the queue and both rings. The ring is judged a cycle late with one more
+place kept, which is safe because a ring fills by at most one place a cycle,
+and keeps the ring arithmetic off the room bit's path. The rings matter only
+when many short packets of one class are acknowledged out of order behind an
+older one (see the specification, section Descriptor rings).
 
 The engine may transfer to a destination at any edge at which it finds its room
 bit high. Once it finds the bit low at an edge, it may make at most 4 more
@@ -773,12 +774,13 @@ Acknowledgements and credits
 
 The receive side reports at most one acknowledgement and one credit per core
 cycle, each for the port it names. The ``rx_`` inputs are registered per port
-at the block's edge, so each takes effect one core cycle after the pins. A good acknowledgement carries the sequence
-number of a header that the far end received, and acknowledges that header and
-all before it. A bad acknowledgement asks for a replay. A credit tells
-the port that the far end has freed one receive header buffer. The
-specification, section Hold queue and replay, gives how acknowledgements and
-credits are applied in each port state, what is replayed, and the timeout.
+at the block's edge, so each takes effect one core cycle after the pins. A good
+acknowledgement carries the sequence number of a header that the far end
+received, and acknowledges that header and all before it. A bad acknowledgement
+asks for a replay. A credit tells the port that the far end has freed one
+receive header buffer. The specification, section Hold queue and replay, gives
+how acknowledgements and credits are applied in each port state, what is
+replayed, and the timeout.
 
 The hold queue cannot tell a repeated credit from a new one, so the receive
 side must deliver each credit exactly once. It must also drop the
@@ -1091,12 +1093,13 @@ transfer into the logic behind it.
        After the fifth ``hclk`` edge of the reset, ``ahb_hreadyout`` is high,
        ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero. Before that the
        outputs may still show the state from before the reset, or from
-       power-up: the reset reaches the synchronizer at the first edge and the
-       bridge's registers at the second, the three-edge address history that
-       holds ``ahb_hreadyout`` low is known after the fourth, and
-       ``ahb_hreadyout`` follows it at the fifth. The core domain carries on and all registers keep their values.
-       A transfer in flight is abandoned. If it was a write, it takes effect
-       entirely or not at all.
+       power-up. The reset reaches the synchronizer at the first edge and the
+       bridge's registers at the second. The three-edge address history that
+       holds ``ahb_hreadyout`` low is known after the fourth edge, and
+       ``ahb_hreadyout`` follows it at the fifth. The core domain carries on
+       and all registers keep their values. A transfer in flight is
+       abandoned. If it was a write, it takes effect entirely or not at
+       all.
      - The first transfer after ``hresetn`` rises is served, with the usual
        response, also when its address phase is in the first cycle after the
        rise. It may take extra wait states.

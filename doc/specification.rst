@@ -189,14 +189,15 @@ and hold queue. All are registered unless noted.
      - Write pointer minus the synchronized read pointer.
 
 The scheduler takes no ``port_up``. ``alloc_ok`` already includes it, and the
-builder holds a link command in the slot until the port can send it. The hold queue allocates on ``slot_load`` of kind
-1 or 2 and returns nothing to the scheduler. The builder takes the sequence
-number from the hold queue. The ``rx_`` inputs are decoded by port into four
-register sets at the north edge and reach each hold queue as ``ack_valid``,
-``ack_good``, ``ack_seq[3:0]`` and ``credit_valid``. ``link_up`` is registered
-per port at the west edge. Both therefore reach the hold queues one cycle after
-the pins, and the link handshake timings in the interface document include that
-cycle. Event pulses for the counters go to ``txs_regs``.
+builder holds a link command in the slot until the port can send it. The hold
+queue allocates on ``slot_load`` of kind 1 or 2 and returns nothing to the
+scheduler. The builder takes the sequence number from the hold queue. The
+``rx_`` inputs are decoded by port into four register sets at the north edge
+and reach each hold queue as ``ack_valid``, ``ack_good``, ``ack_seq[3:0]`` and
+``credit_valid``. ``link_up`` is registered per port at the west edge. Both
+therefore reach the hold queues one cycle after the pins, and the link
+handshake timings in the interface document include that cycle. Event pulses
+for the counters go to ``txs_regs``.
 
 
 Queues and room
@@ -229,10 +230,10 @@ in the input register.
 Queue depth. With a capacity of 8 and a threshold of 5, the bit is high while
 up to 3 requests are held or in flight. A port therefore keeps up to 3 headers
 waiting for its scheduler, plus the one that may come at the edge after the bit
-was last high, plus the 4 that may follow once the engine finds it low. That is
-8. Three waiting headers are enough, because a port
-takes at most one header every block (11.88 cycles) while the engine can send
-one per cycle. The link-command queue has the same size for the same reason.
+was last high, plus the 4 that may follow once the engine finds it low, 8 in
+all. Three waiting headers are enough, because a port takes at most one header
+every block (11.88 cycles) while the engine can send one per cycle. The
+link-command queue has the same size for the same reason.
 
 
 Payload buffers
@@ -343,9 +344,9 @@ also falls when either of its rings had fewer than 6 free entries at the
 previous edge, counting each request in flight against both rings (see the
 interface document, section Room bits). Judging the ring a cycle late with one
 more place kept is safe, since a ring fills by at most one place a cycle, and
-it takes the pairing arithmetic off the room bit's path (run place-6). The older packet is already queued, so it is still sent, and its
-release frees the ring. 32 entries leave the room bit high in all ordinary
-traffic.
+it takes the pairing arithmetic off the room bit's path (run place-6). The
+older packet is already queued, so it is still sent, and its release frees the
+ring. 32 entries leave the room bit high in all ordinary traffic.
 
 
 Scheduler
@@ -528,10 +529,9 @@ to 3 applies. A data packet header enters the slot only when ``dph_ok`` is high
 (no payload in progress, or its last beat has been read), and never while a
 replay is due or running. Its own payload therefore follows it directly, and
 the sequence numbers on the lane rise in the order the HEADER blocks are sent,
-header-only packets inserted into a payload included.
-The data staging register holds beats, END, RETRY, SYNC and idle blocks, and the
-header staging register holds framed link commands and headers, new or
-replayed.
+header-only packets inserted into a payload included. The data staging register
+holds beats, END, RETRY, SYNC and idle blocks, and the header staging register
+holds framed link commands and headers, new or replayed.
 
 Pacing the FIFO
 ---------------
@@ -934,8 +934,8 @@ Each domain has one ``txs_reset_sync``, which asserts asynchronously and
 releases through two flops. Its output is replaced by the raw reset pin while
 ``scan_mode`` is 1. These three synchronizers hold the only flops with an
 asynchronous reset. Scan flops in ASAP7 have none, so all functional registers
-reset synchronously from its domain's synchronized reset. Storage that needs no
-reset (queue payload fields, FIFO words, write-buffer data) has none.
+reset synchronously from their domain's synchronized reset. Storage that needs
+no reset (queue payload fields, FIFO words, write-buffer data) has none.
 
 Each domain sees the others' synchronized resets through a ``txs_sync``.
 
@@ -972,6 +972,7 @@ cycle after the rise. So the bridge keeps the address phases of the last three
 reset edges, holds ``ahb_hreadyout`` low for them, and starts the transfer once
 its reset has ended. A master keeps HTRANS at IDLE while ``hresetn`` is low, so
 nothing else is taken.
+
 A FIFO restarts only when both sides are out of reset, each side's pointer
 being held at zero while the other side's synchronized reset is active. A core
 reset clears all port enables, so software must enable the ports again, and
@@ -986,7 +987,7 @@ The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
 clocks are held low.
 
 An ASAP7 ICG passes the clock whenever its test enable is high. All clock gates
-take ``scan_en`` on its test enable, except the four lane gates. Those tie
+take ``scan_en`` on their test enable, except the four lane gates. Those tie
 their test enable low and take ``lane_enable & ~scan_mode`` on their enable, so
 the forwarded clocks stop in shift. ``lane_enable`` is the lane's bit of
 LANE_CLOCK_ENABLE (reset value 1), carried into the pipe domain by a
@@ -1069,7 +1070,7 @@ The payload SRAMs are instantiated in ``txs_dma_in``, so their paths are
 ``u_dma_in.port0_async_ram.u_ram`` and so on. By their LEFs the macros take
 8 x 1,404.5 + 2 x 361.2 = 11,958 um2. Both macros have typical timing only, so
 they take a 10% derate, and all figures that rest on their timing, such as
-the 218 ps access, is an estimate.
+the 218 ps access, are estimates.
 
 
 Floorplan
@@ -1100,8 +1101,8 @@ and their vias inside it. A column is two macros and a channel wide,
 rest of the width, until the rest would leave gaps of 14 um or more between
 the columns, which then take it instead.
 
-The figures below come from the first synthesis and placement runs
-(runs/synth-1.rst, runs/place-5.rst), beside the first estimate.
+The figures below come from the first synthesis and placement runs (runs
+synth-1 and place-5), beside the first estimate.
 
 .. list-table::
    :header-rows: 1
@@ -1205,27 +1206,26 @@ The fakeram pins are on M4 along one side edge, the west edge in the R0
 orientation. Macros stay upright. In each column the asynchronous SRAM, on the
 west, is mirrored (MY) so that its pins face east into the channel, and the
 periodic SRAM is placed in R0 with its pins facing west. Port 0's column is the
-westmost. Neighbouring columns stand back to back, so macros either abut back
-to back with 14.3 um between them. Each macro carries a 2 um halo.
-The two endpoint SRAMs are stacked in the south-west corner of the west strip,
-mirrored so that their pins face the strip's logic rather than the west edge.
-They stand 4 um (two halos) apart. The upper SRAM's lowest read-data pin lies
-48 nm above its bottom edge, and when the two abutted, the wire leaving that pin
-broke the M4 spacing rule against the lower SRAM's obstruction (runs route-1
-and route-2).
+westmost. Neighbouring columns stand back to back, so their macros meet back to
+back with 14.3 um between them. Each macro carries a 2 um halo. The two
+endpoint SRAMs are stacked in the south-west corner of the west strip, mirrored
+so that their pins face the strip's logic rather than the west edge. They stand
+4 um (two halos) apart. The upper SRAM's lowest read-data pin lies 48 nm above
+its bottom edge, and when the two abutted, the wire leaving that pin broke the
+M4 spacing rule against the lower SRAM's obstruction (runs route-1 and
+route-2).
 
 Keep-out
 --------
 
-A 35 x 35 um keep-out in the south-east corner is reserved for the PHY's PLL and
-supply filter. It takes no cells, pins or routes, so it carries a hard
+A 35 x 35 um keep-out in the south-east corner is reserved for the PHY's PLL
+and supply filter. It takes no cells, pins or routes, so it carries a hard
 placement blockage and obstructions on M1 to M9, which keep out signal routes
-and the supply mesh with its pins. It takes about a third
-of column 3's rows below the macros, so column 3 runs at about 60% density
-against about 50% in the others. To give column 3 what room there is, the
-macros stand flush with the north edge, so no nearly empty band is left above
-them, and the ``rx_`` and ``ahb_`` registers sit at the channel mouths and in
-the west strip.
+and the supply mesh with its pins. It takes about a third of column 3's rows
+below the macros, so column 3 runs at about 60% density against about 50% in
+the others. To give column 3 what room there is, the macros stand flush with
+the north edge, so no nearly empty band is left above them, and the ``rx_`` and
+``ahb_`` registers sit at the channel mouths and in the west strip.
 
 Pins
 ----
@@ -1270,9 +1270,8 @@ Routing and power
 Signals route on M1 to M7. The grid has M1 and M2 rails on the rows, straps on
 M5 to M7, and a mesh on M8 and M9 that carries the block's supply pins. The M5
 straps cross the SRAMs, whose obstructions end at M4, and meet the macros' M4
-supply rails. Static IR drop must stay under 3% of the supply
-on each rail at SS, counting 5 mW for each fakeram_256x128 and 2 mW for each
-fakeram7_128x64.
+supply rails. Static IR drop must stay under 3% of the supply on each rail at
+SS, counting 5 mW for each fakeram_256x128 and 2 mW for each fakeram7_128x64.
 
 
 Clock trees
@@ -1313,7 +1312,7 @@ edge, about 100 um from the middle of the logic, and each stage costs 35 to
 BUFx24_ASAP7_75t_SL and BUFx16f_ASAP7_75t_SL (leaves), and the gates are
 resized to ICGx4_ASAP7_75t_SL and ICGx5_ASAP7_75t_SL. A large gate with a single
 middle buffer beside it takes ICGx5_ASAP7_75t_R instead, because in SLVT its
-registers arrived about 55 ps before those of a gate that drives six middle
+registers arrived about 66 ps before those of a gate that drives six middle
 buffers over 100 um, which set route-4's skew (run skew-1). The same tree in LVT
 came to 380 ps (run ct-2). Its 2,200 SLVT cells are about 2% of the cells.
 
@@ -1416,17 +1415,17 @@ model-checked in Murphi (``make model``, outside CI) before their RTL is
 written. The message model has one port at the smallest size at which requests
 collide, with channels that lose, duplicate and corrupt blocks and
 acknowledgements, timeouts and retraining. A message that a state does not
-expect is an error. It checks that the far end accepts each header exactly
-once and in order, that nothing is freed before the far end has accepted it,
-and that the port can always drain and allocate again. The pipeline model
-follows ``txs_ep_state`` cycle by cycle with its read and write slots and
-exactly the two bypasses above, and checks each operation against a
-sequential reference. The document Protocol models gives their sizes, what they
-leave out and their results. The rules their writer had to decide are in
-Hold queue and replay and Port link states above: acknowledgements in RECOVER,
-the timer in REPLAY_WAIT and without credits, the credit count after a
-recovery, and the far end's single advertisement per training. Each
-counterexample is also a testbench case.
+expect is an error. It checks that the far end accepts each header exactly once
+and in order, that nothing is freed before the far end has accepted it, and
+that the port can always drain and allocate again. The pipeline model follows
+``txs_ep_state`` cycle by cycle with its read and write slots and exactly the
+two bypasses above, and checks each operation against a sequential reference.
+The document Protocol models gives their sizes, what they leave out and their
+results. The rules that had to be decided to write them are in Hold queue and
+replay and Port link states above: acknowledgements in RECOVER, the timer in
+REPLAY_WAIT and without credits, the credit count after a recovery, and the far
+end's single advertisement per training. Each counterexample is also a
+testbench case.
 
 Other checks
 ------------
@@ -1441,7 +1440,8 @@ The flow and our own scripts check what the testbench cannot see.
      - What it does
    * - ``scripts/scan_shift_sim``
      - Scan shift simulation through all 16 chains, on the routed netlist in
-       ``make signoff``. It also checks that each ``pipeN_tx_clk`` stays low in shift.
+       ``make signoff``. It also checks that each ``pipeN_tx_clk`` stays low in
+       shift.
    * - ``scripts/xcheck``
      - Four-state simulation (Icarus) of the RTL and of the synthesized
        netlist, in which no control output is unknown after reset.

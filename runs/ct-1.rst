@@ -1,6 +1,6 @@
-===========================================
+============================================
 ct-1: why core_clk's tree is late and uneven
-===========================================
+============================================
 
 Trials of the clock tree alone (no repair, no routing) on copies of route-2's placed database, with
 the flow's own tree settings, measured by scripts/clock_tree_report.tcl at SS. The flow as it

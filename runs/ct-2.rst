@@ -184,10 +184,10 @@ Trial i is the flow's tree from this change on: ``flow/core_clock_tree.tcl``, so
 ``flow/cts_prepare.tcl``, and the SRAM chains in ``flow/cts_finish.tcl``. It meets 350 and 80 ps
 on the M5 estimate at the tree and after global routing, needs a fifth fewer hold cells, and
 ``pipe_clk`` keeps the tree builder's tree. What it does in detailed routing and to the sign-off
-clock checks was not measured here: route-3 was built with the tree builder's tree, and the next
-whole run is the first with this one.
+clock checks was not measured here, because route-3 was built with the tree builder's tree. The
+next whole run is the first with this one.
 
 The committed clock tree script still reads an unrouted tree with the platform's 51 ohm/um, on
-which trial i reads 396.1 ps; the figures that count are those on the routed database.
+which trial i reads 396.1 ps. The figures that count are those on the routed database.
 The M5 readings above came from a copy of that script with ``set_wire_rc -clock -layer M5`` added,
 outside the repository.

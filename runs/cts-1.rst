@@ -1,6 +1,6 @@
-=======================================================
+=============================================================
 cts-1: first clock tree, SRAM clock pins on their own buffers
-=======================================================
+=============================================================
 
 The working tree after 54cd997 (HOLD_DEPTH 4, the place-7 database rebuilt from synthesis with the
 same result), with the new clock tree hooks: LVT buffers of x12 and up, clock wires estimated on M5,
@@ -43,7 +43,7 @@ That skew shows up as hold misses on scan paths. Chains are stitched by location
 a chain often hang on different gated branches, and their SI pins need 60 to 100 ps more delay at
 FF. Hold repair inserted 19,839 BUFx2 cells (4.8% of area), each worth about 12 ps at FF, hit the
 repair's buffer limit and left 3,052 endpoints. The lane outputs miss setup by 160 to 194 ps here
-because the lane clock gates still hang near the root; the lane stage before global routing moves
+because the lane clock gates still hang near the root. The lane stage before global routing moves
 them (cts-2 and route-1).
 
 Trials on the same placed database, the tree alone with no repair or legalization (SS, no OCV):

@@ -3,7 +3,7 @@ density-1: placed density per port column
 =========================================
 
 Review row R11 asked for the placed density of each port column, the keep-out column against the
-others. ``flow/check_floorplan.tcl`` (``make check-floorplan``) now measures it: the standard-cell
+others. ``flow/check_floorplan.tcl`` (``make check-floorplan``) now measures it as the standard-cell
 area whose centre lies between a column's two payload SRAMs' outer edges, over that column's row
 area that no macro and no hard placement blockage covers. A column may reach 70%, and column 3,
 beside the keep-out, may stand at most 15 points above the mean of the others.

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 eco-1: repair of route-1's routed database, unfinished
-=====================================================
+======================================================
 
 ``flow/eco.tcl`` (as committed in 942a074, with the report name fixed in c3a71db) run by hand on a
 copy of route-1's ``5_3_fillcell.odb`` in a scratch folder, through the flow's ``run`` target with
@@ -21,7 +21,7 @@ flow times)::
 
 These match sign-off's on the same layout within 8 ps for setup (-40.2 ps, 22 endpoints) and to the
 tenth of a ps for hold at FF (-29.2 ps, 410 endpoints). The same session shows the lane outputs 48
-to 59 ps short of setup, which sign-off does not see: with both corners loaded, the forwarded
+to 59 ps short of setup, which sign-off does not see. With both corners loaded, the forwarded
 clocks' latencies mix the corners. The ECO therefore takes the lane outputs out of its repair.
 
 Repair

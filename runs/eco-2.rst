@@ -58,7 +58,7 @@ Outcome
 =======
 
 The repair part is sound and takes about 10 minutes with the extraction. When it changes nothing
-the stage copies the routed database on, which is what the flow aims at: its margins before
+the stage copies the routed database on, which is what the flow aims at, since its margins before
 detailed routing (run hold-1) leave the ECO nothing to do. When it does change something, its
 detailed routing costs about as much time and memory as the first, so the routing is not
 incremental over the changed nets. That is open.

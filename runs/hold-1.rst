@@ -95,8 +95,8 @@ DMA buffer's SRAM write data (sign-off +12.6 ps at the worst, the flow +167 ps),
 hold paths at SS and FF that the flow's two-corner session does not time at all, mostly into the
 lane FIFOs' storage. Both are shift-mode paths, which the flow never repairs with the shift
 constraints, and sign-off passes them. Paths from input ports read up to 14.8 ps kinder in the
-flow, the reference pin again, and the lane outputs up to 22.7 ps harsher, the forwarded clocks'
-latencies mixing the corners.
+flow, again because of the reference pin, and the lane outputs up to 22.7 ps harsher, because the
+forwarded clocks' latencies mix the corners.
 
 So the ECO stage's own margins cover only its new nets, which it times from placement estimates
 until they are routed: 5 ps for setup and for hold (flow/backend.mk). The ports' 14.8 ps is

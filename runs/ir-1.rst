@@ -34,7 +34,7 @@ ideal at a time showed where the 52.7 mV of VDD drop lies:
    * - V4 and the SRAMs' M4 rails
      - 4.2
 
-The vias below M5 change the figure by at most 0.14%. The drop is in the top mesh: sign-off
+The vias below M5 change the figure by at most 0.14%. The drop is in the top mesh. Sign-off
 reads M8 and M9 at the kit's 0.401 ohm a square (the flow's set_layer_rc does not reach it), and
 the grid had 1.6 um straps every 21.6 um on both. The largest currents were 8.1 mA on one M9 strap
 leaving a feed point, 3.9 mA on M8 and 3.5 mA on M7.

@@ -44,5 +44,8 @@ start of the pass and levels off near 40 GB whatever the thread count, which fit
 keeping a whole batch of workers' data alive at once, but we have not read its source to confirm
 that, and found no setting of ``detailed_route`` that bounds it.
 
-Outcome: the flow keeps glibc and 14 threads, and detailed routing still runs alone on the machine.
-The peak stays at about 46 GB, over the 40 GB aim; this is open.
+Outcome
+=======
+
+The flow keeps glibc and 14 threads, and detailed routing still runs alone on the machine. The
+peak stays at about 46 GB, over the 40 GB aim. This is open.

@@ -38,6 +38,6 @@ Fix (commit cf63fd8). The header room bit judges each ring from its registered c
 place kept, which is safe because a ring fills by at most one place a cycle. The bench passes
 unchanged. The next placement is run by CI on the commit after it.
 
-A second finding of this run: the floorplan check had no supply test. Added, it failed on the
+The run also showed that the floorplan check had no supply test. Once added, it failed on the
 buffers that placement repair inserts (``wire13272/VDD`` and others, which the flow leaves off the
-supply nets); ``global_connect`` after detailed placement now joins them (commit 5894268).
+supply nets). ``global_connect`` after detailed placement now joins them (commit 5894268).

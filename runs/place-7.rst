@@ -35,9 +35,9 @@ Timing after detailed placement, SS, ideal clocks, scan flops, OCV and uncertain
      - -22.8
      - -27.4
 
-core_clk now meets with ideal clocks; its nearest endpoints are ``u_dma_in.dma_wr_room[0]`` and
+core_clk now meets with ideal clocks. Its nearest endpoints are ``u_dma_in.dma_wr_room[0]`` and
 ``[1]`` (+3.4 and +13.1 ps) from ``u_dma_in.in_port``. The lane outputs still miss by 12 to 27 ps
-for want of the forwarded-clock delay, which the clock tree stage has to supply; lane 3, whose pins
+for want of the forwarded-clock delay, which the clock tree stage has to supply. Lane 3, whose pins
 sit west of the keep-out, misses most. The floorplan check passed, with the new supply test, and so
 did the early sign-off check.
 

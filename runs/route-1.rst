@@ -158,8 +158,8 @@ fit the session. Every check ran to its end; the groups took 23 to 34 minutes.
    * - record
      - open: no whole run has been recorded
 
-The own checks on the routed database: ``scan-shift-sim`` (all 16 chains), ``xcheck``,
-``utilization`` (53.3%), ``vt-share`` (SLVT 0.9%) and ``lane-window`` pass; ``clock-tree-report``
+Of the own checks on the routed database, ``scan-shift-sim`` (all 16 chains), ``xcheck``,
+``utilization`` (53.3%), ``vt-share`` (SLVT 0.9%) and ``lane-window`` pass. ``clock-tree-report``
 fails on core_clk (532.1 ps of insertion delay and 165.0 ps of skew) and meets on pipe_clk (258.4
 and 59.5 ps). The lane window, extracted, one corner per session::
 
@@ -180,7 +180,11 @@ FF, lane 3 included.
 
 .. image:: img/route-1.png
 
-Next: a scripted ECO on the routed database for hold, the 22 setup endpoints and the slew
-violations, with the one spacing violation rerouted; more vias and straps below M5 around the
-endpoint SRAMs for the IR drop; the clock tree's balance of its gated branches; the register
-matching of the rtl check; and a whole ``make signoff`` from a clean checkout.
+The next steps are:
+
+- a scripted ECO on the routed database for hold, the 22 setup endpoints and the slew
+  violations, with the one spacing violation rerouted,
+- more vias and straps below M5 around the endpoint SRAMs for the IR drop,
+- the clock tree's balance of its gated branches,
+- the register matching of the rtl check,
+- a whole ``make signoff`` from a clean checkout.

@@ -8,7 +8,6 @@ global and detailed routing by ``make route`` of c3a71db, and then ``make signof
 RECORD=--record`` of e353e94 in the same clone, which found every earlier stage up to date by the
 content of its inputs. The machine was replaced while that sign-off ran, after the final report and
 the GDS, and the build folder and its logs were lost with it, so this run has no sign-off report.
-What changed against route-1:
 
 What changed against route-1:
 
@@ -63,7 +62,7 @@ report at the end of the stage (both corners loaded, global-route parasitics)::
     pipe_clk   hold   fast         15.0          0.0        0
     hclk       hold   fast         15.7          0.0        0
 
-The lane outputs read -67 to -79 ps of setup and down to -11 ps of hold in that session; they are
+The lane outputs read -67 to -79 ps of setup and down to -11 ps of hold in that session. They are
 judged one corner at a time by the lane window report and sign-off below.
 
 Detailed route
@@ -94,11 +93,40 @@ most 3 GB beside it. The passes against route-1's:
      - 1
      - 1
 
-Wire per layer (um), route-1 then route-2: M2 163,886 and 138,672, M3 275,792 and 245,206, M4
-176,930 and 183,246, M5 27,432 and 56,641, M6 47,910 and 67,072, M7 78 and 398, for 692,031 and
-691,235 in all. About 55,000 um moved from M2 and M3 to M5 and M6, which shortened the first
-passes a little. The one violation left is the same as route-1's, so it comes from the floorplan
-and not from the router's luck::
+The wire per layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - route-1 (um)
+     - route-2 (um)
+   * - M2
+     - 163,886
+     - 138,672
+   * - M3
+     - 275,792
+     - 245,206
+   * - M4
+     - 176,930
+     - 183,246
+   * - M5
+     - 27,432
+     - 56,641
+   * - M6
+     - 47,910
+     - 67,072
+   * - M7
+     - 78
+     - 398
+   * - All
+     - 692,031
+     - 691,235
+
+About 55,000 um moved from M2 and M3 to M5 and M6, which shortened the first passes a little.
+
+The one violation left is the same as route-1's, so it comes from the floorplan and not from the
+router's luck::
 
     violation type: Metal Spacing
         srcs: inst:u_ep_state.ep_progress_ram.u_ram net:u_ep_state.ep_schedule_ram.rdata\[0\]

@@ -32,8 +32,8 @@ The clock tree step needed far more hold repair than route-2's (6,875 cells) and
 
 The tree itself was route-2's (634.6 ps of insertion delay and 169.0 ps of skew on core_clk by
 scripts/clock_tree_report.tcl, 549.3 and 138.2 ps with M5 wires, run ct-2). Which of the three
-changes doubled the hold repair was not found; the scan chains are stitched by location from
-names that the hook changed, which is the first suspect.
+changes doubled the hold repair was not found. The first suspect is the scan chains, which are
+stitched by location from names that the hook changed.
 
 The repair after global routing closed both, with 971 more hold cells, in 31 minutes of the
 stage's 58 (pin access took another 18)::
@@ -112,6 +112,6 @@ Outcome
 
 Neither sign-off nor the own checks ran on this run. The grid of ir-1 and the synthesis hook of
 rtl-1 are still not measured in a routed layout, and route-2's open items stand. Before the next
-whole run, the router's time has to come back near route-2's: the machine, the grid's M6 to M8
-via arrays and the hold cells are the suspects to separate, on a copy of this run's global route. The next
-whole run also takes the core_clk tree of run ct-2.
+whole run, the router's time has to come back near route-2's. The machine, the grid's M6 to M8
+via arrays and the hold cells are the suspects to separate, on a copy of this run's global route.
+The next whole run also takes the core_clk tree of run ct-2.

@@ -219,9 +219,9 @@ is open on one hold endpoint (0.4 ps) and one unbuffered constant net, both in
 ``signoff/pending``. The next changes are a buffer tree on ``scan_mode`` and a hold delay cell on
 that scan input, which the ECO stage can place on this routed database. A trial on a copy of this
 run's global route (``repair_design`` alone, outside the flow) showed why the repair left
-``scan_mode`` alone and what frees it: with its case analysis in place the report gave its nine
-loads 0.76 to 0.88 ns of slew but ``repair_design`` repaired nothing on it, and with the case
-analysis lifted it inserted 7 buffers in 3 nets, after which no pin was over the limit.
+``scan_mode`` alone and what frees it. With its case analysis in place, the report gave its nine
+loads 0.76 to 0.88 ns of slew but ``repair_design`` repaired nothing on it. With the case
+analysis lifted, it inserted 7 buffers in 3 nets, after which no pin was over the limit.
 ``flow/port_buffers.tcl`` now does that before global routing. On a copy of this run's tree
 database, the global routing step with it left ``scan_mode`` driving 2 loads instead of 9, with
 core_clk setup at +20.7 ps and hold at FF +15.0 ps in the flow's timing (route-4: +20.3 and

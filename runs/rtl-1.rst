@@ -34,8 +34,8 @@ settles by itself.
 
 The 8 outputs are ``pipeN_tx_sync_header[1]`` and ``[3]``. Bit 129 of each block always equals bit
 128 and bit 131 equals bit 130, so synthesis keeps one flop for each pair along the whole chain to
-the lane register. They differ from the RTL in no state reachable after reset; the check could
-not show that while bits 129 and 131 had no partner.
+the lane register. They differ from the RTL in no state reachable after reset, but the check
+could not show that while bits 129 and 131 had no partner.
 
 Fix
 ===
@@ -65,7 +65,7 @@ design) maps the small arrays to flops under their RTL index. Synthesis then giv
      - 0 / 0
 
 The check ran on floorplan databases (scan flops swapped in, chains not yet stitched) in a separate
-clone; equiv, structure, size and crossings passed on the placed database with the hook. The hook
+clone. Equiv, structure, size and crossings passed on the placed database with the hook. The hook
 enters a layout only with the next whole run, and gatesim and the bench were not run on its
 netlist. 253 points (CRC terms and a few scrambler bits) rest on random simulation, which the check
 reports as not a full proof.

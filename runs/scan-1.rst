@@ -81,7 +81,7 @@ and through global routing with its repair (6 threads, beside other jobs):
      - 40.1, 35.9, 28.4, 7.6, 11.3%
 
 Neither had overflow. The lane outputs read -72 to -61 ps of setup and down to -23.5 ps of hold at
-FF in this step's report, as in trial i: the report loads both corners, which mixes the forwarded
+FF in this step's report, as in trial i. The report loads both corners, which mixes the forwarded
 clocks' latencies, and the lanes are judged one corner at a time by ``make lane-window`` and
 sign-off.
 

@@ -3,9 +3,9 @@ skew-1: what sets core_clk's skew
 ===================================
 
 route-4's clock tree report gave core_clk 307.0 ps of insertion and 78.4 ps of skew at SS, against
-350 and 80 ps. We took its routed database apart in the report's own way (SS, functional mode,
-extracted parasitics; insertion is the latest late arrival, skew that less the earliest early
-arrival), in scratch sessions.
+350 and 80 ps. We took its routed database apart in the report's own way, in scratch sessions
+(SS, functional mode, extracted parasitics). Insertion is the latest late arrival, and skew is that
+less the earliest early arrival.
 
 The latest sink, ``u_req_in.gen_port[2].gen_entry[2].header_q[76]`` (307.0 ps late), and the
 earliest, ``port1_builder.wr_block[45]`` (228.7 ps early), stand 22 um apart and share the trunk
@@ -43,5 +43,5 @@ instead of the SLVT cell, the same footprint. On a copy of route-4's database wi
 swapped and extracted again, the clock tree report gave 307.0 ps and 66.9 ps. Swapping the gates
 with six middle buffers to ICGx8DC as well gave 303.1 and 63.0 ps in a session on the old
 parasitics, but the wider cell overlaps the routed wires, so that part was left out. The swap
-makes those registers' hold later to meet; the tree step's hold repair comes after it. The next
+makes those registers' hold later to meet, and the tree step's hold repair comes after it. The next
 whole run shows the effect after placement, routing and repair.

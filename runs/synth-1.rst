@@ -40,10 +40,10 @@ each of four ports), in ``txs_dma_in`` (about 6,400: the write buffers, read cap
 descriptor rings) and in the four builders and FIFOs. About 7,900 cells are synthesis buffers that
 placement removes.
 
-Decision: HOLD_DEPTH is set to 4, the depth nearest 50,000 cells, as the specification's sizing rule
-asks. The workload was measured at both depths with the same testbench and gave the same figure. The
-outline is computed from the synthesized area at 53% utilization: the core is 296.78 by 185.76 um
-(1.60 to 1), the die 301.10 by 190.08 um.
+HOLD_DEPTH is set to 4, the depth nearest 50,000 cells, as the specification's sizing rule asks.
+The workload was measured at both depths with the same testbench and gave the same figure. The
+outline is computed from the synthesized area at 53% utilization. The core is 296.78 by 185.76 um
+(1.60 to 1) and the die 301.10 by 190.08 um.
 
 Not done: a size reduction. The specification's estimate of 50,000 cells stands unmet and is listed
 in the README's table of targets.
