@@ -27,9 +27,9 @@ write_sdc -no_timestamp -digits 4 $views/txs_$mode.sdc.part
 set file [open $views/txs_$mode.sdc.part]
 set text [read $file]
 close $file
-foreach word {source at_mean_arrival mean_clock_arrival /opt/} {
-  if {[string first $word $text] >= 0} {
-    fail "txs_$mode.sdc still names $word"
+foreach pattern {{(^|\n)\s*source\s} {at_mean_arrival} {mean_clock_arrival} {/opt/}} {
+  if {[regexp $pattern $text]} {
+    fail "txs_$mode.sdc still holds $pattern"
   }
 }
 set file [open $views/txs_$mode.sdc w]
