@@ -207,6 +207,104 @@ routes from the pins to the PHY must keep the data and its forwarded clock
 matched, since the block's budget ends at its pins. ``pipeN_phy_status`` is
 sampled on ``pipe_clk`` with 1.6 ns of input delay.
 
+The pin window report (``txs_lane_window.txt``, built by ``make views``) gives,
+for each lane, how far the data pins lag the falling edge of its forwarded
+clock at the pins (t, negative where they lead). The setup margin is 154 ps
+less the latest t and the hold margin is the earliest t plus 240 ps, from half
+the 3.2 ns period, the PHY's 1.35 ns of setup and of hold, and 96 and 10 ps of
+uncertainty. On the routed database of run route-5b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 12 10 22 10 22 6 6
+
+   * - Lane
+     - Corner
+     - Clock latency (ps)
+     - Earliest t
+     - Earliest pin
+     - Latest t
+     - Latest pin
+     - Setup margin
+     - Hold margin
+   * - 0
+     - SS
+     - 385.1 to 405.7
+     - -65.8
+     - ``pipe0_tx_data[10]``
+     - 2.1
+     - ``pipe0_tx_data[27]``
+     - 151.9
+     - 174.2
+   * - 1
+     - SS
+     - 372.1 to 390.0
+     - -54.2
+     - ``pipe1_tx_data[31]``
+     - 11.2
+     - ``pipe1_tx_sync_header[3]``
+     - 142.8
+     - 185.8
+   * - 2
+     - SS
+     - 385.1 to 403.7
+     - -75.4
+     - ``pipe2_tx_data[25]``
+     - -8.2
+     - ``pipe2_tx_data[0]``
+     - 162.2
+     - 164.6
+   * - 3
+     - SS
+     - 393.1 to 411.2
+     - -80.9
+     - ``pipe3_tx_start_block``
+     - -17.1
+     - ``pipe3_tx_sync_header[0]``
+     - 171.1
+     - 159.1
+   * - 0
+     - FF
+     - 221.3 to 234.8
+     - -36.4
+     - ``pipe0_tx_start_block``
+     - 2.8
+     - ``pipe0_tx_data[22]``
+     - 151.2
+     - 203.6
+   * - 1
+     - FF
+     - 209.5 to 221.0
+     - -28.1
+     - ``pipe1_tx_data[31]``
+     - 5.2
+     - ``pipe1_tx_sync_header[3]``
+     - 148.8
+     - 211.9
+   * - 2
+     - FF
+     - 216.3 to 227.9
+     - -43.2
+     - ``pipe2_tx_data[25]``
+     - -2.6
+     - ``pipe2_tx_data[0]``
+     - 156.6
+     - 196.8
+   * - 3
+     - FF
+     - 216.4 to 227.7
+     - -39.9
+     - ``pipe3_tx_start_block``
+     - -5.3
+     - ``pipe3_tx_data[10]``
+     - 159.3
+     - 200.1
+
+The worst pin of each lane is the one with the smaller margin: the latest pin
+everywhere but lane 3 at SS, where it is ``pipe3_tx_start_block`` (hold
+margin 159.1 ps). Lane 3, west of the keep-out, has its forwarded clock 5 to
+8 ps later than lanes 0 and 2 at SS and holds its window like the others.
+
 Lane 3's pins sit west of the 35 x 35 um keep-out in the south-east corner,
 which is left free for the PHY's PLL and supply filter. The keep-out has no
 cells, pins or signal routes of the block.
@@ -312,3 +410,17 @@ In shift, ``scan_en`` and ``scan_mode`` are 1, all clock roots run at
 bypassed and stay out of the chains. Scan ports have 30% of the shift period as
 their budget. In the functional mode ``scan_en`` and ``scan_mode`` must be tied
 or driven to 0.
+
+
+What the figures rest on
+========================
+
+The figures in these notes come from run route-5b, the routed layout of one
+whole flow run taken to GDS without its ECO stage. Its static IR drop was 1.98%
+of the supply on the worst rail with the feed points above, so the chip has
+about 1% of the 3% budget left for its own grid. The SRAMs have typical timing
+views only, so every path through them is an estimate, and their power is the
+5 and 2 mW stated for them. The block is not signed off: sign-off found the
+slew on the 16 loads of one internal net 1.7% over the limit at FF, which is
+listed as open in the sign-off's pending list and is repaired by the flow's
+ECO stage once that stage can route on the build machine.

@@ -255,3 +255,33 @@ It holds the figures of route-4.
      - n/a
      - skew 78.4 ps, 66.9 with 59 gates in RVT on a copy
      - `skew-1 <skew-1.rst>`_
+   * - eco-2
+     - route-4's routed database, the ECO stage of ced0fc6 on 4 threads
+     - ECO repair; its detailed routing stopped at a tenth of the first pass
+     - +19.6 (ECO's extraction)
+     - 0.0
+     - -1.3 ps at FF before repair, 4 hold cells
+     - n/a
+     - not reached
+     - 25.0 GB at a tenth of the first pass
+     - `eco-2 <eco-2.rst>`_
+   * - route-5
+     - RTL of cf63fd8, flow of ced0fc6, HOLD_DEPTH 4, from a clean checkout
+     - detailed routing; the ECO's routing ran out of memory
+     - +21.7 (flow, global route)
+     - 0.0 (flow, global route)
+     - +15.0 ps at FF (flow, global route)
+     - none at global route
+     - 0 router violations
+     - 26,439 (96,614 cells); 45.9 GB router peak
+     - `route-5 <route-5.rst>`_
+   * - route-5b
+     - route-5's routed database without the ECO, to GDS and the whole sign-off
+     - GDS and the whole sign-off, both modes, SS, TT and FF
+     - +29.8 (sign-off, func SS)
+     - 0.0 (sign-off)
+     - +4.2 ps at FF, +7.7 at TT, +11.2 at SS
+     - none at global route
+     - 0 router violations; DRC and LVS pass; slew over on 16 pins at FF
+     - 17,570 standard cells after routing
+     - `route-5 <route-5.rst>`_

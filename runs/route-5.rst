@@ -86,3 +86,60 @@ The sign-off that ``make signoff`` started after the failed ``make final`` found
 and stopped, and was killed. The routed database before the ECO (``5_route.odb``) was then taken
 to GDS in the same folder by the flow's own finishing targets, and sign-off and the own checks
 run on it (run route-5b), so that the layout of this round has figures.
+
+route-5b: sign-off of the routed database without the ECO
+=========================================================
+
+``5_route.odb`` (the routed database before the ECO) went through the flow's ``do-finish
+do-gds`` in route-5's folder at ced0fc6, then ``signoff run signoff/txs.toml`` and ``make -k
+checks`` on its ``6_final.odb`` side by side (49.6 minutes), and ``make views-only`` of 70ec815's
+view scripts with the resolved-SDC fix (27 minutes). Sign-off::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 16 pins over; worst _161052_/B 0.3255 ns (at most 0.32)
+            fail slew/shift/FF: 16 pins over; worst _161052_/B 0.3255 ns (at most 0.32)
+    SIGNOFF FAIL txs (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-4
+     - route-5b
+   * - setup, func SS (ps)
+     - +19.6
+     - +29.8
+   * - hold at FF, TT, SS (ps)
+     - -0.4, +5.9, +15.9
+     - +4.2, +7.7, +11.2
+   * - worst hold endpoint at FF
+     - scan_in[7] to chain 7's first flop
+     - scan_in[10] to ``port2_fifo.g_entry[0].stored[6]``
+   * - pins over the slew limit
+     - 10 (``scan_mode``, 0.675 ns at SS)
+     - 16 (net8986, 0.3255 ns at FF)
+   * - core_clk insertion and skew (ps)
+     - 307.0, 78.4
+     - 308.8, 75.1
+   * - pipe_clk insertion and skew (ps)
+     - 248.6, 50.8
+     - 248.6, 51.7
+   * - IR drop, worst rail
+     - 1.98%
+     - 1.98%
+   * - router peak memory
+     - 46.1 GB
+     - 45.9 GB
+
+The ports' hold margin did what run hold-1 meant it to: every scan input now holds at FF, the
+worst by 4.2 ps. The ECO's own reading of that endpoint was -12.5 ps, because its constraints
+still carry the 20 ps flow margin and the reference pin that the tree step chose; sign-off's +4.2
+ps says the margin, right before routing, is too much for the routed stage. The ``scan_mode`` net
+is off the list. The RVT gates moved core_clk's skew from 78.4 to 75.1 ps, less than the 66.9 ps
+the copy in run skew-1 gave, since the rest of the tree was built anew.
+
+The own checks all pass but the electrical report, which fails at FF in both modes on the same 16
+pins and passes at SS and TT: scan shift through 16 chains, xcheck, utilization 53.3%, SLVT 2.6%,
+the clock trees, and the lane windows (SS -80.9 to +11.2 ps, FF -43.2 to +5.2 ps). The views and
+all their checks pass; the per-lane table is in the integration notes.
