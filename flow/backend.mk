@@ -39,11 +39,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_report.tcl
 
 # ECO on the routed database (ps). On route-4's layout the flow's extracted timing equalled
 # sign-off's to 0.1 ps on the worst 100 setup and hold paths between registers in each mode at SS
-# and FF; paths from input ports read up to 14.8 ps kinder, which TXS_PORT_HOLD_MARGIN covers, and
-# paths to the lane outputs up to 23 ps harsher (run hold-1). The margins are for the new and
-# resized cells' nets, which the ECO times from placement estimates until they are routed.
+# and FF; paths from input ports read up to 14.8 ps kinder, about 10 ps of it from the reference pin
+# of the port delays, which the ECO now chooses at the fast corner as sign-off does, and paths to
+# the lane outputs up to 23 ps harsher (run hold-1). Hold keeps 2 ps over that 0.1 ps; setup keeps
+# 5 ps for the nets of new cells, which the ECO times from placement estimates until they are routed.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 2
 
 # Fill, of every threshold voltage that repair can place. The platform lists only those of
 # ASAP7_USE_VT, and the filler placement stops at the first SLVT cell (DPL-0050).

@@ -1,6 +1,14 @@
 # Before global routing: port buffers, the lane clusters, then the routing resources per layer.
 # The lane stage legalizes the new cells.
 
+# At most 64 loads on a net from here on. In route-5 one BUFx10 from placement repair drove 129
+# loads across 29 um; its global-route estimate met the 15% slew margin, and the routed net reached
+# 325.5 ps at FF against the 320 ps limit on its far loads. A faster driver took that only to
+# 323.2 ps (the wire sets it), so the net needs its loads split, and an ECO split needs detailed
+# routing that does not fit in this machine's memory (run eco-3). The limit is the flow's alone:
+# sign-off and the hand-off constraints set none. The port buffer step below repairs it first.
+set_max_fanout 64 [current_design]
+
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 source $::env(FLOW_SCRIPTS)/lane_clock.tcl
 
