@@ -285,3 +285,13 @@ It holds the figures of route-4.
      - 0 router violations; DRC and LVS pass; slew over on 16 pins at FF
      - 17,570 standard cells after routing
      - `route-5 <route-5.rst>`_
+   * - eco-3
+     - route-5's routed database, the ECO stage of 350083a
+     - ECO repair by swap, then a split whose detailed routing was stopped at a tenth of the first pass
+     - +29.8 (ECO, as sign-off reads it)
+     - 0.0
+     - +4.2 ps at FF (ECO, as sign-off reads it)
+     - n/a
+     - not reached
+     - 29.5 GB at a tenth of the first pass with 419 guides
+     - `eco-3 <eco-3.rst>`_

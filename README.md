@@ -100,11 +100,15 @@ beside it. `make signoff RECORD=--record` also renews `runs/signoff.csv`. Detail
 on 14 threads with nothing beside it: it needs about 46 GB of the machine's 47 (runs route-4 and
 mem-1).
 
-The ECO stage (`flow/eco.tcl`) extracts the routed database, times it at both corners, repairs
-slew and capacitance to the limits and setup and hold to 5 ps, and writes `5_4_eco.odb`, which
-then stands in for `5_route.odb`. When nothing needs repair it copies the routed database on.
-When something does, it routes again, and that routing redoes pin access and the whole die in its
-first pass, with the first route's memory (run eco-2).
+The ECO stage (`flow/eco.tcl`) extracts the routed database and reads the functional constraints
+after the extraction, with the port delays counted from the register that sign-off chooses at FF
+(run eco-3: the same worst setup and hold slack as sign-off on route-5's database). It swaps the
+driver of a net over a slew or capacitance limit to a faster threshold voltage of the same outline
+and pins, which needs no new routing, and writes `5_4_eco.odb`, which then stands in for
+`5_route.odb`. Only what the swaps leave, or setup within 5 ps or hold within 2 ps, is repaired by
+insertion and routed again. That routing works through the whole die in its first pass whatever
+the number of nets, with the first route's memory (runs eco-2, eco-3), and does not fit on this
+machine, so make then goes on with the database with the swaps alone and the log says so.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
