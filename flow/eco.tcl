@@ -17,6 +17,28 @@ close $out
 load_design 5_3_fillcell.odb [file tail $empty_sdc]
 set block [ord::get_db_block]
 
+# extract_parasitics drops the patches of every wire (the small metal that meets a via's enclosure)
+# from the database that it reads: written after it, run route-7's database broke V1.M2.EN.2 and the
+# corner spacing rules thousands of times. A database that keeps the routing is therefore written
+# from a fresh copy of the input, with the swaps made here applied to it by name.
+proc eco_write_swapped {path} {
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $::env(RESULTS_DIR)/5_3_fillcell.odb
+  set copy_block [[$copy getChip] getBlock]
+  foreach name $::swapped {
+    set inst [$copy_block findInst $name]
+    set master_name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    set master [$copy findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO: cannot apply the swap of $name to $master_name in the copy"
+    }
+    $inst swapMaster $master
+  }
+  odb::write_db $copy $path
+  odb::dbDatabase_destroy $copy
+  puts "ECO: [file tail $path] written from 5_3_fillcell.odb with [llength $::swapped] swaps"
+}
+
 proc eco_extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
@@ -241,7 +263,7 @@ puts [format "ECO: after the swaps setup WNS %.1f ps, hold WNS %.1f ps, margins 
 if {![dict size $violations] && $setup_wns >= $::env(ECO_SETUP_MARGIN)
     && $hold_wns >= $::env(ECO_HOLD_MARGIN) && ![llength $unbuffered]} {
   # Swaps alone, or nothing: the routing stands
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  eco_write_swapped $::env(RESULTS_DIR)/5_4_eco.odb
   if {[llength $swapped]} {
     puts "ECO: [llength $swapped] cells swapped in place, no routing changed"
   } else {
@@ -255,8 +277,11 @@ if {![dict size $violations] && $setup_wns >= $::env(ECO_SETUP_MARGIN)
 # Step 2: cells are inserted, and the touched nets are routed again. The database with the swaps
 # alone is kept first: when this step's routing cannot finish (it ran out of memory in runs route-5
 # and eco-3), make goes on with it, and sign-off reports what is left.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_swaps.odb
-puts "ECO: database with the swaps alone written to 5_4_eco_swaps.odb"
+eco_write_swapped $::env(RESULTS_DIR)/5_4_eco_swaps.odb
+# The database of this session has lost its patches to the extraction above, so the routing below
+# leaves every untouched net without them, and sign-off's DRC would fail on that database. This path
+# has not finished on this machine (runs route-5 and eco-3); it stays, with that weakness listed.
+puts "ECO: WARNING: the routing of step 2 starts from a database whose wires lost their patches to extraction"
 # Snapshot, to find what the ECO changes
 set masters [dict create]
 set locations [dict create]
@@ -352,7 +377,7 @@ puts "ECO: [llength $changed] new or resized cells"
 # Repair that changes nothing leaves the miss for sign-off to report, on the database as it stands.
 if {![llength $changed]} {
   puts "ECO: WARNING: repair was needed and changed nothing; the database goes on with its swaps only"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_swaps.odb $::env(RESULTS_DIR)/5_4_eco.odb
   eco_report 5_4_eco_after
   puts "ECO: done"
   exit

@@ -10,7 +10,7 @@ synthesized standard-cell and macro area from yosys. route-1 is the first run to
 timing and route-4's are sign-off's, on the extracted layout.
 
 ``signoff.csv`` is generated: ``signoff run --record`` writes it in ``make signoff RECORD=--record``.
-It holds the figures of route-4.
+It holds the figures of route-7.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +295,23 @@ It holds the figures of route-4.
      - not reached
      - 29.5 GB at a tenth of the first pass with 419 guides
      - `eco-3 <eco-3.rst>`_
+   * - route-6
+     - flow of 350083a, from a clean checkout
+     - cut off in the final stage when the machine was shut down; results lost
+     - +20.3 (flow, global route)
+     - 0.0
+     - +15.0 ps at FF (flow, global route)
+     - none at global route
+     - 0 antenna violations; rest lost
+     - n/a; about 45 GB router peak
+     - `route-7 <route-7.rst>`_
+   * - route-7
+     - flow of 350083a at 71f8d70, from a clean checkout
+     - whole ``make signoff``, SIGNOFF FAIL: the ECO wrote its database after extraction had removed the wires' patches
+     - +30.5 (sign-off, func SS)
+     - 0.0
+     - +6.8 ps at FF, +10.1 at TT, +13.7 at SS
+     - none at global route
+     - 0 router violations; sign-off: 35,597 DRC markers and 41,153 routing violations from the missing patches
+     - 17,618 standard cells after routing; 45.3 GB router peak
+     - `route-7 <route-7.rst>`_

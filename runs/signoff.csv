@@ -1,15 +1,15 @@
 name,figure,value
 txs,bench_cycles_per_block,11.881
-txs,cell_area_um2,17583
+txs,cell_area_um2,17618.1
 txs,core_area_um2,53934.3
 txs,die_area_um2,56015.2
 txs,excepted_endpoints,12538
 txs,exceptions,32
-txs,hold_slack_ns,-0.000385
+txs,hold_slack_ns,0.006788
 txs,max_delays_ns,16.311
 txs,period_ns,1.111
-txs,power_mw,88.6156
-txs,setup_slack_ns,0.01955
+txs,power_mw,88.5894
+txs,setup_slack_ns,0.030524
 txs,synth_cells,96614
 txs,timed_endpoints,105385
-txs,wire_length_um,689187
+txs,wire_length_um,692037

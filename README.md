@@ -8,17 +8,16 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
 [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
 
-![Routed design, run route-5b](runs/img/route-5.png)
+![Routed design, run route-7](runs/img/route-7.png)
 
-The block is **not signed off**. Run route-5, one whole `make signoff` from a clean clone of
-ced0fc6, routed with no violation, and its ECO stage, now part of `make final`, then ran out of
-memory in its detailed routing, so `make final` failed. The routed database before the ECO was
-taken to GDS in the same folder and signed off on its own (run route-5b). Sign-off passes every
-check there but one: the slew on the 16 loads of one net is 0.3255 ns against 0.32 at FF, which
-the ECO had repaired before it stopped. The item is in [signoff/pending](signoff/pending). Setup
-and hold are met in both modes at every corner, both clock trees meet their limits, and the
-project's own checks pass but the electrical report, which finds the same 16 pins. The figures
-below are route-5b's, on the layout of ced0fc6.
+The block is **not signed off**. Run route-7, one whole `make signoff RECORD=--record` from a
+clean clone of 71f8d70, routed with no router violation and gave SIGNOFF FAIL: its ECO stage found
+nothing to repair and wrote the database of its own session, from which the extraction had removed
+every wire's patches, so sign-off's routing, DRC and LVS checks failed on the metal that the patches
+held (runs [route-7](runs/route-7.rst)). The ECO now writes from a fresh copy of the routed
+database; that fix has not yet been through a whole `make signoff`. Timing, the clock trees, IR
+drop, power, coverage, mutants and every project check passed on route-7's database, and the slew
+miss of route-5b is gone. The three open items are in [signoff/pending](signoff/pending).
 
 RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
 gives 96,624 cells and 25,391 flops by yosys's count (run route-5). The specification's estimate of
@@ -29,43 +28,44 @@ a review or a failing test, written in its commit and in the run record.
 
 ## Targets
 
-Figures are sign-off's, on the routed and extracted database of route-5b (the layout of ced0fc6
-without its ECO stage), unless the row says otherwise. Figures on paths through the SRAMs are
-estimates, since the macros have typical timing only.
+Figures are sign-off's, on the routed and extracted database of route-7 (commit 71f8d70), unless
+the row says otherwise. The patches that route-7 lost change neither timing nor power figures read
+from the extracted wires. Figures on paths through the SRAMs are estimates, since the macros have
+typical timing only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | met, worst +29.8 ps (func) | [route-5](runs/route-5.rst) (5b) |
-| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | route-5b |
-| Hold, SS, TT and FF, both modes | no violation | met, worst +4.2 ps at FF (scan_in[10]), +7.7 ps at TT, +11.2 ps at SS | route-5b |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.9 to +11.2 ps at SS and -43.2 to +5.2 ps at FF around the falling edge, every lane (`make views`, `make lane-window`) | route-5b |
-| Insertion delay and skew, core_clk | 350 ps and 80 ps | 308.8 ps and 75.1 ps at SS over every sink with the SRAM clock pins (`make clock-tree-report`) | route-5b |
-| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 248.6 ps and 51.7 ps | route-5b |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew 0.3255 ns against 0.32 at FF on the 16 loads of one net, both modes (missed, repaired by the ECO stage in route-5 but not routed) | route-5b |
-| SLVT share | at most 28% | 2.6% (`make vt-share`) | route-5b |
-| Static IR drop per rail | at most 3% | 1.98% on the worst rail | route-5b |
-| DRC and LVS | a stock block's markers only, LVS clean | pass, no router violation | route-5b |
-| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | route-5b |
-| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan | route-5b, [synth-1](runs/synth-1.rst) |
-| Die area | at most 56,100 um2 | 56,015 um2 | route-5b |
-| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | route-5b |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | route-5b |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | route-5b |
-| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | route-5b |
+| core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | [route-7](runs/route-7.rst) |
+| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | route-7 |
+| Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | route-7 |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane (`make views`, `make lane-window`) | route-7 |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins (`make clock-tree-report`) | route-7 |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | route-7 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | route-7 |
+| SLVT share | at most 28% | 2.6% (`make vt-share`) | route-7 |
+| Static IR drop per rail | at most 3% | 1.98% on the worst rail | route-7 |
+| DRC and LVS | a stock block's markers only, LVS clean | **missed**: 35,597 DRC markers and 25 wires missing from the GDS, from the ECO's write (route-7); route-5b, before the ECO, passed | route-7 |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | route-7 |
+| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | route-7, [synth-1](runs/synth-1.rst) |
+| Die area | at most 56,100 um2 | 56,015 um2 | route-7 |
+| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | route-7 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | route-7 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | route-7 |
+| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | route-7 |
 
-Sign-off on route-5b: SIGNOFF FAIL, with 28 checks passed and electrical failed on the one net
-above. route-5b is not a whole `make signoff`: route-5 was, and it stopped in its ECO stage.
+Sign-off on route-7: SIGNOFF FAIL, 23 checks passed; routing, drc and lvs failed on the patches
+that the ECO's write lost, and electrical failed only because its pending row (route-5b's slew
+miss) had nothing left to fail.
 
-Closed at this commit: the hold miss on the scan inputs, from the reference pin that the flow's
-two-corner session chose (runs hold-1, route-5b), the slew of `scan_mode`, the ECO stage as a stage
-of `make final`, the placed density per port column (review row R11, run density-1), the surviving
-mutant (proved invisible at the hold queue's outputs), and CI near 30 minutes. Open: the slew on
-net8986, in `signoff/pending`; the ECO stage's detailed routing, which redoes pin access and the
-whole die and ran out of memory on this 47 GB machine (runs eco-2, route-5), so an ECO that
-changes anything cannot yet finish here; and the first routing's 46 GB peak, over the 40 GB aim,
-which neither the thread count nor the allocator changes (run mem-1). The next step is an ECO
-whose fixes need no new routing where they can (a driver swapped to a faster threshold voltage of
-the same footprint for a slew miss), and routing of only the changed nets where they cannot.
+Closed: the hold miss on the scan inputs (runs hold-1, route-5b), the slew of `scan_mode`, the
+slew on net8986 (split by the flow's fanout cap, route-7), the ECO stage as a stage of `make
+final`, the placed density per port column (review row R11, run density-1), the surviving mutant
+(proved invisible at the hold queue's outputs), and CI near 30 minutes. Open: the ECO's write,
+fixed and not yet run through a whole `make signoff`; the ECO's step 2 (inserting cells and routing
+them), which routes the extracted session's database, so its result would lack patches on untouched
+nets, and whose detailed routing redoes the whole die and ran out of memory on this 47 GB machine
+(runs eco-2, route-5, eco-3); and the first routing's 45 GB peak (route-7: 45.3 GB), over the 40 GB
+aim, which neither the thread count nor the allocator changes (run mem-1).
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). `formal/hold_queue_equiv.py` proves it equal to the original at
