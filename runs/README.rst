@@ -315,3 +315,13 @@ It holds the figures of route-7.
      - 0 router violations; sign-off: 35,597 DRC markers and 41,153 routing violations from the missing patches
      - 17,618 standard cells after routing; 45.3 GB router peak
      - `route-7 <route-7.rst>`_
+   * - eco-4
+     - route-7's folder with the ECO of 365568c, ``make final`` and four sign-off checks
+     - ECO and final stage again; routing, drc, lvs and electrical only
+     - +30.5 (ECO, as sign-off reads it)
+     - 0.0
+     - +6.8 ps at FF (ECO)
+     - n/a
+     - routing, DRC and LVS pass
+     - n/a
+     - `eco-4 <eco-4.rst>`_

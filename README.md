@@ -15,7 +15,9 @@ clean clone of 71f8d70, routed with no router violation and gave SIGNOFF FAIL: i
 nothing to repair and wrote the database of its own session, from which the extraction had removed
 every wire's patches, so sign-off's routing, DRC and LVS checks failed on the metal that the patches
 held (runs [route-7](runs/route-7.rst)). The ECO now writes from a fresh copy of the routed
-database; that fix has not yet been through a whole `make signoff`. Timing, the clock trees, IR
+database; with it, route-7's ECO and final stages run again passed sign-off's routing, DRC and LVS
+checks (run [eco-4](runs/eco-4.rst), four checks only), but the fix has not yet been through a
+whole `make signoff`. Timing, the clock trees, IR
 drop, power, coverage, mutants and every project check passed on route-7's database, and the slew
 miss of route-5b is gone. The three open items are in [signoff/pending](signoff/pending).
 
