@@ -1018,7 +1018,7 @@ The chains are first stitched after global placement. Each domain's flops are
 cut into stripes from west to east, one stripe a chain, and each stripe is run
 as a U, north along its west half and south along its east half. After the
 clock tree the chains are taken apart and stitched again over the same stripes,
-now leaf by leaf: the flops on one leaf net follow each other, and the leaves
+now leaf by leaf. The flops on one leaf net follow each other, and the leaves
 are taken as a U by their centres. A link between two flops of one leaf sees
 almost no skew, so only the one link between two leaves can need a delay cell
 for hold. Stitched by location alone, most links joined different leaves, and

@@ -2,10 +2,10 @@
 ct-1: why core_clk's tree is late and uneven
 ============================================
 
-Trials of the clock tree alone (no repair, no routing) on copies of route-2's placed database, with
-the flow's own tree settings, measured by scripts/clock_tree_report.tcl at SS. The flow as it
-stands gives 642.6 ps of insertion delay and 183.4 ps of skew on core_clk there, equal to route-2's
-own tree database. Targets are 350 and 80 ps.
+We ran the clock tree alone (no repair, no routing) on copies of route-2's placed database, with the
+flow's own tree settings, and measured it with ``scripts/clock_tree_report.tcl`` at SS. The flow as
+it stands gives 642.6 ps of insertion delay and 183.4 ps of skew on core_clk there, equal to
+route-2's own tree database. Targets are 350 and 80 ps.
 
 Cause
 =====

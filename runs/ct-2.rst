@@ -2,11 +2,12 @@
 ct-2: a core_clk tree built by our own script
 =============================================
 
-Trials of the clock tree step on copies of route-3's placed database, in a separate clone on 4
-threads while route-3 routed. The tree builder's tree of route-3 (``4_cts.odb``) is the baseline.
-Figures are from scripts/clock_tree_report.tcl at SS before routing, read twice: with the
-platform's clock wire resistance (51 ohm/um), as the committed script reads an unrouted database,
-and with clock wires on M5 (19 ohm/um), as the flow builds and repairs the tree. In route-1 the
+We ran trials of the clock tree step on copies of route-3's placed database, in a separate clone
+on 4 threads while route-3 routed. The tree builder's tree of route-3 (``4_cts.odb``) is the
+baseline. Figures are from ``scripts/clock_tree_report.tcl`` at SS before routing, read twice. One
+reading uses the platform's clock wire resistance (51 ohm/um), as the committed script reads an
+unrouted database, and the other puts clock wires on M5 (19 ohm/um), as the flow builds and repairs
+the tree. In route-1 the
 routed tree read 532 ps, against 575 ps on M5 and 643 ps with the platform's value (run ct-1), so
 the M5 reading is the nearer one. Targets are 350 ps of insertion delay and 80 ps of skew.
 
@@ -27,15 +28,15 @@ the time goes on the path to the latest register::
 The port's own driver takes 120 to 165 ps to the first buffers, which stand 85 um away. The
 register tree then starts with four delay buffers, which pad it to the gated branches, and is 13
 levels deep in all, with 35 to 50 ps a level. The last leaf gets a 262 ps input slew from a net
-that spans the north-west corner. The gated branches are no better: 8 levels to the gates, the
-gate, and two more levels below it.
+that spans the north-west corner. The gated branches are no better, with 8 levels to the gates,
+the gate, and two more levels below it.
 
 The tree
 ========
 
 ``flow/core_clock_tree.tcl`` builds ``core_clk``'s tree before the tree builder runs, which then
 takes only ``pipe_clk``, ``hclk`` and the nets behind their gates. Every register gets the same
-number of stages from the port: free registers hang on leaf buffers, a gate with few registers
+number of stages from the port. Free registers hang on leaf buffers, a gate with few registers
 drives them itself, and a larger gate drives leaf buffers through middle buffers and hangs two
 levels higher. Each level groups its loads by location and places one driver at the centre of each
 group. The SRAM clock pins hang on their capture registers' ungated branch through as many buffers
@@ -150,7 +151,7 @@ Trial i through global routing
 ==============================
 
 Once route-3 was stopped, trial i's database went through the flow's global routing step with its
-repair (8 threads, alone on the machine; route-3's step had trials beside it):
+repair (8 threads, alone on the machine, where route-3's step had trials beside it):
 
 .. list-table::
    :header-rows: 1
@@ -174,18 +175,18 @@ repair (8 threads, alone on the machine; route-3's step had trials beside it):
      - 58 minutes (18)
      - 37 minutes (17.5)
 
-Neither had overflow. The repair left the tree as it was: 321.4 and 75.4 ps with M5 wires, and
-396.1 and 106.9 ps with the platform's value, on the global route's database.
+Neither had overflow. The repair left the tree as it was, at 321.4 and 75.4 ps with M5 wires and
+396.1 and 106.9 ps with the platform's value on the global route's database.
 
 Outcome
 =======
 
-Trial i is the flow's tree from this change on: ``flow/core_clock_tree.tcl``, sourced by
-``flow/cts_prepare.tcl``, and the SRAM chains in ``flow/cts_finish.tcl``. It meets 350 and 80 ps
+Trial i is the flow's tree from this change on. It is built by ``flow/core_clock_tree.tcl``, sourced
+by ``flow/cts_prepare.tcl``, and its SRAM chains by ``flow/cts_finish.tcl``. It meets 350 and 80 ps
 on the M5 estimate at the tree and after global routing, needs a fifth fewer hold cells, and
 ``pipe_clk`` keeps the tree builder's tree. What it does in detailed routing and to the sign-off
-clock checks was not measured here, because route-3 was built with the tree builder's tree. The
-next whole run is the first with this one.
+clock checks was not measured here, because route-3 was built with the tree builder's tree. The next
+whole run is the first with this one.
 
 The committed clock tree script still reads an unrouted tree with the platform's 51 ohm/um, on
 which trial i reads 396.1 ps. The figures that count are those on the routed database.

@@ -2,11 +2,12 @@
 cts-1: first clock tree, SRAM clock pins on their own buffers
 =============================================================
 
-The working tree after 54cd997 (HOLD_DEPTH 4, the place-7 database rebuilt from synthesis with the
-same result), with the new clock tree hooks: LVT buffers of x12 and up, clock wires estimated on M5,
-the ten SRAM clock pins detached before the tree and each given its own buffer one level above the
-leaf of its read-data capture registers, the functional constraints read again with the tree built,
-then one round of setup and hold repair. 8 threads, 8 minutes.
+The run took the working tree after 54cd997 (HOLD_DEPTH 4, the place-7 database rebuilt from
+synthesis with the same result) through the new clock tree hooks on 8 threads, in 8 minutes. The
+hooks use LVT buffers of x12 and up and estimate clock wires on M5. They detach the ten SRAM clock
+pins before the tree and give each its own buffer one level above the leaf of its read-data capture
+registers, read the functional constraints again with the tree built, and then run one round of
+setup and hold repair.
 
 Every SRAM found an ungated branch point above its capture leaf, for example::
 
@@ -79,6 +80,6 @@ Trials on the same placed database, the tree alone with no repair or legalizatio
 None is kept. The 135 ps of the flow's own setting rises to 184 ps once the SRAM buffers join and
 detailed placement moves the leaves' loads.
 
-Fix for the next run: hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
-platform bars. Still open: the tree's insertion delay and skew, which need the gated branches
+For the next run, hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+platform bars. The tree's insertion delay and skew are still open. They need the gated branches
 balanced by the tree builder or the chains stitched along the clock leaves.

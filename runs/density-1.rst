@@ -2,11 +2,11 @@
 density-1: placed density per port column
 =========================================
 
-Review row R11 asked for the placed density of each port column, the keep-out column against the
-others. ``flow/check_floorplan.tcl`` (``make check-floorplan``) now measures it as the standard-cell
-area whose centre lies between a column's two payload SRAMs' outer edges, over that column's row
-area that no macro and no hard placement blockage covers. A column may reach 70%, and column 3,
-beside the keep-out, may stand at most 15 points above the mean of the others.
+Row R11 of the design review asked for the placed density of each port column, the keep-out column
+against the others. ``flow/check_floorplan.tcl`` (``make check-floorplan``) now measures it as the
+standard-cell area whose centre lies between a column's two payload SRAMs' outer edges, over that
+column's row area that no macro and no hard placement blockage covers. A column may reach 70%, and
+column 3, beside the keep-out, may stand at most 15 points above the mean of the others.
 
 On route-4's placed database (``3_place.odb``) and on its globally placed one
 (``3_3_place_gp.odb``, which CI now checks):
@@ -44,7 +44,7 @@ Column 3 has 16% less free row area than the others, as the keep-out takes its s
 but the placer put less logic there too, so it stands lowest, not at the 60% that the
 specification planned for. The rest of the logic sits in the west strip.
 
-The check was seen to fail on a bad input: a copy of ``3_place.odb`` with every standard cell of
+The check was seen to fail on a bad input, a copy of ``3_place.odb`` with every standard cell of
 column 0 moved by the columns' pitch into column 3 (18,429 cells, scratch script)::
 
     FAIL  no cell in the keep-out _090734_ _090773_ _090774_ _090775_ _090776_

@@ -2,9 +2,9 @@
 eco-1: repair of route-1's routed database, unfinished
 ======================================================
 
-``flow/eco.tcl`` (as committed in 942a074, with the report name fixed in c3a71db) run by hand on a
-copy of route-1's ``5_3_fillcell.odb`` in a scratch folder, through the flow's ``run`` target with
-flow/backend.mk. It extracts the routed nets with the platform's rules, reads the result at both
+``flow/eco.tcl`` (as committed in 942a074, with the report name fixed in c3a71db) was run by hand on
+a copy of route-1's ``5_3_fillcell.odb`` in a scratch folder, through the flow's ``run`` target with
+``flow/backend.mk``. It extracts the routed nets with the platform's rules, reads the result at both
 corners, adds the missing port buffers, repairs slew, setup and hold, legalizes only the new and
 resized cells, removes the wires of every net whose pins changed or moved, and routes again.
 
@@ -59,6 +59,6 @@ Outcome
 The repair is sound and fast (under 5 minutes with extraction), but detailed routing of an ECO
 costs about as much memory as routing the block, so the ECO is not yet a stage of ``make final``
 (``make eco`` runs it, writing ``5_4_eco.odb``). The same port buffers and repairs now run in the
-flow before detailed routing: flow/port_buffers.tcl before global routing, and the flow's
+flow before detailed routing, as ``flow/port_buffers.tcl`` before global routing and as the flow's
 incremental repair from the global route's parasitics (route-2). An ECO that routes only the
 changed nets, with the other wires held, is still to be written.

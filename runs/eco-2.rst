@@ -2,7 +2,7 @@
 eco-2: the ECO stage on route-4's routed database
 =================================================
 
-``flow/eco.tcl`` as it now stands in ``make final`` (commit ced0fc6), run through the flow's
+``flow/eco.tcl`` as it now stands in ``make final`` (commit ced0fc6) was run through the flow's
 ``run`` target on a copy of route-4's ``5_3_fillcell.odb`` in a scratch folder, on 4 threads,
 beside the next whole run's synthesis and placement. It extracts the routed nets, times both
 corners, buffers any port that lacks a buffer, repairs slew and capacitance to the limits, setup

@@ -2,10 +2,10 @@
 eco-3: an ECO that times as sign-off does and swaps before it routes
 =====================================================================
 
-``flow/eco.tcl`` of commit 350083a, run through the flow's ``run`` target on a copy of route-5's
-``5_3_fillcell.odb`` (the routed database that route-5b signed off) in a scratch folder, twice:
-first on 4 threads up to its repair by insertion, then on 14 threads into the detailed routing of
-that repair. A third run of the same script, with the list of nets over a limit emptied after the
+``flow/eco.tcl`` of commit 350083a was run twice through the flow's ``run`` target on a copy of
+route-5's ``5_3_fillcell.odb`` (the routed database that route-5b signed off) in a scratch folder,
+first on 4 threads up to its repair by insertion and then on 14 threads into the detailed routing
+of that repair. A third run of the same script, with the list of nets over a limit emptied after the
 swaps, took the path on which nothing is inserted to its end, to try that path once.
 
 What changed in the ECO
@@ -13,7 +13,7 @@ What changed in the ECO
 
 - The database is loaded without constraints, extracted, and only then given the functional
   constraints, as sign-off reads them. The port delays count from a register near the clock's
-  mean arrival (``at_mean_arrival``); with both corners loaded the flow chose the register nearest
+  mean arrival (``at_mean_arrival``). With both corners loaded the flow chose the register nearest
   both means, which reached scan_in[7]'s hold check at FF 9.8 ps after sign-off's (run hold-1).
   The ECO reads a copy of the constraints in which the register is chosen at the fast corner
   alone, with the flow's lower minimum port delays (``TXS_PORT_HOLD_MARGIN``) set back to zero.
@@ -38,7 +38,7 @@ The ECO's choice of reference registers, from its log::
 
 Sign-off's hold report of route-5b at FF (``timing/func/FF/hold.rpt``) counts scan_in[10] from
 the same register, ``u_req_in.gen_port[3].gen_entry[1].header_q[93]$_DFF_P_/CLK``, and gives the
-same worst slacks: setup +29.8 ps (func SS) and hold +4.2 ps (func FF). The ECO with the flow's
+same worst slacks, setup +29.8 ps (func SS) and hold +4.2 ps (func FF). The ECO with the flow's
 constraints had read this hold as -12.5 ps and added two hold buffers (run route-5). Its hold
 margin is now 2 ps, over the 0.1 ps to which register-to-register paths agreed in hold-1.
 
@@ -73,8 +73,8 @@ Routing the split
 =================
 
 The split added ``eco_split_0`` (BUFx4f_ASAP7_75t_R) at (287.2, 86.9) um for the 12 loads still
-over the limit: 1 new cell and 2 nets to route again, with guides cleared on the other 101,158
-nets::
+over the limit. That made 1 new cell and 2 nets to route again, with guides cleared on the other
+101,158 nets::
 
     ECO: 1 new or resized cells
     ECO: 2 nets to route again
@@ -102,7 +102,7 @@ nets::
 
 Clearing the guides took the track assignment from every net to the two, and the first pass grew
 just as fast. So the memory does not follow the thread count or the allocator (run mem-1), the
-guides or pin access (6.4 GB when pin access ends): it follows the region that the first pass
+guides or pin access (6.4 GB when pin access ends). It follows the region that the first pass
 works through, which is the whole die, whatever the number of nets to route there. Routing an ECO
 on this router in less memory needs the router to see only a window around the changed nets (for
 example a scratch database cut to that window, whose wiring is then written back), which is not
@@ -131,5 +131,5 @@ Outcome
 - A slew miss set by a wire is not mended by a swap, and the ECO's own routing does not fit in
   this machine's 47 GB for any change. The flow therefore limits every net to 64 loads from the
   port buffer repair before global routing on (``flow/grt_prepare.tcl``), so that a net like
-  net8986 is split before it is routed; sign-off and the hand-off constraints set no fanout limit.
-- Next whole run: route-6, from a clean clone of 350083a.
+  net8986 is split before it is routed. Sign-off and the hand-off constraints set no fanout limit.
+- The next whole run is route-6, from a clean clone of 350083a.

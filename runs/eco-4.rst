@@ -4,10 +4,10 @@ eco-4: route-7's final stages again with the ECO fix
 
 In route-7's folder, ``flow/eco.tcl`` was replaced by the fixed one of commit 365568c (databases
 that keep the routing are written from a fresh copy of ``5_3_fillcell.odb``) and ``make final`` was
-run: make redid the ECO and the final stage only (18 minutes). Sign-off then ran its routing, drc,
-lvs and electrical checks alone (``signoff run signoff/txs.toml --only routing,drc,lvs,electrical
---out build/signoff-eco4``, 26 minutes). This is no sign-off: the other checks were not run, and
-the folder is not a clean checkout.
+run, and make redid only the ECO and the final stage (18 minutes). Sign-off then ran its routing,
+drc, lvs and electrical checks alone (``signoff run signoff/txs.toml --only
+routing,drc,lvs,electrical --out build/signoff-eco4``, 26 minutes). This is no sign-off, because the
+other checks were not run and the folder is not a clean checkout.
 
 The ECO's lines::
 
@@ -45,4 +45,4 @@ Sign-off's lines::
      - every item but the stale pending row (the folder held 71f8d70's pending list)
 
 So the 25 wires missing in lvs had the same cause as the DRC markers. What is left is a whole
-``make signoff`` of a clean checkout with the fix, which this session had no time to run.
+``make signoff`` of a clean checkout with the fix, which there was no time to run here.

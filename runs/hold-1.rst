@@ -50,7 +50,7 @@ part of the path that moved between the sessions:
      - global-route parasitics
      - +14.4
 
-So about 10 ps of the 14.8 ps came from the reference pin: the pin nearest the mean over both
+So about 10 ps of the 14.8 ps came from the reference pin. The pin nearest the mean over both
 corners reaches FF about 10 ps after the pin that sign-off, at FF alone, takes. The flow's own
 stages go further, since they keep the pin that the tree step chose from placement estimates.
 The other 5.1 ps is the global route's parasitics against extraction. The first flop's leaf and
@@ -98,6 +98,6 @@ constraints, and sign-off passes them. Paths from input ports read up to 14.8 ps
 flow, again because of the reference pin, and the lane outputs up to 22.7 ps harsher, because the
 forwarded clocks' latencies mix the corners.
 
-So the ECO stage's own margins cover only its new nets, which it times from placement estimates
-until they are routed: 5 ps for setup and for hold (flow/backend.mk). The ports' 14.8 ps is
+So the ECO stage's own margins, 5 ps for setup and for hold (``flow/backend.mk``), cover only its
+new nets, which it times from placement estimates until they are routed. The ports' 14.8 ps is
 covered by ``TXS_PORT_HOLD_MARGIN``.

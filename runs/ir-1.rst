@@ -72,7 +72,7 @@ old floorplan.
 Not done
 ========
 
-The grid is built at the floorplan, so it enters a layout only with the next whole run; route-2
+The grid is built at the floorplan, so it enters a layout only with the next whole run, and route-2
 still has the old grid. Sign-off's own ir check was not run on the new grid, nor were placement,
 routing, timing or DRC with it. M8 spacing is at its 1.0 um minimum, and pdngen dropped whole sets
 of M9 straps that stood 2 um or less from another set, so every gap is kept at 2.6 um or more.

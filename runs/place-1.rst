@@ -2,9 +2,9 @@
 place-1: first placed timing
 ==============================
 
-The first complete run through detailed placement (`make place`, 8 threads), on the RTL as first
-integrated, HOLD_DEPTH 6, with the floorplan, macro, pin, grid and scan scripts of the flow. Timing
-after detailed placement, SS, ideal clocks, from ``3_place_timing.rpt``::
+This was the first complete run through detailed placement (``make place``, 8 threads), on the RTL
+as first integrated, HOLD_DEPTH 6, with the floorplan, macro, pin, grid and scan scripts of the
+flow. Timing after detailed placement, SS, ideal clocks, from ``3_place_timing.rpt``::
 
     clock          wns_ps       tns_ps    failing
     core_clk       -107.7      -1990.0         34
@@ -24,7 +24,7 @@ The worst core_clk paths started at west-edge inputs, which carry 500 ps (45%) o
    1142.8 ^ port3_hold_queue.replay_seq[1]$_SDFFE_PN0P_/D     slack -105.9
 
 Diagnosis. The room bits counted the transfer being accepted at this edge straight from the pins,
-so the decode of ``pe_req_kind`` and ``pe_req_port`` ran through the whole room arithmetic; the same
+so the decode of ``pe_req_kind`` and ``pe_req_port`` ran through the whole room arithmetic. The same
 held for ``dma_wr_room``. ``link_up`` entered the port link state machines unregistered and crossed
 240 um to port 3. The register read mux compared 12-bit addresses in the read path (-74.6 ps).
 pipe_clk and txclk3 failed on crossing and lane constraints that were still being written.

@@ -2,10 +2,10 @@
 place-5: placement after the RTL path fixes
 ===========================================
 
-RTL of commit 3014c40 at HOLD_DEPTH 6, flow of commit e19ac47, `make place` with 8 threads. The core
-is 296.78 by 185.76 um at 52.9% utilization, the eight payload SRAMs flush with the north edge in
-facing pairs, the endpoint SRAMs in the south-west corner, and the 35 by 35 um keep-out in the
-south-east corner.
+The run placed the RTL of commit 3014c40 at HOLD_DEPTH 6 with the flow of commit e19ac47
+(``make place``, 8 threads). The core is 296.78 by 185.76 um at 52.9% utilization, the eight payload
+SRAMs flush with the north edge in facing pairs, the endpoint SRAMs in the south-west corner, and
+the 35 by 35 um keep-out in the south-east corner.
 
 .. image:: img/place-5.png
 
@@ -36,8 +36,8 @@ and 1 on hclk (102), with the falling-edge flops first and the reset synchronize
 floorplan check (``make check-floorplan``) and the early sign-off check (``make early``) passed on
 this database.
 
-Run time from scratch to placement: about 29 minutes (yosys 3.2, floorplan 3.2, global placement 9,
-resizing 5.4, detailed placement 5.9).
+The run took about 29 minutes from scratch to placement (yosys 3.2, floorplan 3.2, global placement
+9, resizing 5.4, detailed placement 5.9).
 
 Still open are the room arithmetic of ``txs_dma_in`` (-25 ps) and everything from the clock tree
 on.

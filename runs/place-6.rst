@@ -2,10 +2,10 @@
 place-6: placement at HOLD_DEPTH 4 from a clean clone
 =====================================================
 
-Commit e19ac47 (HOLD_DEPTH 4), cloned afresh and run as CI runs it: `make place check-floorplan
-early`, 8 threads, an empty build folder. Synthesis gave 97,034 cells, 25,391 flops and 26,463 um2.
-The run took about 30 minutes to placement, and the floorplan check and the early sign-off check
-passed.
+Commit e19ac47 (HOLD_DEPTH 4) was cloned afresh and run as CI runs it (``make place check-floorplan
+early``, 8 threads, an empty build folder). Synthesis gave 97,034 cells, 25,391 flops and
+26,463 um2. The run took about 30 minutes to placement, and the floorplan check and the early
+sign-off check passed.
 
 .. image:: img/place-6.png
 
@@ -31,7 +31,7 @@ All four failing core_clk endpoints start at ``u_dma_in.enable_q[3]``, a port en
 
 Diagnosis. The header room bit counted the descriptor rings after this edge's pairing and
 retirement, so the ring adder and its compare sat behind the pairing decode. At HOLD_DEPTH 6
-(place-5) the same cone met by a few picoseconds; the smaller netlist placed the ring counters
+(place-5) the same cone met by a few picoseconds, and the smaller netlist placed the ring counters
 further from the room flop. The miss, 5.2% of the period, is just outside the 5% allowed.
 
 Fix (commit cf63fd8). The header room bit judges each ring from its registered count with one more

@@ -2,11 +2,12 @@
 place-7: placement at HOLD_DEPTH 4 after the ring fix
 ======================================================
 
-Commit 5894268, cloned afresh and run by `.ci/run` as CI runs it (`make ci`: the bench and its
-mutants beside `make place check-floorplan early`), 8 threads for the flow, an empty build folder.
+Commit 5894268 was cloned afresh and run by ``.ci/run`` as CI runs it (``make ci``, which runs the
+bench and its mutants beside ``make place check-floorplan early``), with 8 threads for the flow and
+an empty build folder.
 Synthesis gave 96,611 cells, 25,391 flops and 26,436 um2. The core is 293.8 by 183.6 um (1.60 to
-1) at 52.9% utilization at the floorplan and 53.0% after placement. Flow time to placement about
-28 minutes (yosys 3.3, floorplan 1.6, global placement 7.2, resizing 4.3, detailed placement and
+1) at 52.9% utilization at the floorplan and 53.0% after placement. The flow took about 28 minutes
+to placement (yosys 3.3, floorplan 1.6, global placement 7.2, resizing 4.3, detailed placement and
 reports the rest).
 
 .. image:: img/place-7.png
@@ -41,11 +42,11 @@ for want of the forwarded-clock delay, which the clock tree stage has to supply.
 sit west of the keep-out, misses most. The floorplan check passed, with the new supply test, and so
 did the early sign-off check.
 
-The scan shift simulation (``scripts/scan_shift_sim``, 6 threads, 110 s) passed on this database:
-every chain shifted its pattern after exactly its length, and no forwarded clock changed in shift::
+The scan shift simulation (``scripts/scan_shift_sim``, 6 threads, 110 s) passed on this database.
+Every chain shifted its pattern after exactly its length, and no forwarded clock changed in shift::
 
     chain 15: length 102, 2032 bits checked, 0 wrong
     forwarded clock changes in shift: 0
     SCAN PASS
 
-Not run: the clock tree, routing and every check after placement.
+The clock tree, routing and every check after placement were not run.

@@ -2,9 +2,10 @@
 route-1: first pass to GDS at HOLD_DEPTH 4
 ======================================================
 
-The RTL of cf63fd8 and the flow of 5ff0958 (HOLD_DEPTH 4), rebuilt from synthesis in the working
-build folder: placement equal to place-7, then the clock tree (cts-2), the lane stage, global and
-detailed routing on M2 to M7, fill, the final report and the GDS. 8 threads throughout.
+The RTL of cf63fd8 and the flow of 5ff0958 (HOLD_DEPTH 4) were rebuilt from synthesis in the
+working build folder, on 8 threads throughout. Placement was equal to place-7, and the run went on
+through the clock tree (cts-2), the lane stage, global and detailed routing on M2 to M7, fill, the
+final report and the GDS.
 
 Clock tree (cts-2)
 ==================
@@ -75,15 +76,16 @@ corners loaded::
     core_clk   hold   fast        -36.9      -5059.5      552
 
 The forwarded clocks are not judged from this session, whose generated-clock latencies mix the
-corners; the lane window report and sign-off time them one corner at a time.
+corners. The lane window report and sign-off time them one corner at a time.
 
 Detailed route
 ==============
 
-3 hours 22 minutes on 8 threads (23.5 CPU hours), 42.5 GB at its peak, with other jobs beside it
-for part of the time. The first two passes took about 49 and 64 minutes and left 37,909 and 4,905
-violations. The third took about 43 and the fourth about 20, and left 3,066 and 109. The passes
-after that took a minute or less each, and one violation stayed to the last (64th) pass::
+Detailed routing took 3 hours 22 minutes on 8 threads (23.5 CPU hours) and peaked at 42.5 GB, with
+other jobs beside it for part of the time. The first two passes took about 49 and 64 minutes and
+left 37,909 and 4,905 violations. The third took about 43 and the fourth about 20, and left 3,066
+and 109. The passes after that took a minute or less each, and one violation stayed to the last
+(64th) pass::
 
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0198] Complete detail routing.
@@ -106,7 +108,7 @@ fillers of ASAP7_USE_VT's threshold voltages only::
 ``FILL_CELLS`` in ``flow/backend.mk`` now names the fillers and decaps of RVT, LVT and SLVT. Fill,
 the final report and the GDS were then run by hand with that setting
 (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``), so that the routed database was
-kept; a fresh build runs the same steps from ``make final``.
+kept. A fresh build runs the same steps from ``make final``.
 
 The global route left M5 to M7 almost empty while M2 and M3 carried 65% of the wire, and the
 first passes spent their time on the lower layers. Routing adjustments that move long nets up, and
@@ -116,8 +118,8 @@ Sign-off on the routed database
 ===============================
 
 ``signoff run signoff/txs.toml`` was run in four groups side by side, each with its own ``--out``
-(timing; drc and lvs; the layout checks; the function and logic checks), not as one whole run, to
-fit the session. Every check ran to its end; the groups took 23 to 34 minutes.
+(timing, drc with lvs, the layout checks, and the function and logic checks), not as one whole run,
+to fit the session. Every check ran to its end, and the groups took 23 to 34 minutes.
 
 .. list-table::
    :header-rows: 1

@@ -2,12 +2,13 @@
 route-2: whole make signoff from a clean checkout
 =====================================================
 
-The RTL of cf63fd8 and the flow of c3a71db, built in a fresh clone with an empty build folder on
-8 threads: synthesis and placement by a ``make signoff`` of 119cc0d (same inputs), the clock tree,
-global and detailed routing by ``make route`` of c3a71db, and then ``make signoff
-RECORD=--record`` of e353e94 in the same clone, which found every earlier stage up to date by the
-content of its inputs. The machine was replaced while that sign-off ran, after the final report and
-the GDS, and the build folder and its logs were lost with it, so this run has no sign-off report.
+The RTL of cf63fd8 and the flow of c3a71db were built in a fresh clone with an empty build folder on
+8 threads. Synthesis and placement came from a ``make signoff`` of 119cc0d (same inputs), and the
+clock tree, global and detailed routing from ``make route`` of c3a71db. ``make signoff
+RECORD=--record`` of e353e94 then ran in the same clone and found every earlier stage up to date by
+the content of its inputs. The machine was replaced while that sign-off ran, after the final report
+and the GDS, and the build folder and its logs were lost with it, so this run has no sign-off
+report.
 
 What changed against route-1:
 
@@ -68,8 +69,8 @@ judged one corner at a time by the lane window report and sign-off below.
 Detailed route
 ==============
 
-3 hours 5 minutes on 8 threads (23 CPU hours), 42.8 GB at its peak, with a clock tree study of at
-most 3 GB beside it. The passes against route-1's:
+Detailed routing took 3 hours 5 minutes on 8 threads (23 CPU hours) and peaked at 42.8 GB, with a
+clock tree study of at most 3 GB beside it. Its passes compare with route-1's as follows.
 
 .. list-table::
    :header-rows: 1

@@ -2,12 +2,12 @@
 route-3: whole make signoff from a clean checkout, stopped in routing
 =====================================================================
 
-``make signoff RECORD=--record`` of 135f8cc in a fresh clone with an empty build folder, on 8
-threads. Against route-2 it has the denser M7 to M9 grid with M5 straps over the SRAMs (run ir-1),
-the synthesis hook that maps small register arrays to flops under their RTL names (run rtl-1), and
-the endpoint SRAMs 4 um apart (route-2). The tree builder still built the clock trees. The same
-commit passed ``make ci`` in a second clean clone beside it (run by ``.ci/run`` with an empty
-home, 45 minutes while this run synthesized and placed).
+The run is ``make signoff RECORD=--record`` of 135f8cc in a fresh clone with an empty build folder,
+on 8 threads. Against route-2 it has the denser M7 to M9 grid with M5 straps over the SRAMs (run
+ir-1), the synthesis hook that maps small register arrays to flops under their RTL names (run
+rtl-1), and the endpoint SRAMs 4 um apart (route-2). The tree builder still built the clock trees.
+The same commit passed ``make ci`` in a second clean clone beside it (run by ``.ci/run`` with an
+empty home, 45 minutes while this run synthesized and placed).
 
 The run was stopped by hand at the start of the router's second pass, after its first pass had
 taken 2.5 times as long as route-2's (below). At that pace the route would have ended after this
@@ -103,7 +103,7 @@ shapes below, counted by pdngen on the same floorplan database with route-2's an
      - 218, 108, 61, 61
 
 Which of them slowed the router was not measured. Nothing else about the routing changed, but
-the machine was a different one from route-2's and may itself be slower: ``make ci`` took 50
+the machine was a different one from route-2's and may itself be slower. ``make ci`` took 50
 minutes on it at 619c59a with nothing beside it, against 33 minutes at 513a87a on route-2's
 machine beside a detailed route.
 

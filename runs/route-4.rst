@@ -2,9 +2,9 @@
 route-4: whole make signoff from a clean checkout, own tree
 =============================================================
 
-``make signoff RECORD=--record`` of 9d64481 in a fresh clone with an empty build folder. Against
-route-3 it has core_clk's own tree (run ct-2), the scan chains stitched again by leaf after the
-tree (run scan-1), and detailed routing on 14 threads with nothing beside it.
+The run is ``make signoff RECORD=--record`` of 9d64481 in a fresh clone with an empty build folder.
+Against route-3 it has core_clk's own tree (run ct-2), the scan chains stitched again by leaf after
+the tree (run scan-1), and detailed routing on 14 threads with nothing beside it.
 
 How the run went
 ================
@@ -13,12 +13,12 @@ The clone was started at a089006, which routed on 8 threads. Once global routing
 run was stopped and ``make signoff`` started again in the same clone at 9d64481, whose only flow
 change is the router's thread count. The stages up to global routing kept their results, since
 their inputs' content was the same. The first stop left the rest of the old ``make signoff``
-running: its sign-off started without a routed database, and its ``make views`` started a second
+running. Its sign-off started without a routed database, and its ``make views`` started a second
 detailed route in the same folder. Both were stopped within four minutes, their files removed, and
 ``make signoff`` started once more. ``make signoff`` now leaves the views out when the flow fails
 (61ac6a8).
 
-The run also carries a fault in the stitch at global placement, found while it ran: from the
+The run also carries a fault in the stitch at global placement, found while it ran. From the
 second stripe on, the chains were grouped by clock net instead of by location, which took 300 hop
 buffers where location alone takes 34 (fixed in 16ee826). The tree step took those chains apart
 and stitched them again by leaf, as intended, so the routed chains are not affected, but the
@@ -180,8 +180,8 @@ slew misses are the nine loads and the pin of ``scan_mode``, which crosses the d
 unbuffered. ``flow/port_buffers.tcl`` leaves it alone since case analysis holds it in both modes,
 and the repair never sees a constant net, while sign-off still judges its slew.
 
-Figures that sign-off recorded (``runs/signoff.csv``): power 88.6 mW at TT, 689,187 um of wire,
-17,583 um2 of standard cells, 96,614 cells at synthesis, ``bench_cycles_per_block`` 11.881.
+Sign-off recorded 88.6 mW of power at TT, 689,187 um of wire, 17,583 um2 of standard cells, 96,614
+cells at synthesis and a ``bench_cycles_per_block`` of 11.881 (``runs/signoff.csv``).
 
 Own checks and views
 ====================

@@ -2,8 +2,8 @@
 route-5: whole make signoff, stopped by the ECO's router
 =========================================================
 
-``make signoff RECORD=--record`` from a clean clone of ced0fc6, started at 00:15 on 15 cores
-(scratch folder outside the repository). It carried the fixes of this round: the ports' hold
+The run is ``make signoff RECORD=--record`` from a clean clone of ced0fc6, started at 00:15 on 15
+cores (scratch folder outside the repository). It carried the fixes of this round: the ports' hold
 margin (run hold-1), ``scan_mode`` repaired before global routing, the ECO stage inside
 ``make final``, and the RVT cell for large clock gates with one middle buffer (run skew-1). It
 routed with no violation, and its ECO stage then ran out of memory, so ``make final`` failed and
@@ -85,7 +85,7 @@ What followed
 The sign-off that ``make signoff`` started after the failed ``make final`` found no final database
 and stopped, and was killed. The routed database before the ECO (``5_route.odb``) was then taken
 to GDS in the same folder by the flow's own finishing targets, and sign-off and the own checks
-run on it (run route-5b), so that the layout of this round has figures.
+were run on it (run route-5b), so that the layout of this round has figures.
 
 route-5b: sign-off of the routed database without the ECO
 =========================================================
@@ -132,14 +132,15 @@ view scripts with the resolved-SDC fix (27 minutes). Sign-off::
      - 46.1 GB
      - 45.9 GB
 
-The ports' hold margin did what run hold-1 meant it to: every scan input now holds at FF, the
+The ports' hold margin did what run hold-1 meant it to, and every scan input now holds at FF, the
 worst by 4.2 ps. The ECO's own reading of that endpoint was -12.5 ps, because its constraints
-still carry the 20 ps flow margin and the reference pin that the tree step chose; sign-off's +4.2
+still carry the 20 ps flow margin and the reference pin that the tree step chose. Sign-off's +4.2
 ps says the margin, right before routing, is too much for the routed stage. The ``scan_mode`` net
 is off the list. The RVT gates moved core_clk's skew from 78.4 to 75.1 ps, less than the 66.9 ps
 the copy in run skew-1 gave, since the rest of the tree was built anew.
 
 The own checks all pass but the electrical report, which fails at FF in both modes on the same 16
-pins and passes at SS and TT: scan shift through 16 chains, xcheck, utilization 53.3%, SLVT 2.6%,
-the clock trees, and the lane windows (SS -80.9 to +11.2 ps, FF -43.2 to +5.2 ps). The views and
-all their checks pass; the per-lane table is in the integration notes.
+pins and passes at SS and TT. The checks that pass are scan shift through 16 chains, xcheck,
+utilization 53.3%, SLVT 2.6%, the clock trees, and the lane windows (SS -80.9 to +11.2 ps, FF -43.2
+to +5.2 ps). The views and all their checks pass, and the per-lane table is in the integration
+notes.

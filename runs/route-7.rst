@@ -2,13 +2,14 @@
 route-7: whole make signoff at 71f8d70, broken by the ECO's write
 =====================================================================
 
-``make signoff RECORD=--record`` from a clean clone of 71f8d70 (the flow of 350083a: the ECO that
-times as sign-off does and swaps before it routes, and a fanout cap of 64 from global routing),
-started at 09:37 on 15 cores in a scratch folder outside the repository, 8 threads a stage. It ended
-after 201 minutes with SIGNOFF FAIL. The run before it at the same commit, route-6, was cut off
-when its machine was shut down during the final stage; its global-routing figures (104 fanout
-violations fixed with 264 buffers in 116 nets, 48 slew violations with 91 buffers, 245 setup and
-230 hold endpoints repaired) are the same as route-7's, line for line, and its results were lost.
+The run is ``make signoff RECORD=--record`` from a clean clone of 71f8d70, which has the flow of
+350083a with the ECO that times as sign-off does and swaps before it routes, and a fanout cap of 64
+from global routing. It started at 09:37 on 15 cores in a scratch folder outside the repository, 8
+threads a stage, and ended after 201 minutes with SIGNOFF FAIL. The run before it at the same
+commit, route-6, was cut off when its machine was shut down during the final stage. Its
+global-routing figures (104 fanout violations fixed with 264 buffers in 116 nets, 48 slew violations
+with 91 buffers, 245 setup and 230 hold endpoints repaired) are the same as route-7's, line for
+line, and its results were lost.
 
 Stages
 ======
@@ -66,24 +67,24 @@ it, and, with nothing to repair, wrote the database of its own session as ``5_4_
 (the routing note above), so the GDS lost the metal that meets the vias' enclosure and the corner
 spacing rules. route-5b, signed off from ``5_3_fillcell.odb`` directly, had none of these
 markers. The ECO's forced success path had been tried in run eco-3, but only for its wiring, not
-through DRC. The 25 wires missing from the GDS in lvs are taken to have the same cause; that is not
+through DRC. The 25 wires missing from the GDS in lvs are taken to have the same cause. That is not
 yet shown.
 
-Electrical now passes: the slew miss on net8986 (route-5b) is gone, since the fanout cap split the
+Electrical now passes. The slew miss on net8986 (route-5b) is gone, since the fanout cap split the
 net at global routing. The pending row for it has to go.
 
-Fix (commit after 71f8d70): the ECO writes each database that keeps the routing
+Fix (commit after 71f8d70). The ECO writes each database that keeps the routing
 (``5_4_eco.odb`` when nothing is inserted, ``5_4_eco_swaps.odb``) from a fresh copy of
 ``5_3_fillcell.odb`` read into a second database, with the swaps made in the session applied there
 by name. Step 2, which routes inserted cells, still routes in the extracted session, so its
-database would lack patches on untouched nets; that path has not finished on this machine (runs
-route-5, eco-3) and is listed as a weakness in the README.
+database would lack patches on untouched nets. That path has not finished on this machine (runs
+route-5, eco-3) and is listed among the known weaknesses in fayette-txs, section Targets.
 
 Figures that the write did not touch
 ====================================
 
 Timing, power and IR come from the extraction of the routed wires, which the patches barely
-change; they are sign-off's on route-7's database and are the figures of the next run to confirm.
+change. They are sign-off's on route-7's database, and the next run is to confirm them.
 
 .. list-table::
    :header-rows: 1
@@ -126,4 +127,4 @@ The project's own checks on ``6_final.odb`` passed: lane window at SS and FF, cl
 electrical report in both modes at each corner, xcheck, utilization, vt_share (SLVT 2.6%), scan
 and scan_shift_sim, and every view was built and checked (``build/signoff-checks.log``).
 
-The layout picture is ``img/route-7.png``.
+.. image:: img/route-7.png

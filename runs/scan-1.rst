@@ -2,9 +2,10 @@
 scan-1: scan chains stitched again after the tree
 ===================================================
 
-Trials on copies of route-3's placed database and of ct-2's trial i, in scratch folders outside
-the repository, while the next whole run (route-4) synthesized and placed. Two questions: why the
-tree step needed twice route-2's hold cells, and how fast the router now is on this machine.
+We ran trials on copies of route-3's placed database and of ct-2's trial i, in scratch folders
+outside the repository, while the next whole run (route-4) synthesized and placed. They were to find
+why the tree step needed twice route-2's hold cells, and how fast the router now is on this
+machine.
 
 Hold cells
 ==========
@@ -130,6 +131,6 @@ memory, so the flow now routes on 14 threads with nothing beside it (``ROUTE_COR
 Outcome
 =======
 
-The chains stitched by leaf enter the flow, and route-4 is the first whole run with them. Not
-measured here: the routed result, sign-off's hold in shift mode, and the clock-tree and lane
-reports after routing.
+The chains stitched by leaf enter the flow, and route-4 is the first whole run with them. The
+routed result, sign-off's hold in shift mode, and the clock-tree and lane reports after routing were
+not measured here.
