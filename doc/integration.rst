@@ -212,7 +212,7 @@ for each lane, how far the data pins lag the falling edge of its forwarded
 clock at the pins (t, negative where they lead). The setup margin is 154 ps
 less the latest t and the hold margin is the earliest t plus 240 ps, from half
 the 3.2 ns period, the PHY's 1.35 ns of setup and of hold, and 96 and 10 ps of
-uncertainty. On the routed database of run route-7:
+uncertainty. On the routed database of run route-8:
 
 .. list-table::
    :header-rows: 1
@@ -412,13 +412,11 @@ or driven to 0.
 What the figures rest on
 ========================
 
-The figures in these notes come from run route-7, one whole flow run of commit
-71f8d70 taken to GDS and signed off. Its static IR drop was 1.98% of the supply
-on the worst rail with the feed points above, so the chip has about 1% of the
-3% budget left for its own grid. The SRAMs have typical timing views only, so
-every path through them is an estimate, and their power is the 5 and 2 mW
-stated for them. The block is not signed off: route-7's ECO stage wrote its
-database after extraction had removed the wires' patches, so its GDS fails the
-routing, DRC and LVS checks, as listed in the sign-off's pending list. The ECO
-now writes from a copy of the routed database, which has not yet been through
-a whole run. Timing and the pin windows do not depend on the patches.
+The figures in these notes come from run route-8, one whole ``make signoff`` of
+a clean checkout of commit c2552c0, taken to GDS and signed off (SIGNOFF PASS,
+with nothing pending). Its static IR drop was 1.98% of the supply on the worst
+rail with the feed points above, so the chip has about 1% of the 3% budget left
+for its own grid. The SRAMs have typical timing views only, so every path
+through them is an estimate, and their power is the 5 and 2 mW stated for them.
+The Liberty abstracts were checked against flat timing of the routed netlist
+at each corner in each mode, within 3 ps at every port.

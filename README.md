@@ -4,22 +4,18 @@
 payloads from the DMA engine and headers and link commands from the protocol engine, decides what
 each root port sends next, frames it into scrambled 128b/132b blocks, holds every header until the
 far end acknowledges it, and hands the blocks to four PIPE transmit lanes. It is one flat level in
-ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in
-[doc/specification.rst](doc/specification.rst), its ports and registers in
-[doc/interface.rst](doc/interface.rst), and integration in [doc/integration.rst](doc/integration.rst).
+ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in its
+[specification](doc/specification.rst), its ports and registers in the
+[interface description](doc/interface.rst), and its placement in a chip in the
+[integration notes](doc/integration.rst).
 
-![Routed design, run route-7](runs/img/route-7.png)
+![Routed design, run route-8](runs/img/route-8.png)
 
-The block is **not signed off**. Run route-7, one whole `make signoff RECORD=--record` from a
-clean clone of 71f8d70, routed with no router violation and gave SIGNOFF FAIL: its ECO stage found
-nothing to repair and wrote the database of its own session, from which the extraction had removed
-every wire's patches, so sign-off's routing, DRC and LVS checks failed on the metal that the patches
-held (runs [route-7](runs/route-7.rst)). The ECO now writes from a fresh copy of the routed
-database; with it, route-7's ECO and final stages run again passed sign-off's routing, DRC and LVS
-checks (run [eco-4](runs/eco-4.rst), four checks only), but the fix has not yet been through a
-whole `make signoff`. Timing, the clock trees, IR
-drop, power, coverage, mutants and every project check passed on route-7's database, and the slew
-miss of route-5b is gone. The three open items are in [signoff/pending](signoff/pending).
+The block is **signed off**. Run route-8, one whole `make signoff RECORD=--record` from a clean
+clone of c2552c0, gave SIGNOFF PASS with nothing pending, and every own check and hand-off view
+passed on its routed database (run [route-8](runs/route-8.rst)). `signoff run --release` on the
+same build also gave SIGNOFF PASS. Release 1.0 is that design (see Releases below). What is still
+open is listed under Open items.
 
 RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
 gives 96,624 cells and 25,391 flops by yosys's count (run route-5). The specification's estimate of
@@ -30,44 +26,47 @@ a review or a failing test, written in its commit and in the run record.
 
 ## Targets
 
-Figures are sign-off's, on the routed and extracted database of route-7 (commit 71f8d70), unless
-the row says otherwise. The patches that route-7 lost change neither timing nor power figures read
-from the extracted wires. Figures on paths through the SRAMs are estimates, since the macros have
+Figures are sign-off's, on the routed and extracted database of route-8 (commit c2552c0), unless
+the row says otherwise. route-8 gave the same layout and figures as route-7, the run before the
+ECO's write was fixed. Figures on paths through the SRAMs are estimates, since the macros have
 typical timing only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | [route-7](runs/route-7.rst) |
-| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | route-7 |
-| Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | route-7 |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane (`make views`, `make lane-window`) | route-7 |
-| Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins (`make clock-tree-report`) | route-7 |
-| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | route-7 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | route-7 |
-| SLVT share | at most 28% | 2.6% (`make vt-share`) | route-7 |
-| Static IR drop per rail | at most 3% | 1.98% on the worst rail | route-7 |
-| DRC and LVS | a stock block's markers only, LVS clean | **missed**: 35,597 DRC markers and 25 wires missing from the GDS, from the ECO's write (route-7); route-5b, before the ECO, passed | route-7 |
-| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | route-7 |
-| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | route-7, [synth-1](runs/synth-1.rst) |
-| Die area | at most 56,100 um2 | 56,015 um2 | route-7 |
-| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | route-7 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | route-7 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | route-7 |
-| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | route-7 |
+| core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | [route-8](runs/route-8.rst) |
+| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | route-8 |
+| Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | route-8 |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane (`make views`, `make lane-window`) | route-8 |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins (`make clock-tree-report`) | route-8 |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | route-8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | route-8 |
+| SLVT share | at most 28% | 2.6% (`make vt-share`) | route-8 |
+| Static IR drop per rail | at most 3% | 1.98% on the worst rail | route-8 |
+| DRC and LVS | a stock block's markers only, LVS clean | met: no marker beyond a stock block's, every pin on its net | route-8 |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | route-8 |
+| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | route-8, [synth-1](runs/synth-1.rst) |
+| Die area | at most 56,100 um2 | 56,015 um2 | route-8 |
+| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | route-8 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | route-8 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | route-8 |
+| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | route-8 |
 
-Sign-off on route-7: SIGNOFF FAIL, 23 checks passed; routing, drc and lvs failed on the patches
-that the ECO's write lost, and electrical failed only because its pending row (route-5b's slew
-miss) had nothing left to fail.
+Sign-off on route-8: SIGNOFF PASS, 27 checks passed; lock had nothing to compare in the scratch
+clone and was compared in the release run; frozen, antenna, rebuilt, levels, faults and record do
+not apply to this block or this run.
 
-Closed: the hold miss on the scan inputs (runs hold-1, route-5b), the slew of `scan_mode`, the
-slew on net8986 (split by the flow's fanout cap, route-7), the ECO stage as a stage of `make
-final`, the placed density per port column (review row R11, run density-1), the surviving mutant
-(proved invisible at the hold queue's outputs), and CI near 30 minutes. Open: the ECO's write,
-fixed and not yet run through a whole `make signoff`; the ECO's step 2 (inserting cells and routing
-them), which routes the extracted session's database, so its result would lack patches on untouched
-nets, and whose detailed routing redoes the whole die and ran out of memory on this 47 GB machine
-(runs eco-2, route-5, eco-3); and the first routing's 45 GB peak (route-7: 45.3 GB), over the 40 GB
-aim, which neither the thread count nor the allocator changes (run mem-1).
+## Open items
+
+These are not checks, and none of them is in the pending list.
+
+- The detailed router's first pass needs about 45 GB (route-8: 44.9 GB; the machine has 47), over
+  the 40 GB aim. Neither the thread count nor the allocator changes it (run mem-1), and the ECO's
+  trial with guides on 419 nets only still reached 29.5 GB at a tenth of its first pass (run
+  eco-3), so the memory follows the die that the pass works through, not the nets. We have found
+  no setting that bounds it.
+- The ECO's second step (inserting cells and routing them) has not run to the end on this machine.
+  It routes the whole die again, with the same memory, and it starts from the extracted session,
+  whose untouched nets have lost their patches. route-8 needed no repair, so the step did not run.
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). `formal/hold_queue_equiv.py` proves it equal to the original at
@@ -87,27 +86,26 @@ It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants`
 through global placement (`make gp`), then the floorplan and scan check (`make check-floorplan`)
 and `signoff run --early` on the globally placed database (`make early`) side by side, both with
 `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply. It took 30.6 minutes on 15 cores from a clean clone of
-ced0fc6 with an empty home, beside the synthesis and placement of a whole run and an ECO trial
-(44 minutes at 16ee826, when CI still ran detailed placement). Synthesis takes about 7 minutes,
-the floorplan 4.5, global placement 13.5 (8.5 of them in the placer itself) and the early
-sign-off 5.5; the bench, coverage and mutants take about 6 beside them.
+illegal macro or an unconnected supply. The CI run of ee58b77 took 23.8 minutes on this machine
+from a clean clone with an empty home. Synthesis, floorplan and global placement take most of it,
+with the early sign-off after them; the bench, coverage and mutants run beside the flow.
 Stages are redone when the content of their inputs changes.
 
 `make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
 lane stage and port buffers, global routing with repair from its parasitics, detailed routing,
 fill, the ECO stage, final report and GDS), then runs the whole `signoff run signoff/txs.toml` in
 both modes at every corner, with the own checks below on the routed database and `make views`
-beside it. `make signoff RECORD=--record` also renews `runs/signoff.csv`. Detailed routing runs
-on 14 threads with nothing beside it: it needs about 46 GB of the machine's 47 (runs route-4 and
-mem-1).
+beside it. `make signoff RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of
+c2552c0 it took 1 hour 42 minutes on 15 cores (run route-8). Detailed routing runs on 14 threads
+with nothing beside it, since it needs about 45 GB of the machine's 47 (runs route-8 and mem-1).
 
 The ECO stage (`flow/eco.tcl`) extracts the routed database and reads the functional constraints
 after the extraction, with the port delays counted from the register that sign-off chooses at FF
 (run eco-3: the same worst setup and hold slack as sign-off on route-5's database). It swaps the
 driver of a net over a slew or capacitance limit to a faster threshold voltage of the same outline
-and pins, which needs no new routing, and writes `5_4_eco.odb`, which then stands in for
-`5_route.odb`. Only what the swaps leave, or setup within 5 ps or hold within 2 ps, is repaired by
+and pins, which needs no new routing. It then writes `5_4_eco.odb`, which stands in for
+`5_route.odb`, from a fresh copy of the routed database with the swaps made again by name, since the
+extraction removes the wires' patches from the session's own database (run route-7). Only what the swaps leave, or setup within 5 ps or hold within 2 ps, is repaired by
 insertion and routed again. That routing works through the whole die in its first pass whatever
 the number of nets, with the first route's memory (runs eco-2, eco-3), and does not fit on this
 machine, so make then goes on with the database with the swaps alone and the log says so.
@@ -159,3 +157,15 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-
 ASAP7 platform, yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog,
 SymbiYosys with ABC for the proof in `formal/`, and Debian's rumur for the models. Nothing from the kit is copied into the repository; the macro model
 of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an empty stub.
+
+## Releases
+
+| Release | Design | Sign-off | Tag |
+|---|---|---|---|
+| 1.0 | RTL, constraints and flow of c2552c0, with the documents and run records of the tagged commit | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks) | `v1.0` |
+
+The hand-off views of 1.0 (GDS, LEF, Liberty abstracts of both modes at SS, TT and FF, the
+scan-inserted netlist, SPEF at each corner, SDC for `func` and `shift`, and the per-lane pin window
+report) are built by `make views` after `make final` and are not committed. The integration notes
+are in [Integration notes](doc/integration.rst).
+
