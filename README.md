@@ -86,8 +86,9 @@ It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants`
 through global placement (`make gp`), then the floorplan and scan check (`make check-floorplan`)
 and `signoff run --early` on the globally placed database (`make early`) side by side, both with
 `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply. The CI run of ee58b77 took 23.8 minutes on this machine
-from a clean clone with an empty home. Synthesis, floorplan and global placement take most of it,
+illegal macro or an unconnected supply. From a clean clone of b6d0813 with an empty home, `.ci/run`
+took 15.8 minutes on this machine, beside the release sign-off of route-8 (the CI run of ee58b77
+took 23.8). Synthesis, floorplan and global placement take most of it,
 with the early sign-off after them; the bench, coverage and mutants run beside the flow.
 Stages are redone when the content of their inputs changes.
 
