@@ -67,6 +67,10 @@ These are not checks, and none of them is in the pending list.
 - The ECO's second step (inserting cells and routing them) has not run to the end on this machine.
   It routes the whole die again, with the same memory, and it starts from the extracted session,
   whose untouched nets have lost their patches. route-8 needed no repair, so the step did not run.
+  `flow/eco_route.tcl` routes only the touched nets, in windows of the routed database, and is not
+  yet a stage of the flow. On a test ECO of 30 buffers (60 nets) it routed clean in 3.0 GB and
+  under 3 minutes with every untouched wire unchanged; on one of 20 buffers in two opposite corners
+  it left 4 M2 shorts under other nets' wires (run [eco-5](runs/eco-5.rst)).
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). `formal/hold_queue_equiv.py` proves it equal to the original at
