@@ -54,7 +54,6 @@ Sign-off's lines::
     PASS  lvs          7 of 7 items passed, 471 s
     PASS  slack        42 of 42 items passed, 459 s
     PASS  electrical   13 of 13 items passed, 440 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     SIGNOFF PASS txs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
