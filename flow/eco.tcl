@@ -6,6 +6,10 @@
 # stay where they were, so the routing stands and the database goes on without detailed routing.
 # Only when something is left (a slew that no swap mends, setup or hold within the margins, or a
 # port without its buffer) does it insert cells and route the touched nets again.
+#
+# That second step has never run to its end on this machine. Its detailed routing covers the whole
+# die and ran out of memory in runs route-5 and eco-3, and neither release 1.0 (run route-8) nor
+# release 1.1's ECO had anything left for it to repair.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The database is loaded without constraints, so that they can be read after the extraction below,
@@ -280,7 +284,7 @@ if {![dict size $violations] && $setup_wns >= $::env(ECO_SETUP_MARGIN)
 eco_write_swapped $::env(RESULTS_DIR)/5_4_eco_swaps.odb
 # The database of this session has lost its patches to the extraction above, so the routing below
 # leaves every untouched net without them, and sign-off's DRC would fail on that database. This path
-# has not finished on this machine (runs route-5 and eco-3); it stays, with that weakness listed.
+# has not finished on this machine, and it stays with that weakness listed.
 puts "ECO: WARNING: the routing of step 2 starts from a database whose wires lost their patches to extraction"
 # Snapshot, to find what the ECO changes
 set masters [dict create]

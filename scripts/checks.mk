@@ -20,8 +20,11 @@ scan-shift-sim: $(FLOW_STAMPS)/place.done
 	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(FLOW_REPORTS)/scan_chains.rpt \
 	  --work $(CHECKS_WORK)/scan --threads $(CHECKS_THREADS)
 
+XCHECK_DESIGN  ?= design.json
+XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+
 xcheck: $(FLOW_STAMPS)/netlist.done
-	scripts/xcheck --netlist $(FLOW_RESULTS)/1_2_yosys.v --work $(CHECKS_WORK)/xcheck
+	scripts/xcheck --design $(XCHECK_DESIGN) --netlist $(XCHECK_NETLIST) --work $(CHECKS_WORK)/xcheck
 
 utilization: $(FLOW_STAMPS)/floorplan.done
 	ODB=$(UTILIZATION_ODB) $(CHECKS_OPENROAD) scripts/utilization.tcl
