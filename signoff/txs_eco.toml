@@ -13,13 +13,11 @@ odb = "build/eco/flow/results/asap7/txs/eco/6_final.odb"
 gds = "build/eco/flow/results/asap7/txs/eco/6_final.gds"
 
 # The ECO starts from 1.0's final database, whose pins, outline, placement and clock tree it keeps.
-# Its cells go into filler space, so the fillers there are removed and fill goes back into the
-# sites left over.
+# Its cells go into filler space. The fillers taken out there need no exception, since the placement
+# check leaves fill aside (run eco-7).
 [frozen]
 start = "build/flow/results/asap7/txs/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out where the ECO's cells are placed"
 
 # The ECO's own estimate, from eco/release_1_1.tcl on a copy of 1.0's final database before the
 # first sign-off run: 16 logic cells and 22 fillers added in the sites that 17 fillers left, 31 nets
