@@ -5,13 +5,15 @@ txs design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Rows R1 to R11 are the faults found then.
 Rows N1 to N6 are cases found later by reading the plan, and were fixed the
-same way. Each row gives the failing case, its severity, the fix now in the
-specification or the interface document, and the test or run that covers it.
+same way. Rows E1 and E2 are the changes of release 1.1 to the register port,
+whose hazards are reviewed in the section Release 1.1 register port. Each row
+gives the failing case, its severity, the fix now in the specification or the
+interface document, and the test or run that covers it.
 
 The column "Covered by" names the testbench runs by their plusargs, the cases
 inside them (each announced in the run's log as ``case`` and its name), the
 Murphi models (``make model``) and our own scripts. All eleven testbench runs
-pass, and both models run without error. A row is closed once everything that
+of release 1.0 pass, and both models run without error. A row is closed once everything that
 covers it passes, and open otherwise, with the reason given.
 
 .. list-table::
@@ -236,3 +238,209 @@ covers it passes, and open otherwise, with the reason given.
      - ``+test=review`` and ``+test=reset +domain=core``, case
        n6_core_reset_connected
      - closed
+   * - E1
+     - In release 1.0 a word transfer to an address that the register map does
+       not list (0x01C, 0x070 to 0x07C, 0x098 to 0x0FC, 0x140 to 0xFFC) gets
+       OKAY, a read returning 0 and a write being ignored, so a stray access
+       by software is not reported on the bus.
+     - low
+     - From release 1.1 such a transfer gets the two-cycle ERROR and has no
+       effect. ``address_listed``, a decode of ``haddr[11:2]`` in the bridge,
+       is ANDed into the size check at the address phase, for a transfer
+       taken at once and for one kept during the ``hclk`` reset. Nothing new
+       crosses into the core and no register is added. Interface document,
+       sections Listed addresses and AHB behaviour.
+     - ``+test=unlisted`` and ``+test=registers`` of release 1.1, release
+       1.1's sign-off (equivalence and timing), hazards U1 to U10 below
+     - open until ``+test=unlisted`` and release 1.1's sign-off pass
+   * - E2
+     - With one ID value for both releases, software cannot tell whether an
+       unlisted address gets OKAY (1.0) or ERROR (1.1).
+     - low
+     - ID reads 0x7458_0101 from release 1.1. Interface document, section
+       Registers.
+     - ``+test=registers``, ``+test=reset +domain=hclk`` and
+       ``+test=unlisted`` of release 1.1, which expect the new value
+     - open until these runs of release 1.1 pass
+
+
+Release 1.1 register port
+=========================
+
+We worked row E1 through ``txs_ahb_bridge`` as release 1.1 patches it, one
+``hclk`` edge at a time. Besides adding the decode, the patch changes two
+lines::
+
+   reset_size_ok_q <= size_ok && address_listed;   // address phase in reset
+   take_size_ok = reset_pending ? reset_size_ok_q : (size_ok && address_listed);
+
+An unlisted transfer therefore takes the path that a transfer of the wrong size
+takes in release 1.0. At the edge that ends its address phase, the idle branch
+of the state machine goes to STATE_ERROR with ``hresp`` set and ``hreadyout``
+cleared. STATE_ERROR raises ``hreadyout`` at the next edge, and the idle branch
+also handles STATE_LAST_ERROR. The transfer never reaches STATE_DATA, which is
+the only state that flips the request toggle, so it cannot start a core
+access. The decode is only looked at in a cycle with an address phase, either
+through ``take_size_ok`` or when it is stored in ``reset_size_ok_q``.
+
+The case to watch is a master that leaves its next transfer on the bus
+through the ERROR, which AHB-Lite allows. Here U is unlisted and L is
+a listed write presented with U's data phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 20 17 17
+
+   * - Cycle
+     - Bus
+     - ``state``
+     - ``hreadyout``
+     - ``hresp``
+   * - 0
+     - address phase of U
+     - IDLE
+     - 1
+     - 0
+   * - 1
+     - L held, ``hready`` low
+     - ERROR
+     - 0
+     - 1
+   * - 2
+     - address phase of L taken
+     - LAST_ERROR
+     - 1
+     - 1
+   * - 3
+     - write data of L
+     - DATA
+     - 0
+     - 0
+
+At the edge that ends cycle 2 the idle branch sees L's address phase, loads
+``hold_addr`` and ``hold_write`` (their enables include STATE_LAST_ERROR), and
+goes to STATE_DATA with ``hresp`` cleared. L then runs as from STATE_IDLE.
+Had L been unlisted, the branch would go to STATE_ERROR with ``hresp`` still
+high, which gives a second two-cycle ERROR directly behind the first. Had the
+master cancelled L, the branch returns to STATE_IDLE with ``hresp`` cleared and
+``hreadyout`` high.
+
+For an address phase during the ``hclk`` reset, take ``hresetn`` rising just
+after edge 0 and U presented at once, so it is sampled at edge 1 while
+``hrst_n`` is still low. Edge 1 shifts it into ``reset_phase_q``, stores
+``reset_size_ok_q`` = 0 and clears ``hreadyout``. At edge 2, still in reset,
+the history keeps ``hreadyout`` low. At edge 3, the first out of reset (edge 4
+when the synchronized reset ends an edge later), the state is IDLE with
+``hreadyout`` low, so ``reset_pending`` selects ``reset_size_ok_q`` and U goes
+to STATE_ERROR. The master sees two or three OKAY wait states and then the
+two-cycle ERROR.
+
+We found no fault. The cases and what covers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 9 32 20 10
+
+   * - #
+     - Case
+     - Severity
+     - What the design does
+     - Covered by
+     - Status
+   * - U1
+     - IDLE or BUSY at an unlisted address, from STATE_IDLE or in an ERROR's
+       second cycle
+     - no fault
+     - ``address_phase`` needs ``htrans[1]``, so the decode is not looked at.
+       The idle branch stays in or returns to STATE_IDLE with ``hresp``
+       cleared and ``hreadyout`` high, a zero-wait OKAY.
+     - ``+test=unlisted``, case unlisted_idle_busy (both ends of every gap)
+     - open until the run passes
+   * - U2
+     - An unlisted address phase in the first cycles after ``hresetn`` rises,
+       kept through ``reset_phase_q`` and ``reset_size_ok_q``
+     - no fault
+     - Wait states until the bridge's reset ends, then the two-cycle ERROR, as
+       worked through above. ``reset_size_ok_q`` is only read when
+       ``reset_pending`` is set, which needs an address phase in the last
+       reset edges, and that edge loaded it.
+     - ``+test=unlisted``, case unlisted_hclk_reset (address phase 0 to 3
+       cycles after the rise, each followed by listed transfers)
+     - open until the run passes
+   * - U3
+     - The first transfer after the core reset ends, unlisted
+     - no fault
+     - ERROR whether ``hclk_core_rst_n`` is still low or already high,
+       because both terms lead to STATE_ERROR. The transfer never waits for
+       ``handshake_idle`` and leaves the request toggle alone, so the core
+       side's realignment after its reset is not disturbed. The 8-cycle
+       window in which a listed transfer may get ERROR does not apply.
+     - ``+test=unlisted``, case unlisted_core_reset, covers the core domain
+       in reset. No case aims at the cycles around its release, and this row
+       rests on the RTL.
+     - open until the run passes
+   * - U4
+     - An unlisted transfer during or after a pipe reset
+     - no fault
+     - No pipe-domain signal reaches the bridge or ``txs_regs``, and the
+       response is as at any other time.
+     - no test needed
+     - closed
+   * - U5
+     - An unlisted transfer while the core domain is in reset
+     - no fault
+     - ERROR, as for every transfer in the core reset, with the same two
+       cycles.
+     - ``+test=unlisted``, case unlisted_core_reset
+     - open until the run passes
+   * - U6
+     - An unlisted transfer in its ERROR when ``hresetn`` is asserted
+     - no fault
+     - The reset returns the state to IDLE with ``hresp`` cleared. Nothing
+       had reached the core.
+     - not aimed at by a case. ``+test=reset +domain=hclk`` has listed
+       transfers in flight
+     - closed on the RTL alone
+   * - U7
+     - An unlisted write loads ``hold_addr`` and ``hold_write`` on its way to
+       STATE_ERROR, as a transfer of the wrong size does in 1.0
+     - no fault
+     - Every transfer loads them at the same edge, listed or not, as in
+       release 1.0, so the change adds no new load time. The core reads them
+       only after a toggle edge, which only STATE_DATA makes. Should it ever
+       read an unlisted ``hold_addr``, that address selects no register in
+       ``txs_regs``.
+     - ``+test=unlisted``, cases unlisted_sweeps (all-ones and zero written
+       to every unlisted word, then the whole map read) and
+       unlisted_hclk_reset
+     - open until the run passes
+   * - U8
+     - A transfer that the master does not cancel after an ERROR
+     - no fault
+     - Taken in STATE_LAST_ERROR and served as from STATE_IDLE, as in the
+       table above.
+     - ``+test=unlisted``, cases unlisted_back_to_back, unlisted_sweeps and
+       unlisted_core_reset
+     - open until the run passes
+   * - U9
+     - Unlisted and listed transfers back to back, in either order
+     - no fault
+     - After a listed transfer the bridge is in STATE_IDLE with
+       ``hreadyout`` high in its last cycle, so the unlisted address phase is
+       taken there and its ERROR follows at once. The other order is U8.
+     - ``+test=unlisted``, case unlisted_back_to_back (each transfer started
+       in each of the four ways)
+     - open until the run passes
+   * - U10
+     - Timing of the decode on the ``ahb_haddr`` input path (1.0 ns input
+       delay in the 2.0 ns ``hclk`` period)
+     - none expected
+     - The ECO adds 13 decode cells and an AND2 in front of the inverter
+       through which the size check reads ``ahb_hsize[1]``, four levels from ``haddr[11:7]`` and five
+       from ``haddr[6:2]``. In run route-8 every ``hclk`` path had at least
+       +535.3 ps of setup slack at SS (``ahb_hsize[0]`` to ``hresp``), and
+       the logic cells on that path take 12 to 53 ps each. Five levels of
+       about 50 ps would leave roughly +0.28 ns. This is an estimate. Hold
+       only gains, since the paths get longer.
+     - sign-off timing of release 1.1 in ``func`` at SS
+     - open until release 1.1's sign-off runs

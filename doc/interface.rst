@@ -845,7 +845,7 @@ slave. Addresses are byte offsets in the 4 KB window.
    * - 0x000
      - ID
      - RO
-     - 0x7458_0100
+     - 0x7458_0101 from release 1.1, 0x7458_0100 in release 1.0
      - [31:0] identification
    * - 0x004
      - PORT_ENABLE
@@ -942,13 +942,56 @@ slave. Addresses are byte offsets in the 4 KB window.
        15
 
 Bits not listed read 0 and ignore writes. Writes to RO registers are ignored
-with an OKAY response. Addresses not listed read 0 and ignore writes, also with
-OKAY. PORT_STATUS and LANE_STATUS show the current state (after a core reset,
-all ports are DOWN and ``link_up`` and the PHY status read as they are at the
-pins). PORT_STATUS bit 8+p is high from a bad acknowledgement, or from the first
-acknowledgement in REPLAY_WAIT that leaves headers to replay, until the replay
-has sent the newest held header (or only its RETRY block, if nothing is
-held).
+with an OKAY response. PORT_STATUS and LANE_STATUS show the current state
+(after a core reset, all ports are DOWN and ``link_up`` and the PHY status read
+as they are at the pins). PORT_STATUS bit 8+p is high from a bad
+acknowledgement, or from the first acknowledgement in REPLAY_WAIT that leaves
+headers to replay, until the replay has sent the newest held header (or only
+its RETRY block, if nothing is held).
+
+Listed addresses
+----------------
+
+The slave decodes byte address bits [11:2], so every 32-bit word of the 4 KB
+window is either listed in the table above or lies in a gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Word addresses
+     - Listed
+     - Registers
+   * - 0x000 to 0x018
+     - yes
+     - ID to SCHEDULE_TIME
+   * - 0x01C
+     - no
+     -
+   * - 0x020 to 0x06C
+     - yes
+     - the five counters of ports 0 to 3
+   * - 0x070 to 0x07C
+     - no
+     -
+   * - 0x080 to 0x094
+     - yes
+     - EP_SELECT to EP_SCHEDULE_HI
+   * - 0x098 to 0x0FC
+     - no
+     -
+   * - 0x100 to 0x13C
+     - yes
+     - WEIGHT 0 to 15
+   * - 0x140 to 0xFFC
+     - no
+     -
+
+We call a transfer to a word in a gap unlisted. From release 1.1 an unlisted
+transfer gets the ERROR response and has no effect, just as a transfer of the
+wrong size does (see AHB behaviour). In release 1.0 an unlisted read returns 0
+and an unlisted write is ignored, both with OKAY. Software that must run on
+both releases can tell them apart by ID.
 
 Counters
 --------
@@ -1034,13 +1077,29 @@ AHB behaviour
 
 The slave follows AHB-Lite. A transfer is an address phase with ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY get a
-zero-wait OKAY response.
+zero-wait OKAY response at any address and have no effect.
 
-Only word transfers are accepted. A transfer with ``ahb_hsize`` other than 2
-gets an ERROR response and has no effect. So does any transfer while the core
-domain is in reset, whatever its address. ERROR is the usual two-cycle response
-(``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high). All other
-transfers get OKAY.
+A transfer gets an ERROR response and has no effect if, at its address phase:
+
+* ``ahb_hsize`` is other than 2, because only word transfers are accepted,
+* the core domain is in reset, whatever the address,
+* from release 1.1, its address is unlisted (see Listed addresses).
+
+ERROR is the usual two-cycle response (``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high). It follows the address phase with no
+wait state before it. Wait states come first only for a transfer whose address
+phase falls in the slave's reset (see Resets), or one already in flight when
+the core reset is asserted. ``ahb_hrdata`` has no meaning during an ERROR. All
+other transfers get OKAY. In release 1.0 that includes a word transfer to an
+unlisted address, which reads 0 or ignores the write.
+
+These checks are made in the ``hclk`` domain, so a transfer that gets ERROR
+never reaches the core. A master need not cancel its next transfer when it sees
+the first cycle of an ERROR. If it leaves the transfer on the bus, the address
+phase is taken in the ERROR's second cycle and the transfer is served as if it
+came alone. Two ERRORs can therefore follow each other directly. A burst that
+runs into a gap gets ERROR for each beat in the gap, and if the master carries
+on, the beats beyond it are served as usual.
 
 Each accepted transfer crosses into the core domain and back, so it takes
 between 2 and 10 wait states when both domains run at their nominal clocks.
@@ -1073,9 +1132,11 @@ transfer into the logic behind it.
        room bits rise at the third rising edge of ``core_clk`` after
        ``core_rst_n`` rises (the fourth if the release meets the first edge's
        setup window), so the first transfer can be made at the next edge.
-       ``dma_wr_ready`` keeps its one-in-eight drop from then on. AHB
-       transfers that start 8 ``hclk`` cycles or more after ``core_rst_n``
-       rises get OKAY. Earlier ones may get ERROR, with no effect.
+       ``dma_wr_ready`` keeps its one-in-eight drop from then on. Word
+       transfers to listed addresses that start 8 ``hclk`` cycles or more
+       after ``core_rst_n`` rises get OKAY. Earlier ones may get ERROR, with
+       no effect. From release 1.1 an unlisted transfer gets ERROR before and
+       after that point.
    * - pipe
      - Within one ``pipe_clk`` cycle, ``pipeN_tx_data``,
        ``pipeN_tx_sync_header``, ``pipeN_tx_data_valid`` and
@@ -1102,7 +1163,9 @@ transfer into the logic behind it.
        all.
      - The first transfer after ``hresetn`` rises is served, with the usual
        response, also when its address phase is in the first cycle after the
-       rise. It may take extra wait states.
+       rise. It may take extra wait states. Its size, and from release 1.1 its
+       address, are checked as usual, so an unlisted first transfer gets
+       ERROR after those wait states.
 
 A reset asserted while another domain is already in reset adds nothing to the
 rows above. The lanes restart only when both the core and pipe domains are out
@@ -1148,10 +1211,39 @@ outcome is complete and the testbench must accept either.
        AHB command and a data packet header that arrive together the order is
        free. An AHB read returns both words from one moment.
    * - An AHB transfer while the core domain is in reset
-     - ERROR, with no effect.
+     - ERROR, with no effect, whatever its address.
    * - An AHB transfer in flight when the core reset is asserted
      - It completes with ERROR, or with OKAY if the core had finished it. The
        slave never waits for a core domain in reset.
+   * - An unlisted read or write, from release 1.1
+     - ERROR in the two cycles after the address phase, with no effect on any
+       register. ``ahb_hrdata`` has no meaning during it. In release 1.0 the
+       read returns 0 and the write is ignored, both with OKAY.
+   * - IDLE or BUSY at an unlisted address
+     - A zero-wait OKAY with no effect, in both releases.
+   * - An unlisted transfer while the core domain is in reset
+     - ERROR, with no effect, in both releases.
+   * - An unlisted transfer in the first cycles after ``hresetn`` rises, while
+       the slave is still in reset
+     - The slave keeps the address phase, holds ``ahb_hreadyout`` low until
+       its reset has ended, and then gives ERROR from release 1.1, with no
+       effect. In release 1.0, with the core domain running, the transfer
+       gets OKAY after the wait states, and a read returns 0. No transfer is taken while ``hresetn`` is low,
+       because the master keeps HTRANS at IDLE then.
+   * - An unlisted transfer in flight when ``hresetn`` is asserted
+     - It is abandoned, with no effect, in both releases.
+   * - An unlisted transfer followed at once by a listed one, from release 1.1
+     - ERROR for the unlisted one. The listed one's address phase is taken in
+       the ERROR's second cycle, or later if the master cancels it and
+       presents it again, and it gets its usual response.
+   * - A listed transfer followed at once by an unlisted one, from release 1.1
+     - The listed transfer completes as usual. The unlisted one's address
+       phase is taken in the listed one's last cycle, and its ERROR follows.
+   * - A transfer that the master does not cancel after an ERROR
+     - Its address phase is taken in the ERROR's second cycle, and it gets the
+       response it would get alone. That is ERROR for another size, a core
+       domain in reset or, from release 1.1, an unlisted address, and OKAY
+       otherwise.
    * - A reset of the core, pipe or AHB domain alone
      - As in Resets.
    * - A port disabled in the middle of a packet

@@ -122,6 +122,15 @@ Units and pipeline
      - Registers, 4-bit weights of the 128 endpoints, error counters, schedule
        time.
 
+From release 1.1 the bridge also refuses a transfer to an address that the
+register map does not list, with the ERROR that a transfer of the wrong size
+gets, and ID reads 0x7458_0101 instead of 0x7458_0100 (interface document,
+sections Registers, Listed addresses and AHB behaviour). A combinational
+decode of ``haddr[11:2]``, ``address_listed``, is ANDed into the size check at
+the address phase. The refusal is therefore decided in the ``hclk`` domain,
+nothing new crosses into the core and no register is added. In release 1.0 such a transfer reaches
+``txs_regs``, where it selects no register and reads 0.
+
 All library cells sit behind wrappers: ``txs_sram_256x128``
 (fakeram_256x128), ``txs_sram_128x64`` (fakeram7_128x64), ``txs_clock_gate``
 (an ICG), ``txs_sync`` (two flops, no reset) and ``txs_reset_sync``. Storage
@@ -971,7 +980,9 @@ The bridge's synchronized reset ends two or three ``hclk`` edges after
 cycle after the rise. So the bridge keeps the address phases of the last three
 reset edges, holds ``ahb_hreadyout`` low for them, and starts the transfer once
 its reset has ended. A master keeps HTRANS at IDLE while ``hresetn`` is low, so
-nothing else is taken.
+nothing else is taken. The size check of the kept address phase, from release
+1.1 together with its address check, is stored with it, so the transfer gets
+the response it would have got after the reset.
 
 A FIFO restarts only when both sides are out of reset, each side's pointer
 being held at zero while the other side's synchronized reset is active. A core
@@ -1351,7 +1362,9 @@ testbench (``tb/txs_tb.sv``) is written from the two documents. It checks each
 lane's block stream against the reference model and checks all register and
 port rules. It has eleven runs, selected by plusargs, which must take under
 40 s together with Verilator (about 22 s at present). Each run ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+``BENCH PASS`` or ``BENCH FAIL``. Release 1.1's testbench adds a twelfth run,
+``+test=unlisted``. Wherever it reads ID it expects 1.1's value, and in every
+run a monitor checks that each transfer to an unlisted address ends in ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -1382,9 +1395,19 @@ port rules. It has eleven runs, selected by plusargs, which must take under
        cycle after ``hresetn`` rises.
    * - ``+test=registers``
      - Reset values, access types, word-only accesses and ERROR responses,
-       unmapped and unaligned addresses, counter saturation and clearing,
-       endpoint commands, and discards of every kind counted on the port they
-       name.
+       unlisted addresses (read as 0 in release 1.0, ERROR from release 1.1)
+       and unaligned addresses, counter saturation and clearing, endpoint
+       commands, and discards of every kind counted on the port they name.
+   * - ``+test=unlisted`` (release 1.1)
+     - Every word of the 4 KB window read and written, with the address phase
+       started in each of four ways: during the previous data phase, in an
+       ERROR's second cycle, after the previous transfer, or withdrawn in an
+       ERROR's second cycle and presented again. Also IDLE and BUSY at both
+       ends of every gap, unlisted and listed transfers back to back,
+       unlisted transfers in the first cycles after ``hresetn`` rises, and
+       transfers while the core domain is in reset. Each unlisted transfer
+       must end in the two-cycle ERROR, and each listed one must read or write
+       as the register map says.
    * - ``+test=format``
      - Block format, CRCs and scrambler, header-only packets and link commands
        inside 1024-byte payloads, END with abort, a full header queue with
