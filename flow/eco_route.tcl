@@ -21,8 +21,11 @@ proc eco_route_time {step} {
 }
 set eco_route_start [clock milliseconds]
 
-read_db $::env(ECO_ROUTE_INPUT)
-set block [ord::get_db_block]
+# The scratch is cut in a database of its own and read in once it is done. The timer follows every
+# change to the design it has loaded, and it crashed when a cell was swapped to a master made here.
+set cut [odb::dbDatabase_create]
+odb::read_db $cut $::env(ECO_ROUTE_INPUT)
+set block [[$cut getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 
 # Nets to route
@@ -243,6 +246,35 @@ proc segment_box {layer width x1 y1 x2 y2 ext1 ext2} {
   return [list [expr {$x1 - $half}] [expr {$y1 - $ext1}] [expr {$x2 + $half}] [expr {$y2 + $ext2}]]
 }
 
+# Pin shapes are placed by hand for the four orientations of standard cells; any other stops the
+# script.
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] ox oy
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      lassign [rect_box $box] x1 y1 x2 y2
+      switch $orient {
+        R0 { set placed [list $x1 $y1 $x2 $y2] }
+        MX { set placed [list $x1 [expr {-$y2}] $x2 [expr {-$y1}]] }
+        MY { set placed [list [expr {-$x2}] $y1 [expr {-$x1}] $y2] }
+        R180 { set placed [list [expr {-$x2}] [expr {-$y2}] [expr {-$x1}] [expr {-$y1}]] }
+        default { error "ECO route: orientation $orient of [$inst getName] is not handled" }
+      }
+      lassign $placed x1 y1 x2 y2
+      lappend boxes [list [$layer getName] [expr {$x1 + $ox}] [expr {$y1 + $oy}] \
+        [expr {$x2 + $ox}] [expr {$y2 + $oy}]]
+    }
+  }
+  return $boxes
+}
+
 # Windows
 # Each net's pins with the margin, the windows that overlap merged. Nets in distant parts of the die
 # get windows of their own, since one window over them all would take in most of the die.
@@ -396,11 +428,202 @@ foreach net [$block getNets] {
 puts "ECO route: [dict size $held] nets held as special wires, $dropped nets deleted"
 eco_route_time "held nets"
 
+# Held wiring over the routed nets' cells
+# Pin access finds the access points of a group of like cells once, against the cells' own shapes
+# and those of the cells beside them, and does not see the held wires. A new buffer that sat under
+# another net's M2 had its output via put on that wire, and since the router cannot move a held wire
+# the short stayed to the last iteration. Every cell on a routed net therefore gets a copy of its
+# master with the held M1, V1 and M2 shapes within a reach of the cell as obstructions, so that pin
+# access picks only points clear of them.
+set reach [expr {round(0.1 * $dbu)}]
+set cells [dict create]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [rect_box [$inst getBBox]] x1 y1 x2 y2
+    dict set cells [$inst getName] [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+      [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+  }
+}
+
+set bin [expr {2 * $dbu}]
+proc bin_keys {box} {
+  lassign $box x1 y1 x2 y2
+  set keys {}
+  for {set x [expr {$x1 / $::bin}]} {$x <= $x2 / $::bin} {incr x} {
+    for {set y [expr {$y1 / $::bin}]} {$y <= $y2 / $::bin} {incr y} {
+      lappend keys $x,$y
+    }
+  }
+  return $keys
+}
+set bins [dict create]
+dict for {name box} $cells {
+  foreach key [bin_keys $box] {
+    dict lappend bins $key $name
+  }
+}
+
+set over [dict create]
+foreach name [dict keys $held] {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set dx [expr {[$sbox xMin] - [[$via getBBox] xMin]}]
+        set dy [expr {[$sbox yMin] - [[$via getBBox] yMin]}]
+        set shapes [lmap box [$via getBoxes] {
+          lassign [rect_box $box] x1 y1 x2 y2
+          list [[$box getTechLayer] getName] [expr {$x1 + $dx}] [expr {$y1 + $dy}] \
+            [expr {$x2 + $dx}] [expr {$y2 + $dy}]
+        }]
+      } else {
+        set shapes [list [list [[$sbox getTechLayer] getName] {*}[rect_box $sbox]]]
+      }
+      foreach shape $shapes {
+        if {[lindex $shape 0] ni {M1 V1 M2}} {
+          continue
+        }
+        set box [lrange $shape 1 4]
+        set seen {}
+        foreach key [bin_keys $box] {
+          if {![dict exists $bins $key]} {
+            continue
+          }
+          foreach cell [dict get $bins $key] {
+            if {$cell ni $seen && [overlaps $box [dict get $cells $cell]]} {
+              lappend seen $cell
+              dict lappend over $cell [list $name [lindex $shape 0] \
+                {*}[clip $box [dict get $cells $cell]]]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+
+# Placed box to the master's frame; the four orientations are their own inverses
+proc master_box {inst box} {
+  lassign [$inst getOrigin] ox oy
+  lassign $box x1 y1 x2 y2
+  lassign [list [expr {$x1 - $ox}] [expr {$y1 - $oy}] [expr {$x2 - $ox}] [expr {$y2 - $oy}]] \
+    x1 y1 x2 y2
+  switch [$inst getOrient] {
+    R0 { return [list $x1 $y1 $x2 $y2] }
+    MX { return [list $x1 [expr {-$y2}] $x2 [expr {-$y1}]] }
+    MY { return [list [expr {-$x2}] $y1 [expr {-$x1}] $y2] }
+    R180 { return [list [expr {-$x2}] [expr {-$y2}] [expr {-$x1}] [expr {-$y1}]] }
+  }
+  error "ECO route: orientation [$inst getOrient] of [$inst getName] is not handled"
+}
+
+proc copy_master {master name obstructions} {
+  set copy [odb::dbMaster_create [$master getLib] $name]
+  $copy setType [$master getType]
+  $copy setWidth [$master getWidth]
+  $copy setHeight [$master getHeight]
+  $copy setOrigin {*}[$master getOrigin]
+  $copy setSite [$master getSite]
+  if {[$master getSymmetryX]} {
+    $copy setSymmetryX
+  }
+  if {[$master getSymmetryY]} {
+    $copy setSymmetryY
+  }
+  if {[$master getSymmetryR90]} {
+    $copy setSymmetryR90
+  }
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    set term [odb::dbMTerm_create $copy [$mterm getName] [$mterm getIoType] [$mterm getSigType] \
+      [$mterm getShape]]
+    foreach mpin [$mterm getMPins] {
+      set pin [odb::dbMPin_create $term]
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL"} {
+          error "ECO route: a via in pin [$mterm getName] of [$master getName] is not copied"
+        }
+        odb::dbBox_create $pin [$box getTechLayer] {*}[rect_box $box]
+      }
+    }
+  }
+  foreach box $boxes {
+    if {[$box getTechLayer] eq "NULL"} {
+      error "ECO route: a via in the obstructions of [$master getName] is not copied"
+    }
+    odb::dbBox_create $copy [$box getTechLayer] {*}[rect_box $box]
+  }
+  set tech [[$master getDb] getTech]
+  foreach obstruction $obstructions {
+    odb::dbBox_create $copy [$tech findLayer [lindex $obstruction 0]] {*}[lrange $obstruction 1 4]
+  }
+  $copy setFrozen
+  return $copy
+}
+
+# A held M1 or V1 shape on a routed pin is a short that no access point avoids, so it stops the
+# script. Held M2 over a routed pin is only counted. The held pins of these cells stay on their
+# special nets, which pin access leaves out, and their shapes become obstructions as well. Moved to
+# nets of one pin as below, some of them had no access point left under the obstructions, and the
+# router stops on such a pin.
+set covered {}
+set conflicts 0
+set copied [dict create]
+dict for {name shapes} $over {
+  set inst [$block findInst $name]
+  set pins {}
+  set obstructions {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach box [pin_boxes $iterm] {
+      if {[dict exists $touched [$net getName]]} {
+        lappend pins [list [[$iterm getMTerm] getName] {*}$box]
+      } else {
+        lappend obstructions [list [lindex $box 0] {*}[master_box $inst [lrange $box 1 4]]]
+      }
+    }
+  }
+  foreach shape $shapes {
+    lassign $shape net layer x1 y1 x2 y2
+    foreach pin $pins {
+      lassign $pin pin_name pin_layer px1 py1 px2 py2
+      if {![overlaps [list $x1 $y1 $x2 $y2] [list $px1 $py1 $px2 $py2]]} {
+        continue
+      }
+      if {$layer in {M1 V1}} {
+        puts "ECO route: held $layer of $net lies on pin $name/$pin_name"
+        incr conflicts
+      } elseif {$layer eq "M2"} {
+        lappend covered $name/$pin_name
+      }
+    }
+    lappend obstructions [list $layer {*}[master_box $inst [list $x1 $y1 $x2 $y2]]]
+  }
+  set master [$inst getMaster]
+  set copy [copy_master $master [$master getName]_eco_route_[dict size $copied] $obstructions]
+  if {![$inst swapMaster $copy]} {
+    error "ECO route: the master of $name could not be swapped for its copy"
+  }
+  dict set copied $name 1
+}
+puts "ECO route: [dict size $copied] cells on the routed nets given the held wiring over them as\
+  obstructions, [llength [lsort -unique $covered]] routed pins under held M2"
+if {$conflicts} {
+  error "ECO route: $conflicts held M1 or V1 shapes lie on routed pins, which the router cannot move"
+}
+
 # Pins beside the routed nets
 # Pin access leaves out the pins of special nets. On a load of net8986 it then chose an access
 # that the held via on the next pin blocks, and four violations stayed to the last iteration. The
-# held pins on the routed nets' cells, and on the cells within a micron of them, are moved to
-# nets of one pin each, which pin access counts and neither router routes.
+# held pins on the cells within a micron of the routed nets' cells, other than the copies above, are
+# moved to nets of one pin each, which pin access counts and neither router routes.
 set near {}
 dict for {name net} $touched {
   foreach iterm [$net getITerms] {
@@ -410,6 +633,9 @@ dict for {name net} $touched {
 }
 set moved 0
 foreach inst [$block getInsts] {
+  if {[dict exists $copied [$inst getName]]} {
+    continue
+  }
   set box [rect_box [$inst getBBox]]
   foreach cell $near {
     if {![overlaps $box $cell]} {
@@ -532,7 +758,7 @@ set xs [lsort -integer -unique [concat $sx1 $sx2 [lmap area $areas {lindex $area
 set ys [lsort -integer -unique [concat $sy1 $sy2 [lmap area $areas {lindex $area 1}] \
   [lmap area $areas {lindex $area 3}]]]
 set routing_layers {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
+foreach layer [[$cut getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     lappend routing_layers $layer
   }
@@ -578,6 +804,14 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
   $net clearGuides
+}
+set scratch_file $::env(RESULTS_DIR)/eco_route_scratch_in.odb
+odb::write_db $cut $scratch_file
+odb::dbDatabase_destroy $cut
+read_db $scratch_file
+set block [ord::get_db_block]
+dict for {name net} $touched {
+  dict set touched $name [$block findNet $name]
 }
 eco_route_time "scratch"
 
@@ -732,35 +966,6 @@ dict for {name ops} $routed {
 eco_route_time "write-back"
 
 # Connectivity
-# Pin shapes are placed by hand for the four orientations of standard cells; any other stops the
-# check.
-proc pin_boxes {iterm} {
-  set inst [$iterm getInst]
-  lassign [$inst getOrigin] ox oy
-  set orient [$inst getOrient]
-  set boxes {}
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL"} {
-        continue
-      }
-      lassign [rect_box $box] x1 y1 x2 y2
-      switch $orient {
-        R0 { set placed [list $x1 $y1 $x2 $y2] }
-        MX { set placed [list $x1 [expr {-$y2}] $x2 [expr {-$y1}]] }
-        MY { set placed [list [expr {-$x2}] $y1 [expr {-$x1}] $y2] }
-        R180 { set placed [list [expr {-$x2}] [expr {-$y2}] [expr {-$x1}] [expr {-$y1}]] }
-        default { error "ECO route: orientation $orient of [$inst getName] is not handled" }
-      }
-      lassign $placed x1 y1 x2 y2
-      lappend boxes [list [$layer getName] [expr {$x1 + $ox}] [expr {$y1 + $oy}] \
-        [expr {$x2 + $ox}] [expr {$y2 + $oy}]]
-    }
-  }
-  return $boxes
-}
-
 proc find_root {parents item} {
   upvar 1 $parents parent
   while {$parent($item) != $item} {
@@ -867,3 +1072,4 @@ eco_route_time "connectivity"
 
 odb::write_db $full $::env(ECO_ROUTE_OUTPUT)
 eco_route_time "output written"
+puts "ECO route: done"
