@@ -27,6 +27,8 @@ mutants:
 # 1.0's checks and views run beside its sign-off in one make of their own (build/signoff-checks.log),
 # and the ECO's flow, checks, views and sign-off in another (build/eco/signoff.log). When 1.0's flow
 # fails, its views and the ECO are left out, since their make would start the failed stage again.
+# scripts/equiv_bdd decides by BDD what the ECO's equivalence check leaves undecided, and stands in
+# for the check's pending row.
 RECORD ?=
 signoff:
 	mkdir -p build $(ECO_WORK)
@@ -43,6 +45,7 @@ signoff:
 	    if [ $$eco_status -eq 0 ]; then \
 	      $(MAKE) --no-print-directory -k -j 2 eco-checks eco-views > $(ECO_WORK)/signoff-checks.log 2>&1 & eco_checks=$$!; \
 	      $(ECO_SIGNOFF) $(RECORD) --out $(ECO_WORK)/signoff-full || eco_status=1; \
+	      scripts/equiv_bdd --equiv $(ECO_WORK)/signoff-full/equiv || eco_status=1; \
 	      wait $$eco_checks || eco_status=1; \
 	      cat $(ECO_WORK)/signoff-checks.log; \
 	    fi; \

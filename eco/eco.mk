@@ -48,7 +48,7 @@ ECO_ROUTE_THREADS = 4
 $(ECO_STAMPS)/layout.hash: $(FLOW_STAMPS)/final.hash FORCE
 	@mkdir -p $(ECO_STAMPS)
 	$(call content_hash,$@,$(FLOW_STAMPS)/final.hash eco/eco.mk eco/release_1_1.tcl flow/eco_route.tcl \
-	  $(ECO_INPUTS) $(FINAL_INPUTS),ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
+	  flow/eco_route_check.tcl $(ECO_INPUTS) $(FINAL_INPUTS),ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
 
 # The flow's run target pipes the log through tee, which hides the tool's exit status, so each
 # step is judged by its last line.
@@ -62,13 +62,29 @@ $(ECO_STAMPS)/change.done: $(ECO_STAMPS)/layout.hash $(FLOW_STAMPS)/final.done
 	grep -q '^ECO 1.1: done' $(ECO_LOGS)/5_3_eco_change.log
 	touch $@
 
+# Routing of the changed nets in windows of the database, then a check of their spacing in the
+# whole database. The router cannot see corner spacing against the nets that it holds fixed, so a
+# marker on a routed net goes back to it as an obstruction, and the nets are routed again from the
+# change, up to three times.
+ECO_ROUTE_ENV = ECO_ROUTE_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_eco_change.odb \
+  ECO_ROUTE_NETS=$(CURDIR)/$(ECO_RESULTS)/5_3_eco_nets.txt ECO_ROUTE_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb \
+  ECO_ROUTE_BLOCKAGES=$(CURDIR)/$(ECO_RESULTS)/5_3_eco_blockages.txt
+
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/change.done
-	ECO_ROUTE_INPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_eco_change.odb ECO_ROUTE_NETS=$(CURDIR)/$(ECO_RESULTS)/5_3_eco_nets.txt \
-	  ECO_ROUTE_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/5_3_fillcell.odb \
-	  /usr/bin/time -v -o $(ECO_LOGS)/5_3_eco_route.time \
-	  $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco_route
-	grep -E 'Elapsed|Maximum resident' $(ECO_LOGS)/5_3_eco_route.time
-	grep -q '^ECO route: done' $(ECO_LOGS)/5_3_eco_route.log
+	rm -f $(ECO_RESULTS)/5_3_eco_blockages.txt $(ECO_RESULTS)/5_3_fillcell.odb
+	for round in 1 2 3; do \
+	  echo "ECO route: round $$round"; \
+	  $(ECO_ROUTE_ENV) /usr/bin/time -v -o $(ECO_LOGS)/5_3_eco_route_$$round.time \
+	    $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_3_eco_route_$$round; \
+	  grep -E 'Elapsed|Maximum resident' $(ECO_LOGS)/5_3_eco_route_$$round.time; \
+	  grep -q '^ECO route: done' $(ECO_LOGS)/5_3_eco_route_$$round.log || exit 1; \
+	  $(ECO_ROUTE_ENV) $(ECO_ORFS) NUM_CORES=$(ECO_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl \
+	    RUN_LOG_NAME_STEM=5_3_eco_route_check_$$round; \
+	  if grep -q '^ECO route check: clean' $(ECO_LOGS)/5_3_eco_route_check_$$round.log; then break; fi; \
+	  grep -q '^ECO route check: .* markers on routed nets' $(ECO_LOGS)/5_3_eco_route_check_$$round.log || exit 1; \
+	  if [ $$round -eq 3 ]; then echo "ECO route: markers left after three rounds"; exit 1; fi; \
+	done
 	touch $@
 
 # The repair step of 1.0 (flow/eco.tcl) on the routed change, then finishing and GDS as in 1.0

@@ -695,6 +695,37 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Markers of an earlier check
+# The router's checks leave out corner spacing between a routed wire and a special wire, so a
+# routed net's via or patch can sit diagonally too close to a held net's corner (run eco-7:
+# request_write's QN net beside a clock leaf, M3). flow/eco_route_check.tcl finds these in the
+# whole database after the write-back, and each marker comes back here as an obstruction on its
+# layer, grown by the layer's pitch, so that the next route keeps its metal out of that corner.
+set marked 0
+if {[env_var_exists_and_non_empty ECO_ROUTE_BLOCKAGES] && [file exists $::env(ECO_ROUTE_BLOCKAGES)]} {
+  set in [open $::env(ECO_ROUTE_BLOCKAGES)]
+  foreach line [split [read $in] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name x1 y1 x2 y2]} {
+      error "ECO route: unparsed line in $::env(ECO_ROUTE_BLOCKAGES): $line"
+    }
+    set layer [[$cut getTech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "ECO route: no layer $name in $::env(ECO_ROUTE_BLOCKAGES)"
+    }
+    set pitch [$layer getPitch]
+    set shape [list [expr {$x1 - $pitch}] [expr {$y1 - $pitch}] [expr {$x2 + $pitch}] [expr {$y2 + $pitch}]]
+    foreach piece [clip_areas $shape] {
+      odb::dbObstruction_create $block $layer {*}$piece
+      incr marked
+    }
+  }
+  close $in
+}
+puts "ECO route: $marked obstructions from markers of an earlier check"
+
 # Ports of the routed nets
 dict for {name net} $touched {
   foreach bterm [$net getBTerms] {
