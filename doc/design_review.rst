@@ -252,7 +252,9 @@ covers it passes, and open otherwise, with the reason given.
        sections Listed addresses and AHB behaviour.
      - ``+test=unlisted`` and ``+test=registers`` of release 1.1, release
        1.1's sign-off (equivalence and timing), hazards U1 to U10 below
-     - open until ``+test=unlisted`` and release 1.1's sign-off pass
+     - closed for the function: ``+test=unlisted`` and every other run pass on the patched
+       RTL and on the ECO's netlist (run route-9). Release 1.1's equivalence check is
+       open, see the README
    * - E2
      - With one ID value for both releases, software cannot tell whether an
        unlisted address gets OKAY (1.0) or ERROR (1.1).
@@ -261,7 +263,7 @@ covers it passes, and open otherwise, with the reason given.
        Registers.
      - ``+test=registers``, ``+test=reset +domain=hclk`` and
        ``+test=unlisted`` of release 1.1, which expect the new value
-     - open until these runs of release 1.1 pass
+     - closed (run route-9)
 
 
 Release 1.1 register port
@@ -355,7 +357,7 @@ We found no fault. The cases and what covers them:
        The idle branch stays in or returns to STATE_IDLE with ``hresp``
        cleared and ``hreadyout`` high, a zero-wait OKAY.
      - ``+test=unlisted``, case unlisted_idle_busy (both ends of every gap)
-     - open until the run passes
+     - closed (run route-9)
    * - U2
      - An unlisted address phase in the first cycles after ``hresetn`` rises,
        kept through ``reset_phase_q`` and ``reset_size_ok_q``
@@ -366,7 +368,7 @@ We found no fault. The cases and what covers them:
        reset edges, and that edge loaded it.
      - ``+test=unlisted``, case unlisted_hclk_reset (address phase 0 to 3
        cycles after the rise, each followed by listed transfers)
-     - open until the run passes
+     - closed (run route-9)
    * - U3
      - The first transfer after the core reset ends, unlisted
      - no fault
@@ -378,7 +380,8 @@ We found no fault. The cases and what covers them:
      - ``+test=unlisted``, case unlisted_core_reset, covers the core domain
        in reset. No case aims at the cycles around its release, and this row
        rests on the RTL.
-     - open until the run passes
+     - closed for the core domain in reset (run route-9); the cycles around
+       the release rest on the RTL alone
    * - U4
      - An unlisted transfer during or after a pipe reset
      - no fault
@@ -392,7 +395,7 @@ We found no fault. The cases and what covers them:
      - ERROR, as for every transfer in the core reset, with the same two
        cycles.
      - ``+test=unlisted``, case unlisted_core_reset
-     - open until the run passes
+     - closed (run route-9)
    * - U6
      - An unlisted transfer in its ERROR when ``hresetn`` is asserted
      - no fault
@@ -413,7 +416,7 @@ We found no fault. The cases and what covers them:
      - ``+test=unlisted``, cases unlisted_sweeps (all-ones and zero written
        to every unlisted word, then the whole map read) and
        unlisted_hclk_reset
-     - open until the run passes
+     - closed (run route-9)
    * - U8
      - A transfer that the master does not cancel after an ERROR
      - no fault
@@ -421,7 +424,7 @@ We found no fault. The cases and what covers them:
        table above.
      - ``+test=unlisted``, cases unlisted_back_to_back, unlisted_sweeps and
        unlisted_core_reset
-     - open until the run passes
+     - closed (run route-9)
    * - U9
      - Unlisted and listed transfers back to back, in either order
      - no fault
@@ -430,7 +433,7 @@ We found no fault. The cases and what covers them:
        taken there and its ERROR follows at once. The other order is U8.
      - ``+test=unlisted``, case unlisted_back_to_back (each transfer started
        in each of the four ways)
-     - open until the run passes
+     - closed (run route-9)
    * - U10
      - Timing of the decode on the ``ahb_haddr`` input path (1.0 ns input
        delay in the 2.0 ns ``hclk`` period)
@@ -443,4 +446,4 @@ We found no fault. The cases and what covers them:
        about 50 ps would leave roughly +0.28 ns. This is an estimate. Hold
        only gains, since the paths get longer.
      - sign-off timing of release 1.1 in ``func`` at SS
-     - open until release 1.1's sign-off runs
+     - closed: +328.1 ps at SS through the decode, from ``ahb_haddr[6]`` (run route-9)

@@ -409,12 +409,44 @@ their budget. In the functional mode ``scan_en`` and ``scan_mode`` must be tied
 or driven to 0.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes only the register port. A word transfer to an address that
+the register map does not list (0x01C, 0x070 to 0x07C, 0x098 to 0x0FC and 0x140
+to 0xFFC) gets the two-cycle ERROR response and has no effect, where release 1.0
+answered OKAY, returning 0 on a read and ignoring a write. IDLE and BUSY still
+get a zero-wait OKAY at any address, and listed addresses behave as in 1.0. ID
+reads 0x7458_0101 in place of 0x7458_0100, so software can tell the releases
+apart. The interface document, sections Listed addresses and AHB behaviour,
+gives every outcome.
+
+The change was made as an ECO on release 1.0's routed database. Its 16 new
+cells sit in former filler sites next to the bridge's address logic and in the
+register block, and no other cell moved. The pins and their order, the outline,
+the keep-out, the power grid, the clock trees, the scan chains and both modes'
+constraints are those of 1.0, and release 1.1's sign-off compares pins, pin
+order, outline, placement and clock tree with 1.0's database. The hand-off views
+of 1.1 are built by ``make eco-views`` into ``build/eco/views`` and checked as
+for 1.0.
+
+The one figure at the ports that moved is the AHB address path. The worst
+``hclk`` setup path now runs from ``ahb_haddr`` through the new decode into the
+bridge's state, with +328.1 ps at SS against +535.3 ps for release 1.0, within
+the same 1.0 ns input budget (run route-9). Every other timing figure, the lane
+window, the trees, the IR drop and the power are as in 1.0. Release 1.1 is not
+signed off: its equivalence check leaves 119 registers undecided, which the
+project's own BDD check decides (see the README).
+
+
 What the figures rest on
 ========================
 
 The figures in these notes come from run route-8, one whole ``make signoff`` of
 a clean checkout of commit c2552c0, taken to GDS and signed off (SIGNOFF PASS,
-with nothing pending). Its static IR drop was 1.98% of the supply on the worst
+with nothing pending). Run route-9 rebuilt release 1.0 at commit 99d61be with
+the same netlist, DEF and figures, and built release 1.1 beside it, whose figures
+are those of 1.0 except where the section Release 1.1 says otherwise. Its static IR drop was 1.98% of the supply on the worst
 rail with the feed points above, so the chip has about 1% of the 3% budget left
 for its own grid. The SRAMs have typical timing views only, so every path
 through them is an estimate, and their power is the 5 and 2 mW stated for them.

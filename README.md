@@ -9,76 +9,98 @@ ASAP7 with 10 SRAM macros and a 900 MHz core clock. The design is described in i
 [interface description](doc/interface.rst), and its placement in a chip in the
 [integration notes](doc/integration.rst).
 
-![Routed design, run route-8](runs/img/route-8.png)
+![Release 1.1 on the routed die, its 16 cells and their nets highlighted, run route-9](runs/img/route-9.png)
 
-The block is **signed off**. Run route-8, one whole `make signoff RECORD=--record` from a clean
+Release 1.0 is **signed off**: run route-8, one whole `make signoff RECORD=--record` from a clean
 clone of c2552c0, gave SIGNOFF PASS with nothing pending, and every own check and hand-off view
-passed on its routed database (run [route-8](runs/route-8.rst)). `signoff run --release` on the
-same build also gave SIGNOFF PASS. Release 1.0 is that design (see Releases below). What is still
-open is listed under Open items.
+passed on its routed database (run [route-8](runs/route-8.rst)). `signoff run --release` on the same
+build also gave SIGNOFF PASS.
 
-RTL freeze: the RTL is frozen as of commit cf63fd8, unchanged since. `HOLD_DEPTH` is 4. Synthesis
-gives 96,624 cells and 25,391 flops by yosys's count (run route-5). The specification's estimate of
-about 50,000 cells was corrected at the first synthesis, with `HOLD_DEPTH` at 4, to the 97,000 that
-the limits now hold. The core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2, under the 56,100
-um2 bound) at 53.3% utilization at the floorplan. A later RTL change needs a reason from a report,
-a review or a failing test, written in its commit and in the run record.
+Release 1.1 is a functional ECO on 1.0's routed database: an AHB transfer to an address that the
+register map does not list gets the ERROR response, and ID reads 0x7458_0101 (see Releases). Run
+[route-9](runs/route-9.rst), one whole `make signoff RECORD=--record` from a clean clone of
+99d61be, built 1.0 again with the same layout and gave it SIGNOFF PASS, and took the ECO to GDS and
+through its own sign-off, which gave SIGNOFF OPEN. Every check of the ECO passed, frozen included,
+except equivalence, which leaves 119 registers undecided at its SAT step's conflict limit. That is
+a fault of the command, listed in `signoff/pending`, and `scripts/equiv_bdd` stands in: the
+miter that the check leaves for those registers is constant 0 as a BDD. **Release 1.1 is therefore not signed off.** Every own check and
+view check passed on the ECO's database. What else is open is listed under Open items.
+
+RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
+byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
+make applies to a copy in `build/eco/src`. `HOLD_DEPTH` is 4. Synthesis gives 96,624 cells and
+25,391 flops by yosys's count (run route-5). The specification's estimate of about 50,000 cells was
+corrected at the first synthesis, with `HOLD_DEPTH` at 4, to the 97,000 that the limits now hold.
+The core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2, under the 56,100 um2 bound) at 53.3%
+utilization at the floorplan. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in the run record.
 
 ## Targets
 
-Figures are sign-off's, on the routed and extracted database of route-8 (commit c2552c0), unless
-the row says otherwise. route-8 gave the same layout and figures as route-7, the run before the
-ECO's write was fixed. Figures on paths through the SRAMs are estimates, since the macros have
-typical timing only.
+Figures are sign-off's, on the routed and extracted databases of route-9 (commit 99d61be), unless
+the row says otherwise. route-9's release 1.0 gave the same layout and figures as route-8. Figures
+on paths through the SRAMs are estimates, since the macros have typical timing only.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | [route-8](runs/route-8.rst) |
-| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met | route-8 |
-| Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | route-8 |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane (`make views`, `make lane-window`) | route-8 |
-| Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins (`make clock-tree-report`) | route-8 |
-| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | route-8 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | route-8 |
-| SLVT share | at most 28% | 2.6% (`make vt-share`) | route-8 |
-| Static IR drop per rail | at most 3% | 1.98% on the worst rail | route-8 |
-| DRC and LVS | a stock block's markers only, LVS clean | met: no marker beyond a stock block's, every pin on its net | route-8 |
-| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | route-8 |
-| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | route-8, [synth-1](runs/synth-1.rst) |
-| Die area | at most 56,100 um2 | 56,015 um2 | route-8 |
-| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | route-8 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | route-8 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | route-8 |
-| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | route-8 |
+| Target | Specification | Release 1.0 | Release 1.1 (ECO) | Run |
+|---|---|---|---|---|
+| core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | met, worst +30.5 ps (func) | [route-9](runs/route-9.rst) |
+| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met; hclk worst +535.3 ps | met; hclk worst +328.1 ps, through the new address decode | route-9 |
+| Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | the same | route-9 |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane | the same | route-9 |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins | the same | route-9 |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | the same | route-9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | met | route-9 |
+| SLVT share | at most 28% | 2.6% | 2.6% | route-9 |
+| Static IR drop per rail | at most 3% | 1.98% on the worst rail | 1.98% | route-9 |
+| DRC and LVS | a stock block's markers only, LVS clean | met | met | route-9 |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | 11.881 | route-9 |
+| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | 16 added, none moved or removed | route-9, [synth-1](runs/synth-1.rst) |
+| Die area | at most 56,100 um2 | 56,015 um2 | the same outline | route-9 |
+| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | the same floorplan | route-9 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | 99.1% of lines, 98.2% of branches, no exclusion | route-9 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | route-9 |
+| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | 88.6 mW | route-9 |
 
-Sign-off on route-8: SIGNOFF PASS, 27 checks passed; lock had nothing to compare in the scratch
-clone and was compared in the release run; frozen, antenna, rebuilt, levels, faults and record do
-not apply to this block or this run.
+Sign-off in route-9: release 1.0 SIGNOFF PASS, 28 checks passed (lock included); frozen, antenna,
+rebuilt, levels, faults and record do not apply to it or to a recording run. Release 1.1 SIGNOFF
+OPEN, 28 checks passed, frozen among them, and equiv open on its `tool:` row; antenna, rebuilt,
+levels, faults and record do not apply.
 
 ## Open items
 
-These are not checks, and none of them is in the pending list.
-
-- The detailed router's first pass needs about 45 GB (route-8: 44.9 GB; the machine has 47), over
-  the 40 GB aim. Neither the thread count nor the allocator changes it (run mem-1), and the ECO's
-  trial with guides on 419 nets only still reached 29.5 GB at a tenth of its first pass (run
-  eco-3), so the memory follows the die that the pass works through, not the nets. We have found
-  no setting that bounds it.
-- The ECO's second step (inserting cells and routing them) has not run to the end on this machine.
-  It routes the whole die again, with the same memory, and it starts from the extracted session,
-  whose untouched nets have lost their patches. route-8 needed no repair, so the step did not run.
-  `flow/eco_route.tcl` routes only the touched nets, in windows of the routed database, and is not
-  yet a stage of the flow. On a test ECO of 30 buffers (60 nets) it routed clean in 3.0 GB and
-  under 3 minutes with every untouched wire unchanged; on one of 20 buffers in two opposite corners
-  it left 4 M2 shorts under other nets' wires (run [eco-5](runs/eco-5.rst)).
+- Release 1.1's equivalence check (`txs_eco:equiv:registers`, a `tool:` row in `signoff/pending`).
+  After any RTL change, synthesis maps the flat netlist anew, so the CRC terms of the builders and
+  three scrambler bits of the gearboxes, all wide XOR trees, have other shapes than in the routed
+  netlist. The check's SAT step stops at 50,000 conflicts whatever the patience, and leaves 119
+  registers undecided. The miter it leaves is constant 0 as a BDD in about 2 s, which
+  `scripts/equiv_bdd` shows in `make signoff` (run [eco-7](runs/eco-7.rst)). That proof rests on
+  the command's own miter.
+- The detailed router's first pass needs about 45 GB (route-8: 44.9 GB, route-9: 44.7 GB; the
+  machine has 47), over the 40 GB aim. A heap profile (run [heap-1](runs/heap-1.rst)) shows each
+  finished route box keeping its own DRC engine, 34.8 MB a box, until its batch of about 900 boxes
+  ends, and no option of the router reaches the box or batch size. The one lever the design has is
+  the power grid's 4.0 million V1 cuts between the M1 and M2 rails, 91% of the V1 shapes the
+  engines hold. Fewer cuts would change 1.0's grid and IR drop, so it is left for a later release.
+- `flow/eco.tcl`'s second step (inserting cells and routing them) has never run to its end on this
+  machine. It routes the whole die with the first route's memory, and it starts from the extracted
+  session, whose untouched nets have lost their patches. Neither route-8 nor release 1.1 needed a
+  repair. Release 1.1's own change is routed by `flow/eco_route.tcl`, which routes only the touched
+  nets in windows of the routed database (runs [eco-5](runs/eco-5.rst), [eco-6](runs/eco-6.rst)),
+  with `flow/eco_route_check.tcl` checking their spacing in the whole database afterwards, since
+  the router does not see corner spacing against the nets it holds fixed (run eco-7). The windowed
+  router leaves a net with a non-default rule unrouted (the script stops), and applies no clock
+  layers.
 
 Known weaknesses. One mutant survives the bench, the reset term of port 0's hold-queue head
 pointer (`txs_hold_queue.sv:304`). `formal/hold_queue_equiv.py` proves it equal to the original at
 every output of the hold queue (ABC's PDR at HOLD_DEPTH 4 and 6, about 80 s; `formal/README.md`
 gives its assumptions: both copies from the same state, and the clock gates as their model), so no
-bench can catch it. It still counts as a survivor in the mutants check. The bench cannot read `HOLD_DEPTH`, so the slow-acknowledgement run infers it from the headers
-in flight. The schedule time never passes its 16-bit wrap in the bench (the deadline_queue case
-wraps only a deadline sum), and round robin is tried with two endpoints per port.
+bench can catch it. It still counts as a survivor in the mutants check. The bench cannot read
+`HOLD_DEPTH`, so the slow-acknowledgement run infers it from the headers in flight. The schedule
+time never passes its 16-bit wrap in the bench (the deadline_queue case wraps only a deadline sum),
+and round robin is tried with two endpoints per port. In release 1.1's bench no case aims at the
+cycles around the core reset's release with an unlisted transfer, or at an unlisted transfer's
+ERROR when `hresetn` is asserted; the design review's rows U3 and U6 rest on the RTL there.
 
 ## Testing
 
@@ -86,23 +108,27 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` beside the flow
-through global placement (`make gp`), then the floorplan and scan check (`make check-floorplan`)
-and `signoff run --early` on the globally placed database (`make early`) side by side, both with
-`PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches nothing, an
-illegal macro or an unconnected supply. From a clean clone of b6d0813 with an empty home, `.ci/run`
-took 15.8 minutes on this machine, beside the release sign-off of route-8 (the CI run of ee58b77
-took 23.8). Synthesis, floorplan and global placement take most of it,
-with the early sign-off after them; the bench, coverage and mutants run beside the flow.
-Stages are redone when the content of their inputs changes.
+It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` and release 1.1's
+`signoff run signoff/txs_eco.toml --only lock,design,bench` on the patched copy (`make eco-bench`)
+beside the flow through global placement (`make gp`), then the floorplan and scan check (`make
+check-floorplan`) and `signoff run --early` on the globally placed database (`make early`) side by
+side, both with `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply. From a clean clone of 99d61be with an empty
+home, `.ci/run` took 13.1 minutes on this machine, beside the first stages of route-9. Synthesis,
+floorplan and global placement take most of it, with the early sign-off after them, and the
+benches, coverage and mutants run beside the flow. Stages are redone when the content of their
+inputs changes.
 
-`make signoff`, outside CI, builds the block from its sources to GDS (`make final`: clock tree,
+`make signoff`, outside CI, builds release 1.0 from its sources to GDS (`make final`: clock tree,
 lane stage and port buffers, global routing with repair from its parasitics, detailed routing,
 fill, the ECO stage, final report and GDS), then runs the whole `signoff run signoff/txs.toml` in
 both modes at every corner, with the own checks below on the routed database and `make views`
-beside it. `make signoff RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of
-c2552c0 it took 1 hour 42 minutes on 15 cores (run route-8). Detailed routing runs on 14 threads
-with nothing beside it, since it needs about 45 GB of the machine's 47 (runs route-8 and mem-1).
+beside it. Beside these it builds release 1.1 (`make eco-synth eco-layout`, see Release 1.1's ECO
+below), runs the whole `signoff run signoff/txs_eco.toml`, `scripts/equiv_bdd` on its equivalence
+check, and the own checks and views on the ECO's database (`make eco-checks eco-views`).
+`make signoff RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of 99d61be it
+took 2 hours 7 minutes for both releases on 15 cores (run route-9). Detailed routing runs on 14 threads with nothing beside
+it, since it needs about 45 GB of the machine's 47 (runs route-8, heap-1 and mem-1).
 
 The ECO stage (`flow/eco.tcl`) extracts the routed database and reads the functional constraints
 after the extraction, with the port delays counted from the register that sign-off chooses at FF
@@ -113,7 +139,21 @@ and pins, which needs no new routing. It then writes `5_4_eco.odb`, which stands
 extraction removes the wires' patches from the session's own database (run route-7). Only what the swaps leave, or setup within 5 ps or hold within 2 ps, is repaired by
 insertion and routed again. That routing works through the whole die in its first pass whatever
 the number of nets, with the first route's memory (runs eco-2, eco-3), and does not fit on this
-machine, so make then goes on with the database with the swaps alone and the log says so.
+machine, so make then goes on with the database with the swaps alone and the log says so. This
+second step has never run to its end.
+
+Release 1.1's ECO (`eco/eco.mk`) leaves 1.0's sources, scripts and build as they are. `make
+eco-sources` copies `rtl/` and `tb/` to `build/eco/src` and applies `eco/release_1_1.patch`, and
+`make eco-synth` synthesizes the patched RTL with 1.0's settings in `build/eco/synth`; that netlist
+is what equivalence compares with. `make eco-layout` works on a copy of 1.0's `6_final.odb` in the
+flow variant `eco`: `eco/release_1_1.tcl` adds the 16 cells, found and connected by name, in filler
+sites next to the logic they join, with no other cell moved; `flow/eco_route.tcl` routes the 31
+nets whose pins changed in windows of the database, `flow/eco_route_check.tcl` checks them in the
+whole database and hands any marker back as an obstruction for another round; then 1.0's ECO stage
+(`flow/eco.tcl`), finishing and GDS. `signoff/txs_eco.toml` names the patched design and bench,
+includes the same limits, freezes ports, pins, pin order, outline, placement and clock tree against
+1.0's final database, and holds the ECO's own goals (cells added, removed, moved and resized, nets
+routed again), set from the change script's count before its first sign-off run.
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
@@ -125,9 +165,13 @@ run over the worst 100 setup and hold endpoints in each mode at SS and FF (run h
 The testbench (`tb/`) checks every lane's block stream against the reference model in
 `tb/txs_ref_model.sv`: it descrambles and decodes each block, checks CRC-16, CRC-5 and CRC-32,
 per-endpoint order, sequence numbers and replay, and drains everything at the end. Its eleven runs
-take about 22 seconds together. They cover 98.9% of the RTL's lines and 98.0% of its branches with
-no exclusion, and catch 29 of 30 mutants and 20 of 20 in control logic (CI run of 513a87a; 99.1%
-and 98.2% with the bench of d08d208, run route-1).
+take about 20 seconds together, and cover 99.1% of the RTL's lines and 98.2% of its branches with
+no exclusion, catching 29 of 30 mutants and 20 of 20 in control logic (run route-9). Release 1.1's
+patched bench adds an AHB response monitor to every run and a twelfth run, `+test=unlisted`, which
+sweeps every word of the map with reads and writes, IDLE and BUSY at both ends of every gap,
+back-to-back and uncancelled transfers around an ERROR, and unlisted transfers around each reset.
+On the patched RTL it gives the same coverage and mutant figures (run route-9), and its unlisted
+and registers runs fail on 1.0's RTL.
 
 ## Own checks
 
@@ -146,9 +190,12 @@ once on a deliberately broken copy.
 | `clock-tree-report` | Insertion delay (350 ps) and skew (80 ps) of core_clk and pipe_clk at SS over every sink, SRAM clock pins included | `4_cts.odb`, `6_final.odb` in `make signoff` |
 | `lane-window` | Each lane's data against the falling edge of its forwarded clock at the pins, within +154/-240 ps, at SS and FF | `6_final.odb` |
 | `electrical-report` | Every pin over a slew, capacitance or fanout limit at SS, TT and FF in both modes, each in a session of its own, and the nets that each mode's case analysis holds constant | `6_final.odb` |
+| `scripts/equiv_bdd` | The miter of the compare points that release 1.1's equivalence check leaves undecided, ORed and collapsed to a BDD, must be constant 0; it stands in for the check's pending row | the check's folder in `make signoff` |
 
 Any database can be given on the command line (`SCAN_ODB`, `VT_SHARE_ODB`, `CLOCK_TREE_ODB`,
-`LANE_WINDOW_ODB`, `ELECTRICAL_ODB`). The electrical report was seen to fail on route-4's routed
+`LANE_WINDOW_ODB`, `ELECTRICAL_ODB`, `UTILIZATION_ODB`, and `XCHECK_DESIGN` with `XCHECK_NETLIST`).
+`make eco-checks` runs them all on release 1.1's final database, with xcheck on the patched RTL and
+its synthesized netlist and the scan chains of 1.0, which the ECO leaves as they are. The electrical report was seen to fail on route-4's routed
 database, where it found the 10 pins of the `scan_mode` net at SS and 3 at FF that sign-off found.
 `flow/check_floorplan.tcl` (`make check-floorplan`) holds the placed design to the floorplan and
 scan targets (utilization, keep-out, pin sides, macro orientation, chains, routing layers) and
@@ -165,12 +212,13 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 
 ## Releases
 
-| Release | Design | Sign-off | Tag |
-|---|---|---|---|
-| 1.0 | RTL, constraints and flow of c2552c0, with the documents and run records of the tagged commit | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks) | `v1.0` |
+| Release | Design | Sign-off |
+|---|---|---|
+| 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
+| 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
 
-The hand-off views of 1.0 (GDS, LEF, Liberty abstracts of both modes at SS, TT and FF, the
-scan-inserted netlist, SPEF at each corner, SDC for `func` and `shift`, and the per-lane pin window
-report) are built by `make views` after `make final` and are not committed. The integration notes
-are in [Integration notes](doc/integration.rst).
-
+A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
+Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
+SDC for `func` and `shift`, and the per-lane pin window report) are built and checked by `make
+views` for 1.0 and `make eco-views` for 1.1, and are not committed. The integration notes, with
+what release 1.1 changes for the integrator, are in [Integration notes](doc/integration.rst).
