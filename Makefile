@@ -4,6 +4,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
+include grade/grade.mk
 
 SIGNOFF = signoff run signoff/txs.toml
 

@@ -1,7 +1,12 @@
 # Functional mode of txs (ps, fF)
 
 # Clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+# The 1 GHz speed grade sets TXS_CORE_PERIOD to 1000. Every core_clk figure below follows the period.
+set clk_period 1111
+if {[info exists ::env(TXS_CORE_PERIOD)]} {
+  set clk_period $::env(TXS_CORE_PERIOD)
+}
+create_clock -name core_clk -period $clk_period [get_ports core_clk]
 create_clock -name pipe_clk -period 3200 [get_ports pipe_clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
@@ -16,7 +21,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-set_clock_uncertainty -setup 33.3 [get_clocks core_clk]
+# Setup uncertainty is 3% of each period, to 0.1 ps
+set_clock_uncertainty -setup [expr {round(30.0 * $clk_period / 100.0) / 10.0}] [get_clocks core_clk]
 set_clock_uncertainty -setup 96 [get_clocks {pipe_clk txclk*}]
 set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -60,23 +66,29 @@ if {[info exists ::env(TXS_PORT_HOLD_MARGIN)]} {
   set port_min [expr {-$::env(TXS_PORT_HOLD_MARGIN)}]
 }
 
+# core_clk budgets outside the block: 45% of the period on the west edge and 40% on the north edge,
+# each rounded up to 5 ps (500 and 445 ps at 1111 ps), and half the period elsewhere
+set west_budget [expr {5 * int(ceil(45.0 * $clk_period / 500.0))}]
+set north_budget [expr {5 * int(ceil(40.0 * $clk_period / 500.0))}]
+set half_period [expr {$clk_period / 2.0}]
+
 # core_clk: DMA write and protocol requests, west edge
 set core_outside [at_mean_arrival core_clk]
 set west_inputs [get_ports -filter "direction == input" {dma_wr_* pe_req_*}]
 set west_outputs [get_ports -filter "direction == output" {dma_wr_* pe_req_*}]
-set_input_delay -max 500 {*}$core_outside $west_inputs
+set_input_delay -max $west_budget {*}$core_outside $west_inputs
 set_input_delay -min $port_min {*}$core_outside $west_inputs
-set_output_delay -max 500 {*}$core_outside $west_outputs
+set_output_delay -max $west_budget {*}$core_outside $west_outputs
 set_output_delay -min $port_min {*}$core_outside $west_outputs
 
 # core_clk: acknowledgements and credits, north edge
-set_input_delay -max 445 {*}$core_outside [get_ports rx_*]
+set_input_delay -max $north_budget {*}$core_outside [get_ports rx_*]
 set_input_delay -min $port_min {*}$core_outside [get_ports rx_*]
 
 # core_clk: link state
-set_input_delay -max 555.5 {*}$core_outside [get_ports link_up*]
+set_input_delay -max $half_period {*}$core_outside [get_ports link_up*]
 set_input_delay -min $port_min {*}$core_outside [get_ports link_up*]
-set_output_delay -max 555.5 {*}$core_outside [get_ports link_recover_req*]
+set_output_delay -max $half_period {*}$core_outside [get_ports link_recover_req*]
 set_output_delay -min $port_min {*}$core_outside [get_ports link_recover_req*]
 
 # hclk: AHB-Lite slave, north edge
@@ -102,7 +114,7 @@ foreach lane {0 1 2 3} {
 
 # Scan chains 0 to 12 shift core_clk flops, 13 and 14 pipe_clk flops and 15 hclk flops. The pipe_clk
 # chains start on falling-edge lane flops, so their inputs count from the falling edge.
-foreach {clock budget first last edge} {core_clk 555.5 0 12 {} pipe_clk 1600 13 14 -clock_fall hclk 1000 15 15 {}} {
+foreach {clock budget first last edge} [list core_clk $half_period 0 12 {} pipe_clk 1600 13 14 -clock_fall hclk 1000 15 15 {}] {
   set outside [at_mean_arrival $clock]
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay -max $budget {*}$outside {*}$edge [get_ports "scan_in\[$chain\]"]
@@ -115,22 +127,22 @@ foreach {clock budget first last edge} {core_clk 555.5 0 12 {} pipe_clk 1600 13 
 # Clock domain crossings
 # core_clk, pipe_clk and hclk are asynchronous. Every crossing ends in a synchronizer or in FIFO words
 # that a synchronized pointer qualifies, so its delay is bounded to the faster period and hold is not checked.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pipe_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pipe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pipe_clk]
 # pipe_clk to core_clk: read pointers, underrun toggles, PHY status and the pipe reset, all synchronized
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pipe_clk] -to [get_clocks core_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pipe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks pipe_clk] -to [get_clocks core_clk]
 # core_clk to hclk: the bridge acknowledge and its read data, held until the synchronized acknowledge
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # hclk to core_clk: the bridge request and its address and data, held until the synchronized request
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # Each reset pin asserts its synchronizer asynchronously and is released through two flops, so the pin
 # has no input delay. Its path is bounded to one period of its domain and hold is not checked.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 # The pipe domain reset, released by its own synchronizer
 set_max_delay 3200 -ignore_clock_latency -from [get_ports pipe_rst_n]

@@ -27,6 +27,11 @@ set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {0.432 * round(sqrt(1.6 * $core_area) / 0.432)}]
 set height [expr {2.16 * round($core_area / $width / 2.16)}]
+
+# The speed grade keeps release 1.0's core, whatever its own netlist's area
+if {[info exists ::env(TXS_CORE_SIZE)]} {
+  lassign $::env(TXS_CORE_SIZE) width height
+}
 puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / $width / $height}]]
 

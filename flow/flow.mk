@@ -29,9 +29,10 @@ PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/place_report.tcl flow/image.tcl
 
 .PHONY: synth floorplan place check-floorplan early FORCE
 
-# Yosys reads only the clock period from the constraints; the whole file enters at the next step.
+# Yosys reads only the clock period from the constraints, from the first line that sets clk_period or
+# gives a -period; the whole file enters at the next step.
 $(FLOW_STAMPS)/netlist.hash: FORCE
-	$(call content_hash,$@,$(NETLIST_INPUTS),HOLD_DEPTH=$(HOLD_DEPTH) $(FLOW_DONT_USE) $(shell grep -m1 -e -period constraints/txs_func.sdc))
+	$(call content_hash,$@,$(NETLIST_INPUTS),HOLD_DEPTH=$(HOLD_DEPTH) $(FLOW_DONT_USE) $(shell grep -m1 -E '^set\s+clk_period|-period' constraints/txs_func.sdc))
 
 $(FLOW_STAMPS)/synth.hash: $(FLOW_STAMPS)/netlist.hash FORCE
 	$(call content_hash,$@,$(FLOW_STAMPS)/netlist.hash constraints/txs_func.sdc,)

@@ -1,7 +1,12 @@
 # Insertion delay and skew of core_clk and pipe_clk over every clock pin, macros included
 
 set ::check clock_tree_report
+
+# The slow corner unless CLOCK_TREE_CORNER names another
 set ::env(CORNER) slow
+if {[info exists ::env(CLOCK_TREE_CORNER)] && $::env(CLOCK_TREE_CORNER) ne ""} {
+  set ::env(CORNER) $::env(CLOCK_TREE_CORNER)
+}
 source [file dirname [info script]]/timing_session.tcl
 
 # The limits are for the tree itself, so OCV derates are left out.

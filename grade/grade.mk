@@ -1,0 +1,90 @@
+# Release 1.2, the 1 GHz speed grade, in a flow variant and build folder of its own. Included after
+# flow/flow.mk, whose hash function it uses. Release 1.0's and 1.1's sources and results are read,
+# never written.
+
+GRADE_WORK    := build/grade
+GRADE_SOURCES := $(GRADE_WORK)/src
+GRADE_STAMPS  := $(GRADE_WORK)/stamps
+GRADE_RESULTS := $(GRADE_WORK)/flow/results/asap7/txs/1ghz
+GRADE_REPORTS := $(GRADE_WORK)/flow/reports/asap7/txs/1ghz
+GRADE_LOGS    := $(GRADE_WORK)/flow/logs/asap7/txs/1ghz
+
+ORFS_GRADE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/grade/config.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
+  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Release 1.1's RTL and testbench, patched into a copy of their own
+GRADE_SOURCE_INPUTS = eco/release_1_1.patch $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*))
+
+$(GRADE_STAMPS)/sources.hash: FORCE
+	@mkdir -p $(GRADE_STAMPS)
+	$(call content_hash,$@,$(GRADE_SOURCE_INPUTS),)
+
+$(GRADE_STAMPS)/sources.done: $(GRADE_STAMPS)/sources.hash
+	rm -rf $(GRADE_SOURCES)
+	mkdir -p $(GRADE_SOURCES)
+	cp -r rtl tb $(GRADE_SOURCES)/
+	patch -d $(GRADE_SOURCES) -p1 --no-backup-if-mismatch < eco/release_1_1.patch
+	touch $@
+
+# Stage hashes, as in release 1.0's flow. Synthesis follows the patched RTL alone, so that a change
+# of the testbench leaves the layout alone.
+GRADE_NETLIST_INPUTS = $(GRADE_SOURCES)/rtl/*.sv grade/design.json grade/config.mk flow/config.mk \
+  flow/synth_arrays.tcl flow/synth_stat.tcl
+
+$(GRADE_STAMPS)/netlist.hash: $(GRADE_STAMPS)/sources.done FORCE
+	$(call content_hash,$@,$(GRADE_NETLIST_INPUTS),HOLD_DEPTH=$(HOLD_DEPTH) $(FLOW_DONT_USE) \
+	  $(shell grep -m1 -E '^set\s+clk_period|-period' constraints/txs_func.sdc))
+
+$(GRADE_STAMPS)/synth.hash: $(GRADE_STAMPS)/netlist.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/netlist.hash constraints/txs_func.sdc,)
+
+$(GRADE_STAMPS)/floorplan.hash: $(GRADE_STAMPS)/synth.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/synth.hash $(FLOORPLAN_INPUTS),)
+
+$(GRADE_STAMPS)/place.hash: $(GRADE_STAMPS)/floorplan.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/floorplan.hash $(PLACE_INPUTS) grade/trial_report.tcl,)
+
+# Synthesis for 1.0 ns, and its size as yosys counts it
+$(GRADE_STAMPS)/netlist.done: $(GRADE_STAMPS)/netlist.hash | $(GRADE_STAMPS)/sources.done
+	$(ORFS_GRADE) do-yosys-canonicalize do-yosys
+	NETLIST=$(GRADE_RESULTS)/1_2_yosys.v REPORT=$(GRADE_WORK)/synth_cells.txt \
+	  LIBS="$$($(ORFS_GRADE) print-LIB_FILES | sed 's/^LIB_FILES: //')" yosys -q -c flow/synth_stat.tcl
+	cat $(GRADE_WORK)/synth_cells.txt
+	touch $@
+
+$(GRADE_STAMPS)/synth.done: $(GRADE_STAMPS)/synth.hash $(GRADE_STAMPS)/netlist.done
+	cp constraints/txs_func.sdc $(GRADE_RESULTS)/1_2_yosys.sdc
+	$(ORFS_GRADE) do-1_synth
+	touch $@
+
+$(GRADE_STAMPS)/floorplan.done: $(GRADE_STAMPS)/floorplan.hash $(GRADE_STAMPS)/synth.done
+	$(ORFS_GRADE) do-floorplan
+	touch $@
+
+$(GRADE_STAMPS)/gp.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/floorplan.done
+	$(ORFS_GRADE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Placement, and the trial's setup paths at SS sorted by class
+$(GRADE_STAMPS)/place.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/gp.done
+	$(ORFS_GRADE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	ODB=$(GRADE_RESULTS)/3_place.odb IMAGE=$(GRADE_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl
+	ODB=$(GRADE_RESULTS)/3_place.odb REPORT=$(GRADE_REPORTS)/3_place_classes.txt SDC=constraints/txs_func.sdc \
+	  LIBS="$$($(ORFS_GRADE) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" TXS_CORE_PERIOD=1000 \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -exit grade/trial_report.tcl
+	touch $@
+
+.PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-bench
+grade-sources: $(GRADE_STAMPS)/sources.done
+grade-synth: $(GRADE_STAMPS)/synth.done
+grade-floorplan: $(GRADE_STAMPS)/floorplan.done
+grade-gp: $(GRADE_STAMPS)/gp.done
+grade-place: $(GRADE_STAMPS)/place.done
+
+GRADE_SIGNOFF = signoff run signoff/txs_1ghz.toml
+
+# Testbench runs on release 1.1's RTL at 1.0 ns, as sign-off runs them
+grade-bench: $(GRADE_STAMPS)/sources.done
+	$(GRADE_SIGNOFF) --only lock,design,bench --out $(GRADE_WORK)/signoff-bench
