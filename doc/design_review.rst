@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Rows R1 to R11 are the faults found then.
 Rows N1 to N6 are cases found later by reading the plan, and were fixed the
 same way. Rows E1 and E2 are the changes of release 1.1 to the register port,
-whose hazards are reviewed in the section Release 1.1 register port. Each row
+whose hazards are reviewed in the section Release 1.1 register port. Rows G1
+to G5 are the findings of the review of the 1 GHz speed grade's plan (release
+1.2), made before its testbench is frozen and its layout begins. Each row
 gives the failing case, its severity, the fix now in the specification or the
 interface document, and the test or run that covers it.
 
@@ -264,6 +266,69 @@ covers it passes, and open otherwise, with the reason given.
      - ``+test=registers``, ``+test=reset +domain=hclk`` and
        ``+test=unlisted`` of release 1.1, which expect the new value
      - closed (run route-9)
+   * - G1
+     - Some testbench bounds are core cycles derived from times at 1.111 ns.
+       The review run's credit-starvation case fails above 11.9 cycles per
+       block, yet a port at line rate gives 13.2 at 1.0 ns (8 blocks in 33
+       ``pipe_clk`` cycles, 105.6 ns), so a correct grade prints BENCH FAIL,
+       and with it the bench, coverage, mutants and gate simulation. The
+       timeout check allows 45 cycles below ACK_TIMEOUT for a lane delay of
+       about 44.4 ns, less than one cycle of margin at 1.0 ns.
+     - high
+     - Every bound that comes from a time is stated in time, and every count
+       stays a count. No bound is looser at 1.111 ns than before.
+       Specification, section Verification plan.
+     - every run at ``+period_ns=1.111`` and ``+period_ns=1.0`` on release
+       1.0's and release 1.1's RTL, and the line-rate bound seen failing at
+       1.0 ns on a planted slow port (run bench-1); the grade's bench in CI
+     - closed: every run passes at both periods on both releases, and the
+       restated bound fails on a planted slow port (run bench-1)
+   * - G2
+     - A chip balances its tree to the block's insertion delay (``core_clk``
+       303.4 ps at SS). A grade whose tree comes out at 343 ps passes the
+       350 ps limit yet shifts every register 40 ps against the neighbours,
+       taking 40 ps of hold at the west and north inputs and 40 ps of the
+       neighbours' 450 ps.
+     - medium
+     - ``core_clk`` and ``pipe_clk`` insertion delay within 15 ps of release
+       1.0's at SS and FF (303.4 and 250.2 ps at SS, 215.5 and 158.8 ps at
+       FF). Specification, section 1 GHz speed grade, Clock trees.
+     - ``scripts/clock_tree_report.tcl`` at SS and at FF
+       (``CLOCK_TREE_CORNER=fast``) on the grade's final database
+     - open: the grade is not laid out yet. Release 1.0's FF figures were
+       measured on route-9's database
+   * - G3
+     - ACK_TIMEOUT resets to 3000 core cycles (3.3 us at 900 MHz, 3.0 us at
+       1 GHz) and SCHEDULE_TIME ticks every 64 core cycles (71.1 ns, then
+       64 ns). A driver that converts a 125 us service interval at 71.1 ns a
+       tick serves the endpoint 10% early on the grade, and both releases read
+       ID 0x7458_0101.
+     - medium
+     - The documents give every time that counts core cycles at both
+       periods, and say that software takes the core frequency from the chip.
+       Specification, section 1 GHz speed grade, Times at 1.0 ns; interface
+       document, section Core clock and times; integration notes, section
+       Release 1.2, 1 GHz.
+     - the documents; the function does not change
+     - closed
+   * - G4
+     - 2.0 mW times 1000/900 is 2.22 mW, and the draft had 2.2 while the
+       256x128 figure was rounded up to 5.6. The 128x64 macros are where the
+       drop peaks (``ep_progress_ram``, run ir-1).
+     - low
+     - 2.3 mW in the grade's limits.
+     - sign-off's IR check of ``txs_1ghz``; run grid-1 estimates the drop
+       with the grade's grid and figures on release 1.0's layout
+     - open: the grade is not laid out yet
+   * - G5
+     - ``die_area_um2`` at most 56,100 also passes a 250 by 224 um die.
+     - low
+     - Goals with a minimum and a maximum on the die's and the core's widths
+       and heights at release 1.0's figures in the grade's limits, and the
+       flow gives the floorplan release 1.0's core size.
+     - sign-off's goals and frozen checks of ``txs_1ghz``; the trial
+       placement's floorplan (run trial-1)
+     - open: the grade is not laid out yet
 
 
 Release 1.1 register port
@@ -377,11 +442,13 @@ We found no fault. The cases and what covers them:
        ``handshake_idle`` and leaves the request toggle alone, so the core
        side's realignment after its reset is not disturbed. The 8-cycle
        window in which a listed transfer may get ERROR does not apply.
-     - ``+test=unlisted``, case unlisted_core_reset, covers the core domain
-       in reset. No case aims at the cycles around its release, and this row
-       rests on the RTL.
-     - closed for the core domain in reset (run route-9); the cycles around
-       the release rest on the RTL alone
+     - ``+test=unlisted``, case unlisted_core_reset for the core domain in
+       reset, and case unlisted_core_release, which finds the release cycle
+       from the pins with listed ID reads and then makes an unlisted transfer
+       at each of the ``hclk`` edges 0 to 7 after it (the first OKAY came at
+       edge 3), at both core periods. It fails on a planted fault that
+       skips the checks in the first cycle after the release (run bench-1).
+     - closed (run bench-1)
    * - U4
      - An unlisted transfer during or after a pipe reset
      - no fault
@@ -401,9 +468,13 @@ We found no fault. The cases and what covers them:
      - no fault
      - The reset returns the state to IDLE with ``hresp`` cleared. Nothing
        had reached the core.
-     - not aimed at by a case. ``+test=reset +domain=hclk`` has listed
-       transfers in flight
-     - closed on the RTL alone
+     - ``+test=unlisted``, case unlisted_error_hclk_reset: ``hresetn``
+       falls early and late in each of the ERROR's two cycles, with a listed
+       write waiting on the bus. The outputs must be idle from the fifth reset
+       edge, no ERROR cycle may be left after it, and the waiting write must
+       have no effect. It fails on a planted fault that leaves ``hresp``
+       through the reset (run bench-1).
+     - closed (run bench-1)
    * - U7
      - An unlisted write loads ``hold_addr`` and ``hold_write`` on its way to
        STATE_ERROR, as a transfer of the wrong size does in 1.0

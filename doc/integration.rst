@@ -101,7 +101,7 @@ Clocks
      - Source
      - Pin
    * - ``core_clk``
-     - 1.111 ns
+     - 1.111 ns (1.0 ns in release 1.2)
      - SoC clock controller
      - north edge, in the channel mouth nearest its middle
    * - ``pipe_clk``
@@ -437,6 +437,32 @@ the same 1.0 ns input budget (run route-9). Every other timing figure, the lane
 window, the trees, the IR drop and the power are as in 1.0. Release 1.1 is not
 signed off: its equivalence check leaves 119 registers undecided, which the
 project's own BDD check decides (see the README).
+
+
+Release 1.2, 1 GHz
+==================
+
+Release 1.2 is a speed grade for chips that run the USB subsystem at 1 GHz. It
+has release 1.1's function and ID, with ``core_clk`` at 1.0 ns, and is meant to
+drop into release 1.0's place: the same die and core, the same pins in the same
+places and order, the same M8 and M9 straps with the same supply points, and
+the same ``pipe_clk`` and ``hclk`` timing. The chip must give the block 450 ps
+on the west edge and 400 ps on ``rx_``, where release 1.0 asks for 500 and
+445 ps, since these budgets are fractions of the core period. Its
+``core_clk`` and ``pipe_clk`` insertion delays are to lie within 15 ps of
+release 1.0's at SS and FF (303.4 and 250.2 ps at SS, 215.5 and 158.8 ps at
+FF), so that a tree balanced to release 1.0 stays balanced. The SRAMs draw
+5.6 and 2.3 mW at 1 GHz instead of 5 and 2 mW.
+
+The block cannot report its core frequency, and both 1.1 and 1.2 read ID
+0x7458_0101. Software must take the frequency from the chip and convert the
+registers that count core cycles (ACK_TIMEOUT, SCHEDULE_TIME and the service
+intervals and deadlines in schedule ticks) with it. The interface document,
+section Core clock and times, lists them at both periods.
+
+Release 1.2 is not laid out yet. Its constraints and flow variant exist, and
+its testbench passes at 1.0 ns, but none of the figures in these notes apply to
+it until its own sign-off.
 
 
 What the figures rest on

@@ -21,7 +21,10 @@ Ports
 
 Budgets are the delays outside the block, given against the port's clock. Each
 input is driven by a BUFx2_ASAP7_75t_R. Each output drives 5 fF, and the lane
-outputs drive 10 fF.
+outputs drive 10 fF. The budgets on ``core_clk`` are given at 1.111 ns. In the
+1 GHz speed grade they follow the period: 450 ps on the west edge (45%),
+400 ps on ``rx_`` (40%), and 500 ps on ``link_up``, ``link_recover_req`` and
+the ``core_clk`` scan ports (50%).
 
 Clocks, resets and test
 -----------------------
@@ -41,7 +44,7 @@ Clocks, resets and test
      - 1
      -
      -
-     - Core clock, 1.111 ns (900 MHz).
+     - Core clock, 1.111 ns (900 MHz), or 1.0 ns (1 GHz) in release 1.2.
    * - ``pipe_clk``
      - in
      - 1
@@ -1070,6 +1073,57 @@ The counts wrap. The update made for each data packet header, and the use of
 the deadline, are in the specification, section Endpoint state. The weights
 set how many packets in a row an asynchronous endpoint may send (weight + 1),
 as the specification, section Scheduler, describes.
+
+Core clock and times
+--------------------
+
+Release 1.0 and release 1.1 run ``core_clk`` at 1.111 ns (900 MHz), and the
+1 GHz speed grade, release 1.2, at 1.0 ns. The grade has release 1.1's
+function and ID (0x7458_0101), so the block cannot tell software which clock
+it runs on. Software must take the core clock's frequency from the chip and
+convert every register that counts core cycles with it. For example, a
+125 us service interval is 1,758 schedule ticks at 900 MHz and 1,953 at
+1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Time
+     - Core cycles
+     - 1.111 ns
+     - 1.0 ns
+   * - SCHEDULE_TIME tick
+     - 64
+     - 71.1 ns
+     - 64.0 ns
+   * - SCHEDULE_TIME wrap, 65,536 ticks
+     - 4,194,304
+     - 4.66 ms
+     - 4.19 ms
+   * - ACK_TIMEOUT at reset
+     - 3,000
+     - 3.33 us
+     - 3.00 us
+   * - ACK_TIMEOUT at most
+     - 65,535
+     - 72.8 us
+     - 65.5 us
+   * - EP_COMMAND busy, at most
+     - 16
+     - 17.8 ns
+     - 16.0 ns
+   * - ``link_recover_req`` falls after ``link_up`` rises, at most
+     - 2
+     - 2.2 ns
+     - 2.0 ns
+   * - ``dma_wr_ready`` low, one cycle in every
+     - 8
+     - 8.9 ns
+     - 8.0 ns
+
+Times set by the other clocks, the lane rate of one block every 13.2 ns and
+the AHB timing, are the same in every release.
 
 
 AHB behaviour

@@ -643,10 +643,11 @@ A timer counts core cycles in three cases:
 When it reaches ACK_TIMEOUT (3000 cycles, 3.3 us, at reset), the timeout is
 counted and the port goes to RECOVER. The second and third cases keep a lost
 credit advertisement or a lost SYNC block from hanging the port, since the far
-end advertises its buffers again after the retraining. Since the testbench
-measures at the pins, where the oldest header's first word appears up to about
-40 core cycles after it was sent into the FIFO, it checks the timeout with
-that tolerance.
+end advertises its buffers again after the retraining. The testbench measures
+at the pins, where the oldest header's first word appears up to 14 ``pipe_clk``
+cycles (44.8 ns) after the builder's block register took it: the block being
+sent, two queued blocks and the gearbox's output stage. It therefore accepts a
+timeout up to that time early, whatever the core period.
 
 Credits
 -------
@@ -1361,8 +1362,12 @@ The specification, the interface document and a reference model
 testbench (``tb/txs_tb.sv``) is written from the two documents. It checks each
 lane's block stream against the reference model and checks all register and
 port rules. It has eleven runs, selected by plusargs, which must take under
-40 s together with Verilator (about 22 s at present). Each run ends with
-``BENCH PASS`` or ``BENCH FAIL``. Release 1.1's testbench adds a twelfth run,
+40 s together with Verilator (about 18 s at present). Each run ends with
+``BENCH PASS`` or ``BENCH FAIL``. Every run passes at any core period from
+1.111 ns down to 1.0 ns. A bound that comes from a time, such as the line rate
+of one block every 13.2 ns or the lane's delay in ``pipe_clk`` cycles, is
+stated in time, and a bound that counts core cycles, register values or
+sequence numbers stays a count. Release 1.1's testbench adds a twelfth run,
 ``+test=unlisted``. Wherever it reads ID it expects 1.1's value, and in every
 run a monitor checks that each transfer to an unlisted address ends in ERROR.
 
@@ -1378,7 +1383,8 @@ run a monitor checks that each transfer to an unlisted address ends in ERROR.
        200 ns round trip and all clocks at their signed-off periods. Prints
        ``FIGURE cycles_per_block N``, the core cycles per non-idle block on the
        slowest port, over a window that starts once all ports are saturated.
-       The goal is at most 11.9. It also records the activity for power.
+       The goal is at most 11.9, and 13.22 for the 1 GHz speed grade. It
+       also records the activity for power.
    * - ``+test=slow_ack``
      - Acknowledgements at a 600 ns round trip, credits at 200 ns. The rate
        must follow the table in Depth against round trip for the chosen depth,
@@ -1404,8 +1410,11 @@ run a monitor checks that each transfer to an unlisted address ends in ERROR.
        ERROR's second cycle, after the previous transfer, or withdrawn in an
        ERROR's second cycle and presented again. Also IDLE and BUSY at both
        ends of every gap, unlisted and listed transfers back to back,
-       unlisted transfers in the first cycles after ``hresetn`` rises, and
-       transfers while the core domain is in reset. Each unlisted transfer
+       unlisted transfers in the first cycles after ``hresetn`` rises,
+       transfers while the core domain is in reset and at each ``hclk`` edge
+       around its release (case unlisted_core_release), and ``hresetn``
+       asserted during an unlisted transfer's ERROR (case
+       unlisted_error_hclk_reset). Each unlisted transfer
        must end in the two-cycle ERROR, and each listed one must read or write
        as the register map says.
    * - ``+test=format``
@@ -1487,3 +1496,171 @@ The flow and our own scripts check what the testbench cannot see.
 The ``signoff`` command, configured in ``signoff/``, checks everything else.
 The block is one flat level with no hierarchy, so timing across a hierarchy
 does not apply.
+
+
+1 GHz speed grade
+=================
+
+Release 1.2 is the block for SoCs that run the USB subsystem at 1 GHz. Its
+function is that of release 1.1 (ID 0x7458_0101, ``HOLD_DEPTH`` 4), and it is
+laid out again from the same RTL with ``core_clk`` at 1.0 ns. It must take
+release 1.0's place in a chip with no change to the chip's floorplan, routing
+or clock tree. The RTL and the testbench are frozen for this work, so the grade
+is reached by synthesis, placement, sizing and threshold voltage alone. A path
+that cannot close without a pipeline change is reported with its cause and
+left to a later release. The grade is a flow variant of its own (``grade/``,
+built in ``build/grade``), and its sign-off configuration is
+``signoff/txs_1ghz.toml``.
+
+Clocks and budgets
+------------------
+
+Only the core clock changes. Every figure in the functional constraints that
+follows from the core period is computed from it, so the grade's constraints
+differ from release 1.0's in exactly these figures and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Rule
+     - 1.111 ns
+     - 1.0 ns
+   * - ``core_clk`` setup uncertainty
+     - 3% of the period
+     - 33.3 ps
+     - 30 ps
+   * - West edge (``dma_wr_``, ``pe_req_``), in and out
+     - 45%, rounded up to 5 ps
+     - 500 ps
+     - 450 ps
+   * - North edge (``rx_``), in
+     - 40%, rounded up to 5 ps
+     - 445 ps
+     - 400 ps
+   * - ``link_up``, ``link_recover_req``
+     - 50%
+     - 555.5 ps
+     - 500 ps
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 12 in ``func``
+     - 50%
+     - 555.5 ps
+     - 500 ps
+   * - Crossings between ``core_clk`` and ``pipe_clk`` or ``hclk``
+     - the faster period
+     - 1.111 ns
+     - 1.0 ns
+   * - ``core_rst_n`` to its synchronizer
+     - one period
+     - 1.111 ns
+     - 1.0 ns
+
+Hold uncertainty stays at 10 ps. ``pipe_clk``, the forwarded clocks and
+``hclk`` keep their periods and everything that follows from them: the AHB
+budgets of 1.0 ns, the PHY status inputs' 1.6 ns, the scan chains of
+``pipe_clk`` and ``hclk``, the lane outputs' 1.35 ns of setup and hold at the
+pins, and the shift mode, whose constraints do not depend on the core period.
+
+Times at 1.0 ns
+---------------
+
+The block counts time in core cycles, so every time that is a number of core
+cycles is 10% shorter in the grade. The ID does not change, so software must
+take the core clock's frequency from the chip and convert these times with
+it. The interface document gives the register times at both periods (section
+Registers, Core clock and times). The derivations above use these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Figure
+     - Core cycles
+     - 1.111 ns
+     - 1.0 ns
+   * - Line rate, one 132-bit block every 13.2 ns
+     - 
+     - 11.88 cycles
+     - 13.2 cycles
+   * - ``bench_cycles_per_block`` goal
+     - 
+     - at most 11.9
+     - at most 13.22
+   * - Schedule tick
+     - 64
+     - 71.1 ns
+     - 64.0 ns
+   * - ACK_TIMEOUT at reset
+     - 3000
+     - 3.33 us
+     - 3.00 us
+   * - Header path, input register to block register, without contention
+     - 6
+     - 6.7 ns
+     - 6.0 ns
+   * - Lane FIFO refill loop (3 core, 1 core and 3 pipe cycles)
+     - 
+     - 14.0 ns
+     - 13.6 ns
+   * - Its margin to the 25.6 ns the gearbox allows
+     - 
+     - 11.6 ns
+     - 12.0 ns
+   * - Endpoint command, longest
+     - 16
+     - 17.8 ns
+     - 16.0 ns
+   * - Cycles per block at a 600 ns round trip, ``HOLD_DEPTH`` 4
+     - 650 / (24 x period)
+     - 24.38
+     - 27.08
+
+Times that are set outside the core clock do not change: the line rate, the
+200 ns nominal round trip, the hold queue's depth rule (D x 79.2 ns against
+RT + 50 ns, so the share of line rate in Depth against round trip is the same),
+and the lane window at the pins. A port at line rate gives 13.2 core cycles per
+block at 1.0 ns, which the grade's goal allows with the same 0.17% as 11.9
+allows 11.88.
+
+Outline, pins and supply
+------------------------
+
+The grade keeps release 1.0's die (298.08 x 187.92 um) and core (293.76 x
+183.60 um), its pins in the same places and order, and its M8 and M9 straps
+with the same supply points. The outline is no longer computed from the
+netlist, since that could move it: the flow gives the floorplan release 1.0's
+core size. Sign-off holds the die's and the core's widths and heights to
+release 1.0's within 10 nm, and compares the ports, pins, pin order, outline
+and the M8 and M9 wiring with release 1.0's final database.
+
+Clock trees
+-----------
+
+A chip balances its own clock tree to the block's insertion delay. A tree of
+343 ps would pass the 350 ps limit, yet it would shift every register 40 ps
+against the neighbours and take that much of their hold and of their 450 ps
+budget. The grade's ``core_clk`` and ``pipe_clk`` insertion delays must
+therefore lie within 15 ps of release 1.0's, at SS and at FF, besides the
+350 ps and 80 ps limits. Release 1.0's figures, from ``scripts/
+clock_tree_report.tcl`` on route-9's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 303.4 ps
+     - 215.5 ps
+   * - ``pipe_clk``
+     - 250.2 ps
+     - 158.8 ps
+
+Power
+-----
+
+The SRAMs' power scales with the clock: 5.6 mW for each 256x128 macro and
+2.3 mW for each 128x64 macro, from 5.0 and 2.0 mW and rounded up. Static IR
+drop stays at most 3% per rail.

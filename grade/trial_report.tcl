@@ -1,11 +1,14 @@
 # Setup paths of the speed grade's placed trial at the slow corner, sorted by class
 
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# A caller that has loaded the design already sets ::trial_loaded
+if {![info exists ::trial_loaded]} {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(ODB)
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
 }
-read_db $::env(ODB)
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Class of a path, from its start and end points. Paths through a port go by the port's edge, paths

@@ -98,9 +98,10 @@ gives its assumptions: both copies from the same state, and the clock gates as t
 bench can catch it. It still counts as a survivor in the mutants check. The bench cannot read
 `HOLD_DEPTH`, so the slow-acknowledgement run infers it from the headers in flight. The schedule
 time never passes its 16-bit wrap in the bench (the deadline_queue case wraps only a deadline sum),
-and round robin is tried with two endpoints per port. In release 1.1's bench no case aims at the
-cycles around the core reset's release with an unlisted transfer, or at an unlisted transfer's
-ERROR when `hresetn` is asserted; the design review's rows U3 and U6 rest on the RTL there.
+and round robin is tried with two endpoints per port. Release 1.1's case for an unlisted transfer
+around the core reset's release finds the release cycle from the pins and assumes that every
+release lands at the same phase against both clocks; at another core period two releases could
+differ by a cycle, and the case would then fail without saying why (run bench-1).
 
 ## Testing
 
@@ -108,9 +109,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants` and release 1.1's
+It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants`, release 1.1's
 `signoff run signoff/txs_eco.toml --only lock,design,bench` on the patched copy (`make eco-bench`)
-beside the flow through global placement (`make gp`), then the floorplan and scan check (`make
+and the 1 GHz grade's `signoff run signoff/txs_1ghz.toml --only lock,design,bench`, the same
+patched bench at 1.0 ns (`make grade-bench`), beside the flow through global placement (`make gp`), then the floorplan and scan check (`make
 check-floorplan`) and `signoff run --early` on the globally placed database (`make early`) side by
 side, both with `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply. From a clean clone of 99d61be with an empty
