@@ -1664,3 +1664,17 @@ Power
 The SRAMs' power scales with the clock: 5.6 mW for each 256x128 macro and
 2.3 mW for each 128x64 macro, from 5.0 and 2.0 mW and rounded up. Static IR
 drop stays at most 3% per rail.
+
+The grade's grid is release 1.0's except for the vias between the M1 and M2
+rails. pdngen fills each rail overlap with a cut every 36 nm, 4.0 million cuts
+in all, and the detailed router copies every cut near a route box into that
+box's DRC engine, which it keeps until its batch of boxes ends. That is why
+release 1.0's router needs about 45 GB. The grade sets ``TXS_RAIL_VIA_PITCH``
+to 1.08 um, which spaces the cuts along the rails and leaves 134,120. Between
+two cuts the M1 rail (70 ohm/um) carries a cell's current alone. A spread load
+of 9.4 uA/um, the 99th percentile of release 1.0's rails, then loses 0.1 mV,
+and the worst point load, two abutting BUFx24 clock buffers drawing 100 uA,
+loses 1.9 mV. On release 1.0's layout with the grade's SRAM figures the worst
+drop went from 2.10% to 2.24% of the supply, and the router's growth per route
+box fell from 38.0 to 22.5 MB, which projects a first-pass peak of about
+28 GB on 14 threads (run grid-1). The M2 rails stay, so no M2 track is freed.

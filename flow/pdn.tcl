@@ -29,7 +29,16 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.2 -pitch 14.4 -offset 7.4 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 12.4 -pitch 28.8 -offset 2.8 -nets {VDD VSS}
 
-add_pdn_connect -grid core -layers {M1 M2}
+# Rail vias. Unset, TXS_RAIL_VIA_PITCH leaves a cut every 36 nm along the M1 and M2 rails, 4.0
+# million cuts that the detailed router copies into each route box; the 1 GHz grade sets 1.08 (um).
+# Between cuts the M1 rail alone (70 ohm/um) carries the cells' current. Most rails draw under
+# 10 uA/um and lose 0.1 mV over 1.08 um, but two abutting BUFx24 clock buffers draw 100 uA at one
+# spot and lose up to 1.9 mV midway between cuts 1.08 um apart, and 4.8 mV at 2.7 um.
+if {[info exists ::env(TXS_RAIL_VIA_PITCH)] && $::env(TXS_RAIL_VIA_PITCH) ne ""} {
+  add_pdn_connect -grid core -layers {M1 M2} -cut_pitch $::env(TXS_RAIL_VIA_PITCH)
+} else {
+  add_pdn_connect -grid core -layers {M1 M2}
+}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays stand 34 nm apart against the 45 nm that the deck wants
