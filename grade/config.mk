@@ -11,3 +11,7 @@ export ABC_CLOCK_PERIOD_IN_PS = $(TXS_CORE_PERIOD)
 
 # Release 1.0's core (um), which its netlist gave at 53% utilization
 export TXS_CORE_SIZE = 293.76 183.60
+
+# M1-M2 rail vias every 1.08 um along the rails instead of filling each overlap, so that the
+# detailed router holds far fewer cuts (run grid-1)
+export TXS_RAIL_VIA_PITCH = 1.08

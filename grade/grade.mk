@@ -43,7 +43,10 @@ $(GRADE_STAMPS)/floorplan.hash: $(GRADE_STAMPS)/synth.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/synth.hash $(FLOORPLAN_INPUTS),)
 
 $(GRADE_STAMPS)/place.hash: $(GRADE_STAMPS)/floorplan.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/floorplan.hash $(PLACE_INPUTS) grade/trial_report.tcl,)
+	$(call content_hash,$@,$(GRADE_STAMPS)/floorplan.hash $(PLACE_INPUTS),)
+
+$(GRADE_STAMPS)/trial.hash: $(GRADE_STAMPS)/place.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash grade/trial_report.tcl grade/trial_repair.tcl grade/trial_image.tcl,)
 
 # Synthesis for 1.0 ns, and its size as yosys counts it
 $(GRADE_STAMPS)/netlist.done: $(GRADE_STAMPS)/netlist.hash | $(GRADE_STAMPS)/sources.done
@@ -66,22 +69,34 @@ $(GRADE_STAMPS)/gp.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/floorplan.do
 	$(ORFS_GRADE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-# Placement, and the trial's setup paths at SS sorted by class
 $(GRADE_STAMPS)/place.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/gp.done
 	$(ORFS_GRADE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	ODB=$(GRADE_RESULTS)/3_place.odb IMAGE=$(GRADE_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl
-	ODB=$(GRADE_RESULTS)/3_place.odb REPORT=$(GRADE_REPORTS)/3_place_classes.txt SDC=constraints/txs_func.sdc \
-	  LIBS="$$($(ORFS_GRADE) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" TXS_CORE_PERIOD=1000 \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_splash -exit grade/trial_report.tcl
 	touch $@
 
-.PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-bench
+# The trial's setup paths at SS, sorted by class, with the placement's estimated parasitics; a
+# picture of their registers; and what a setup repair with ideal clocks makes of them, on a copy in
+# memory that is not written back
+GRADE_TRIAL_ENV = ODB=$(GRADE_RESULTS)/3_place.odb SDC=constraints/txs_func.sdc TXS_CORE_PERIOD=1000 \
+  LIBS="$$($(ORFS_GRADE) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(GRADE_STAMPS)/trial.done: $(GRADE_STAMPS)/trial.hash $(GRADE_STAMPS)/place.done
+	$(GRADE_TRIAL_ENV) REPORT=$(GRADE_REPORTS)/3_place_classes.txt openroad -no_splash -exit grade/trial_report.tcl
+	$(GRADE_TRIAL_ENV) IMAGE=$(GRADE_REPORTS)/3_place_failing.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit grade/trial_image.tcl
+	$(GRADE_TRIAL_ENV) REPORT=$(GRADE_REPORTS)/3_place_repaired_classes.txt \
+	  openroad -no_splash -threads 4 -exit grade/trial_repair.tcl > $(GRADE_LOGS)/3_place_trial_repair.log 2>&1
+	grep 'Trial repair:' $(GRADE_LOGS)/3_place_trial_repair.log
+	touch $@
+
+.PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-trial grade-bench
 grade-sources: $(GRADE_STAMPS)/sources.done
 grade-synth: $(GRADE_STAMPS)/synth.done
 grade-floorplan: $(GRADE_STAMPS)/floorplan.done
 grade-gp: $(GRADE_STAMPS)/gp.done
 grade-place: $(GRADE_STAMPS)/place.done
+grade-trial: $(GRADE_STAMPS)/trial.done
 
 GRADE_SIGNOFF = signoff run signoff/txs_1ghz.toml
 

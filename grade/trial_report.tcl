@@ -1,15 +1,26 @@
 # Setup paths of the speed grade's placed trial at the slow corner, sorted by class
 
-# A caller that has loaded the design already sets ::trial_loaded
+# A routed database comes with its extracted parasitics (SPEF) and is timed with its clock tree.
+# A caller that has loaded the design already sets ::trial_loaded.
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 if {![info exists ::trial_loaded]} {
   foreach lib $::env(LIBS) {
     read_liberty $lib
   }
   read_db $::env(ODB)
+  if {$routed} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
-estimate_parasitics -placement
+if {$routed} {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
+  read_spef $::env(SPEF)
+  sta::set_path_divider /
+} else {
+  estimate_parasitics -placement
+}
 
 # Class of a path, from its start and end points. Paths through a port go by the port's edge, paths
 # from an SRAM are SRAM reads, and the rest go by the register that they end on.
@@ -69,8 +80,11 @@ set all_tns 0.0
 dict for {class count} $failing {
   set all_tns [expr {$all_tns + [dict get $total $class]}]
 }
-set wns [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
-puts $out [format "core_clk setup at SS: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $wns $all_tns [llength $paths]]
+set failing_count [llength $paths]
+set worst_paths [find_timing_paths -path_group core_clk -sort_by_slack -group_path_count 1]
+set wns [get_property [lindex $worst_paths 0] slack]
+puts $out [format "core_clk setup at SS: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints" $wns $all_tns \
+  $failing_count]
 puts $out ""
 puts $out [format "%-26s %9s %10s %12s  %s" class failing worst_ps tns_ps "worst path"]
 foreach class [lsort [dict keys $failing]] {

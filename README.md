@@ -26,6 +26,20 @@ a fault of the command, listed in `signoff/pending`, and `scripts/equiv_bdd` sta
 miter that the check leaves for those registers is constant 0 as a BDD. **Release 1.1 is therefore not signed off.** Every own check and
 view check passed on the ECO's database. What else is open is listed under Open items.
 
+Release 1.2 is the 1 GHz speed grade: release 1.1's function, laid out again from its patched RTL
+with `core_clk` at 1.0 ns, in release 1.0's outline, pins, pin order and M8/M9 supply straps, so
+that it takes 1.0's place in a chip (specification, section 1 GHz speed grade). **Its layout is
+not done yet, and nothing of it is signed off.** What is in: its constraints (the functional
+constraints with `TXS_CORE_PERIOD=1000`, which change only the figures that follow from the core
+period), its flow variant in `grade/` through placement, its sign-off configuration
+`signoff/txs_1ghz.toml`, whose lock, design and bench checks pass in CI at 1.0 ns, a testbench
+that holds at any core period (run [bench-1](runs/bench-1.rst)), a grid with 96.6% fewer M1-M2
+rail cuts that projects the detailed router's first pass at about 28 GB (run
+[grid-1](runs/grid-1.rst)), and a trial placement (run [trial-1](runs/trial-1.rst)): -216.5 ps of
+setup at SS with ideal clocks on 103 endpoints before any timing repair, which a repair by
+threshold voltage and sizing closed on a copy. Release 1.0's routed layout timed at 1.0 ns misses
+by 77.2 ps on 520 endpoints, none of them SRAM reads or west and north ports.
+
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
 make applies to a copy in `build/eco/src`. `HOLD_DEPTH` is 4. Synthesis gives 96,624 cells and
@@ -74,13 +88,23 @@ levels, faults and record do not apply.
   netlist. The check's SAT step stops at 50,000 conflicts whatever the patience, and leaves 119
   registers undecided. The miter it leaves is constant 0 as a BDD in about 2 s, which
   `scripts/equiv_bdd` shows in `make signoff` (run [eco-7](runs/eco-7.rst)). That proof rests on
-  the command's own miter.
-- The detailed router's first pass needs about 45 GB (route-8: 44.9 GB, route-9: 44.7 GB; the
-  machine has 47), over the 40 GB aim. A heap profile (run [heap-1](runs/heap-1.rst)) shows each
-  finished route box keeping its own DRC engine, 34.8 MB a box, until its batch of about 900 boxes
-  ends, and no option of the router reaches the box or batch size. The one lever the design has is
-  the power grid's 4.0 million V1 cuts between the M1 and M2 rails, 91% of the V1 shapes the
-  engines hold. Fewer cuts would change 1.0's grid and IR drop, so it is left for a later release.
+  the command's own miter. The check was tried again on route-9's build with the same signoff
+  1.6d (17 minutes) and left the same 119 registers undecided.
+- Release 1.0's detailed router needs about 45 GB in its first pass (route-8: 44.9 GB, route-9:
+  44.7 GB; the machine has 47), over the 40 GB aim. A heap profile (run [heap-1](runs/heap-1.rst))
+  shows each finished route box keeping its own DRC engine until its batch of about 900 boxes ends,
+  and the 4.0 million V1 cuts between the M1 and M2 rails are 91% of the V1 shapes the engines
+  hold. Release 1.0's grid stays as it is. Release 1.2's grid spaces those cuts 1.08 um apart
+  (134,120 cuts), which cut the router's growth per box from 38.0 to 22.5 MB over the first tenth
+  of its first pass and projects a peak of about 28 GB (34 GB on the worst reading), with the IR
+  drop at 2.24% (run grid-1). No whole route has run on that grid yet.
+- Release 1.2's layout: clock tree, routing and sign-off of `signoff/txs_1ghz.toml` are the next
+  work. Until then design review rows G2 (insertion delay within 15 ps of 1.0's at SS and FF),
+  G4 (IR drop at the grade's power) and G5 (outline goals) stay open. Its synthesis is flat like
+  1.0's for now. Keeping the builders and gearboxes as modules through mapping would leave them
+  byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
+  [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need. The choice is made
+  with placement results.
 - `flow/eco.tcl`'s second step (inserting cells and routing them) has never run to its end on this
   machine. It routes the whole die with the first route's memory, and it starts from the extracted
   session, whose untouched nets have lost their patches. Neither route-8 nor release 1.1 needed a
@@ -218,6 +242,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 |---|---|---|
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
+| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), in preparation | not laid out; lock, design and bench of `signoff/txs_1ghz.toml` pass (CI) |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
