@@ -16,7 +16,9 @@ What was run
   1.0's settings: 96,689 cells, 25,391 flops, 26,436.6 um2 (release 1.0: 96,624 cells,
   26,438.5 um2).
 - Release 1.0's floorplan, pins and macro placement, with release 1.0's core size given to the
-  floorplan (``TXS_CORE_SIZE``): core 293.76 x 183.60 um, 52.9% utilization. The grid is grid-1's,
+  floorplan (``TXS_CORE_SIZE``): core 293.76 x 183.60 um and die 298.08 x 187.92 um, as in
+  release 1.0, at 52.9% utilization. The 731 pin shapes, supply pins included, are those of
+  route-9's final database, layer and box alike. The grid is grid-1's,
   rail vias every 1.08 um: 67,002 VDD and 67,118 VSS V1 cuts, and every other supply shape equal to
   release 1.0's (the same 133,918 boxes and digest).
 - Scan flops swapped at the floorplan and stitched after global placement, clock gates from
