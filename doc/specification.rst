@@ -1676,5 +1676,6 @@ of 9.4 uA/um, the 99th percentile of release 1.0's rails, then loses 0.1 mV,
 and the worst point load, two abutting BUFx24 clock buffers drawing 100 uA,
 loses 1.9 mV. On release 1.0's layout with the grade's SRAM figures the worst
 drop went from 2.10% to 2.24% of the supply, and the router's growth per route
-box fell from 38.0 to 22.5 MB, which projects a first-pass peak of about
-28 GB on 14 threads (run grid-1). The M2 rails stay, so no M2 track is freed.
+box fell from 38.0 to 22.5 MB. On 14 threads its whole first pass peaked at
+31.0 GB, against 42.4 GB with release 1.0's grid, with as many violations left
+after the pass (run grid-1). The M2 rails stay, so no M2 track is freed.

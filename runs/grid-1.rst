@@ -181,6 +181,64 @@ the grade under 40 GB, but we have not measured past 10%. Pin access and the fir
 1.2 times as long on the new grid. The machine was shared and the old grid ran second, so we draw
 nothing from that.
 
+The whole first pass at 14 threads
+----------------------------------
+
+Once the machine was free, we ran the router on the same database with the 1.08 um rail vias at
+route-9's 14 threads, with nothing else beside it, through the whole first pass, and stopped it
+when the second pass began. Memory at each tenth of the first pass, from the router's own lines,
+against route-9's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pass
+     - route-9, release 1.0's grid (MB)
+     - 1.08 um (MB)
+   * - 10%
+     - 18,735
+     - 13,205
+   * - 20%
+     - 30,137
+     - 20,184
+   * - 30%
+     - 34,202
+     - 23,093
+   * - 50%
+     - 36,522
+     - 25,248
+   * - 70%
+     - 37,276
+     - 25,857
+   * - 80%
+     - 41,127
+     - 29,561
+   * - 100%
+     - 40,090
+     - 28,711
+   * - peak of the pass (``DRT-0267``)
+     - 42,421
+     - 31,003
+   * - violations after the pass
+     - 16,658
+     - 16,679
+   * - time of the pass
+     - 11 min 53 s
+     - 14 min 22 s
+
+::
+
+        Completing 100% with 16679 violations.
+    [INFO DRT-0199]   Number of violations = 30780.
+    [INFO DRT-0267] cpu time = 03:00:59, elapsed time = 00:14:22, memory = 28540.22 (MB), peak = 31003.34 (MB)
+
+The first pass peaked at 31.0 GB, 11.4 GB below route-9's, a little above the 28.2 GB that the
+first tenth projected and under the 34 GB of its worst reading. route-9's whole run peaked 2.3 GB
+above its first pass, so the grade's whole run should stay near 33 GB, under the 40 GB aim. The
+pass left as many violations as route-9's, so the sparse cuts do not make the routing harder for
+the router. It took 21% longer. The grade's trial step ran beside the router's pin access, and we
+did not look further into the time.
+
 Static IR drop
 ==============
 
@@ -269,8 +327,8 @@ grid with pdngen from ``flow/pdn.tcl``.
 Not run
 =======
 
-- No whole detailed route with the new grid, and no router past 10% of the first pass on either
-  grid. The projected peak rests on the first tenth.
+- No whole detailed route with the new grid. Its router ran through the first pass at 14 threads
+  and was stopped as the second began.
 - Both router runs went slightly past 18 GB before they ended. The stop acted on 3 s samples, and
   ``time`` reported peaks of 18.46 GB (old) and 18.54 GB (new). ``route_probe.sh`` now stops at
   17.5 GB.

@@ -34,8 +34,8 @@ constraints with `TXS_CORE_PERIOD=1000`, which change only the figures that foll
 period), its flow variant in `grade/` through placement, its sign-off configuration
 `signoff/txs_1ghz.toml`, whose lock, design and bench checks pass in CI at 1.0 ns, a testbench
 that holds at any core period (run [bench-1](runs/bench-1.rst)), a grid with 96.6% fewer M1-M2
-rail cuts that projects the detailed router's first pass at about 28 GB (run
-[grid-1](runs/grid-1.rst)), and a trial placement (run [trial-1](runs/trial-1.rst)): -216.5 ps of
+rail cuts, with which the detailed router's first pass peaked at 31.0 GB instead of 42.4 GB on
+release 1.0's placement (run [grid-1](runs/grid-1.rst)), and a trial placement (run [trial-1](runs/trial-1.rst)): -216.5 ps of
 setup at SS with ideal clocks on 103 endpoints before any timing repair, which a repair by
 threshold voltage and sizing closed on a copy. Release 1.0's routed layout timed at 1.0 ns misses
 by 77.2 ps on 520 endpoints, none of them SRAM reads or west and north ports.
@@ -95,9 +95,9 @@ levels, faults and record do not apply.
   shows each finished route box keeping its own DRC engine until its batch of about 900 boxes ends,
   and the 4.0 million V1 cuts between the M1 and M2 rails are 91% of the V1 shapes the engines
   hold. Release 1.0's grid stays as it is. Release 1.2's grid spaces those cuts 1.08 um apart
-  (134,120 cuts), which cut the router's growth per box from 38.0 to 22.5 MB over the first tenth
-  of its first pass and projects a peak of about 28 GB (34 GB on the worst reading), with the IR
-  drop at 2.24% (run grid-1). No whole route has run on that grid yet.
+  (134,120 cuts). On release 1.0's placement with that grid the router's whole first pass on 14
+  threads peaked at 31.0 GB instead of 42.4 GB, with as many violations after it, and the IR drop
+  read 2.24% (run grid-1). No whole route has run on that grid yet.
 - Release 1.2's layout: clock tree, routing and sign-off of `signoff/txs_1ghz.toml` are the next
   work. Until then design review rows G2 (insertion delay within 15 ps of 1.0's at SS and FF),
   G4 (IR drop at the grade's power) and G5 (outline goals) stay open. Its synthesis is flat like
