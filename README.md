@@ -139,8 +139,9 @@ and the 1 GHz grade's `signoff run signoff/txs_1ghz.toml --only lock,design,benc
 patched bench at 1.0 ns (`make grade-bench`), beside the flow through global placement (`make gp`), then the floorplan and scan check (`make
 check-floorplan`) and `signoff run --early` on the globally placed database (`make early`) side by
 side, both with `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply. From a clean clone of 99d61be with an empty
-home, `.ci/run` took 13.1 minutes on this machine, beside the first stages of route-9. Synthesis,
+nothing, an illegal macro or an unconnected supply. From a clean clone with an empty home,
+`.ci/run` took 14.7 minutes at 2078e03 and 20.4 minutes at 7d043f3 on this machine, which had
+little else to do in either run. Synthesis,
 floorplan and global placement take most of it, with the early sign-off after them, and the
 benches, coverage and mutants run beside the flow. Stages are redone when the content of their
 inputs changes.
