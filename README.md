@@ -140,8 +140,9 @@ patched bench at 1.0 ns (`make grade-bench`), beside the flow through global pla
 check-floorplan`) and `signoff run --early` on the globally placed database (`make early`) side by
 side, both with `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply. From a clean clone with an empty home,
-`.ci/run` took 14.7 minutes at 2078e03 and 20.4 minutes at 7d043f3 on this machine, which had
-little else to do in either run. Synthesis,
+`.ci/run` passed in 14.7 minutes at 2078e03, beside the grade's trial placement, and in 20.4
+minutes at 7d043f3 with nothing else running; in the second, synthesis took 4.2 minutes against
+2.2 in route-9 and global placement 7.5 against 5.4, beside the benches and mutants. Synthesis,
 floorplan and global placement take most of it, with the early sign-off after them, and the
 benches, coverage and mutants run beside the flow. Stages are redone when the content of their
 inputs changes.
