@@ -139,24 +139,29 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.hash $(FLOW_STAMPS)/grt.done
 	$(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed database (flow/eco.tcl), from 5_3_fillcell.odb to 5_4_eco.odb, which then
-# stands in for 5_route.odb. Its detailed routing, when there is a change, runs alone like the first.
-$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
-	rm -f $(FLOW_WORK)/logs/asap7/txs/base/5_4_eco.log $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco_swaps.odb
-	-$(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@# The flow's run target pipes the log through tee, which hides the tool's exit status. When the
-	@# ECO stops after writing the database with its threshold voltage swaps alone (its routing ran
-	@# out of memory in runs route-5 and eco-3), that database goes on and the log says so; when it
-	@# stops before, make stops.
-	@if grep -q '^ECO: done' $(FLOW_WORK)/logs/asap7/txs/base/5_4_eco.log; then \
-	  cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb; \
-	elif [ -f $(FLOW_RESULTS)/5_4_eco_swaps.odb ]; then \
+# The ECO stage's recipe: $(1) is the flow's make call, $(2) its log folder and $(3) its results folder.
+# The flow's run target pipes the log through tee, which hides the tool's exit status. When the ECO
+# stops after writing the database with its threshold voltage swaps alone (its routing ran out of
+# memory in runs route-5 and eco-3), that database goes on and the log says so; when it stops
+# before, make stops.
+define eco_stage
+	rm -f $(2)/5_4_eco.log $(3)/5_4_eco.odb $(3)/5_4_eco_swaps.odb
+	-$(1) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@if grep -q '^ECO: done' $(2)/5_4_eco.log; then \
+	  cp $(3)/5_4_eco.odb $(3)/5_route.odb; \
+	elif [ -f $(3)/5_4_eco_swaps.odb ]; then \
 	  echo "ECO: WARNING: the ECO's routing did not finish; 5_4_eco_swaps.odb goes on, with what it left unrepaired" \
-	    | tee -a $(FLOW_WORK)/logs/asap7/txs/base/5_4_eco.log; \
-	  cp $(FLOW_RESULTS)/5_4_eco_swaps.odb $(FLOW_RESULTS)/5_route.odb; \
+	    | tee -a $(2)/5_4_eco.log; \
+	  cp $(3)/5_4_eco_swaps.odb $(3)/5_route.odb; \
 	else \
 	  echo "ECO: failed before its routing"; exit 1; \
 	fi
+endef
+
+# ECO on the routed database (flow/eco.tcl), from 5_3_fillcell.odb to 5_4_eco.odb, which then
+# stands in for 5_route.odb. Its detailed routing, when there is a change, runs alone like the first.
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.hash $(FLOW_STAMPS)/route.done
+	$(call eco_stage,$(ORFS_BACKEND),$(FLOW_WORK)/logs/asap7/txs/base,$(FLOW_RESULTS))
 	touch $@
 
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.hash $(FLOW_STAMPS)/eco.done

@@ -9,6 +9,9 @@ GRADE_RESULTS := $(GRADE_WORK)/flow/results/asap7/txs/1ghz
 GRADE_REPORTS := $(GRADE_WORK)/flow/reports/asap7/txs/1ghz
 GRADE_LOGS    := $(GRADE_WORK)/flow/logs/asap7/txs/1ghz
 
+# The grade's core period (ps), as its flow settings give it
+GRADE_CORE_PERIOD := $(shell sed -n 's/^export TXS_CORE_PERIOD *= *//p' grade/variant.mk)
+
 ORFS_GRADE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/grade/config.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
   NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -29,7 +32,7 @@ $(GRADE_STAMPS)/sources.done: $(GRADE_STAMPS)/sources.hash
 
 # Stage hashes, as in release 1.0's flow. Synthesis follows the patched RTL alone, so that a change
 # of the testbench leaves the layout alone.
-GRADE_NETLIST_INPUTS = $(GRADE_SOURCES)/rtl/*.sv grade/design.json grade/config.mk flow/config.mk \
+GRADE_NETLIST_INPUTS = $(GRADE_SOURCES)/rtl/*.sv grade/design.json grade/config.mk grade/variant.mk flow/config.mk \
   flow/synth_arrays.tcl flow/synth_stat.tcl
 
 $(GRADE_STAMPS)/netlist.hash: $(GRADE_STAMPS)/sources.done FORCE
@@ -75,10 +78,56 @@ $(GRADE_STAMPS)/place.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/gp.done
 	  openroad -no_splash -exit flow/image.tcl
 	touch $@
 
+# From the clock tree on, as in release 1.0's flow, with the grade's settings over its own
+ORFS_GRADE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/grade/backend.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
+  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+GRADE_BACKEND_INPUTS = grade/backend.mk grade/variant.mk
+
+$(GRADE_STAMPS)/cts.hash: $(GRADE_STAMPS)/place.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash $(GRADE_BACKEND_INPUTS) $(CTS_INPUTS),)
+
+$(GRADE_STAMPS)/grt.hash: $(GRADE_STAMPS)/cts.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/cts.hash $(GRT_INPUTS),)
+
+$(GRADE_STAMPS)/route.hash: $(GRADE_STAMPS)/grt.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/grt.hash $(ROUTE_INPUTS),)
+
+$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/route.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash $(ECO_INPUTS),)
+
+$(GRADE_STAMPS)/final.hash: $(GRADE_STAMPS)/eco.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/eco.hash $(FINAL_INPUTS),)
+
+$(GRADE_STAMPS)/cts.done: $(GRADE_STAMPS)/cts.hash $(GRADE_STAMPS)/place.done
+	$(ORFS_GRADE_BACKEND) do-cts
+	touch $@
+
+$(GRADE_STAMPS)/grt.done: $(GRADE_STAMPS)/grt.hash $(GRADE_STAMPS)/cts.done
+	$(ORFS_GRADE_BACKEND) do-grt
+	touch $@
+
+# Detailed routing alone on the machine, on release 1.0's thread count
+$(GRADE_STAMPS)/route.done: $(GRADE_STAMPS)/route.hash $(GRADE_STAMPS)/grt.done
+	$(ORFS_GRADE_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS_GRADE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/route.done
+	$(call eco_stage,$(ORFS_GRADE_BACKEND),$(GRADE_LOGS),$(GRADE_RESULTS))
+	touch $@
+
+$(GRADE_STAMPS)/final.done: $(GRADE_STAMPS)/final.hash $(GRADE_STAMPS)/eco.done
+	$(ORFS_GRADE_BACKEND) do-finish do-gds
+	ODB=$(GRADE_RESULTS)/6_final.odb IMAGE=$(GRADE_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl
+	touch $@
+
 # The trial's setup paths at SS, sorted by class, with the placement's estimated parasitics; a
 # picture of their registers; and what a setup repair with ideal clocks makes of them, on a copy in
 # memory that is not written back
-GRADE_TRIAL_ENV = ODB=$(GRADE_RESULTS)/3_place.odb SDC=constraints/txs_func.sdc TXS_CORE_PERIOD=1000 \
+GRADE_TRIAL_ENV = ODB=$(GRADE_RESULTS)/3_place.odb SDC=constraints/txs_func.sdc TXS_CORE_PERIOD=$(GRADE_CORE_PERIOD) \
   LIBS="$$($(ORFS_GRADE) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 $(GRADE_STAMPS)/trial.done: $(GRADE_STAMPS)/trial.hash $(GRADE_STAMPS)/place.done
@@ -90,13 +139,49 @@ $(GRADE_STAMPS)/trial.done: $(GRADE_STAMPS)/trial.hash $(GRADE_STAMPS)/place.don
 	grep 'Trial repair:' $(GRADE_LOGS)/3_place_trial_repair.log
 	touch $@
 
-.PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-trial grade-bench
+# The project's own checks on the grade's final database at the grade's core period. Its clock trees
+# are also held to release 1.0's insertion delays (route-9: 303.4 and 250.2 ps at SS, 215.5 and
+# 158.8 ps at FF) within 15 ps, so that a chip's tree stays balanced.
+GRADE_FINAL_ODB = $(GRADE_RESULTS)/6_final.odb
+GRADE_CHECKS = $(MAKE) --no-print-directory -k TXS_CORE_PERIOD=$(GRADE_CORE_PERIOD) \
+  CHECKS_NETLIST_STAMP=$(GRADE_STAMPS)/netlist.done CHECKS_FLOORPLAN_STAMP=$(GRADE_STAMPS)/final.done \
+  CHECKS_PLACE_STAMP=$(GRADE_STAMPS)/final.done CLOCK_TREE_ODB=$(GRADE_FINAL_ODB) CLOCK_TREE_TOLERANCE=15
+
+grade-checks: $(GRADE_STAMPS)/final.done $(GRADE_STAMPS)/netlist.done
+	status=0; \
+	$(GRADE_CHECKS) checks CHECKS_WORK=$(GRADE_WORK)/checks XCHECK_DESIGN=grade/design.json \
+	  XCHECK_NETLIST=$(GRADE_RESULTS)/1_2_yosys.v UTILIZATION_ODB=$(GRADE_FINAL_ODB) SCAN_ODB=$(GRADE_FINAL_ODB) \
+	  SCAN_CHAINS=$(GRADE_REPORTS)/scan_chains.rpt VT_SHARE_ODB=$(GRADE_FINAL_ODB) \
+	  LANE_WINDOW_ODB=$(GRADE_FINAL_ODB) ELECTRICAL_ODB=$(GRADE_FINAL_ODB) \
+	  CLOCK_TREE_REFERENCE="core_clk 303.4 pipe_clk 250.2" || status=1; \
+	$(GRADE_CHECKS) clock-tree-report CHECKS_WORK=$(GRADE_WORK)/checks_fast CLOCK_TREE_CORNER=fast \
+	  CLOCK_TREE_REFERENCE="core_clk 215.5 pipe_clk 158.8" || status=1; \
+	exit $$status
+
+# The grade's whole sign-off and its own checks, side by side, on its final database. The frozen
+# comparison reads release 1.0's final database, which make final builds.
+grade-signoff: $(GRADE_STAMPS)/final.done
+	status=0; \
+	$(MAKE) --no-print-directory grade-checks > $(GRADE_WORK)/signoff-checks.log 2>&1 & checks=$$!; \
+	$(GRADE_SIGNOFF) $(RECORD) --out $(GRADE_WORK)/signoff-full || status=1; \
+	wait $$checks || status=1; \
+	cat $(GRADE_WORK)/signoff-checks.log; \
+	echo "grade-signoff: ended with status $$status"; \
+	exit $$status
+
+.PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-trial grade-bench \
+  grade-cts grade-grt grade-route grade-eco grade-final grade-checks grade-signoff
 grade-sources: $(GRADE_STAMPS)/sources.done
 grade-synth: $(GRADE_STAMPS)/synth.done
 grade-floorplan: $(GRADE_STAMPS)/floorplan.done
 grade-gp: $(GRADE_STAMPS)/gp.done
 grade-place: $(GRADE_STAMPS)/place.done
 grade-trial: $(GRADE_STAMPS)/trial.done
+grade-cts: $(GRADE_STAMPS)/cts.done
+grade-grt: $(GRADE_STAMPS)/grt.done
+grade-route: $(GRADE_STAMPS)/route.done
+grade-eco: $(GRADE_STAMPS)/eco.done
+grade-final: $(GRADE_STAMPS)/final.done
 
 GRADE_SIGNOFF = signoff run signoff/txs_1ghz.toml
 

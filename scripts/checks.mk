@@ -11,25 +11,31 @@ SCAN_ODB        ?= $(FLOW_RESULTS)/3_place.odb
 CLOCK_TREE_ODB  ?= $(FLOW_RESULTS)/4_cts.odb
 LANE_WINDOW_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ELECTRICAL_ODB  ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_CHAINS     ?= $(FLOW_REPORTS)/scan_chains.rpt
+
+# The stages that they wait for, which another flow variant names from the command line
+CHECKS_NETLIST_STAMP   ?= $(FLOW_STAMPS)/netlist.done
+CHECKS_FLOORPLAN_STAMP ?= $(FLOW_STAMPS)/floorplan.done
+CHECKS_PLACE_STAMP     ?= $(FLOW_STAMPS)/place.done
 
 .PHONY: checks scan-shift-sim xcheck clock-tree-report vt-share utilization lane-window electrical-report
 
 checks: scan-shift-sim xcheck utilization vt-share clock-tree-report lane-window electrical-report
 
-scan-shift-sim: $(FLOW_STAMPS)/place.done
-	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(FLOW_REPORTS)/scan_chains.rpt \
+scan-shift-sim: $(CHECKS_PLACE_STAMP)
+	scripts/scan_shift_sim --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) \
 	  --work $(CHECKS_WORK)/scan --threads $(CHECKS_THREADS)
 
 XCHECK_DESIGN  ?= design.json
 XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 
-xcheck: $(FLOW_STAMPS)/netlist.done
+xcheck: $(CHECKS_NETLIST_STAMP)
 	scripts/xcheck --design $(XCHECK_DESIGN) --netlist $(XCHECK_NETLIST) --work $(CHECKS_WORK)/xcheck
 
-utilization: $(FLOW_STAMPS)/floorplan.done
+utilization: $(CHECKS_FLOORPLAN_STAMP)
 	ODB=$(UTILIZATION_ODB) $(CHECKS_OPENROAD) scripts/utilization.tcl
 
-vt-share: $(FLOW_STAMPS)/place.done
+vt-share: $(CHECKS_PLACE_STAMP)
 	ODB=$(VT_SHARE_ODB) $(CHECKS_OPENROAD) scripts/vt_share.tcl
 
 # The later databases have no stamps here. A missing one fails the check.

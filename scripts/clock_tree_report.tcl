@@ -102,6 +102,23 @@ foreach clock {core_clk pipe_clk} {
     puts [format "FAIL  %s skew %.1f ps is over 80 ps" $clock $skew]
     incr failures
   }
+
+  # A layout that takes another's place in a chip keeps that one's insertion delay, within a
+  # tolerance, so that the chip's tree stays balanced. CLOCK_TREE_REFERENCE gives it in ps by clock.
+  if {[info exists ::env(CLOCK_TREE_REFERENCE)] && $::env(CLOCK_TREE_REFERENCE) ne ""} {
+    if {![dict exists $::env(CLOCK_TREE_REFERENCE) $clock] || ![info exists ::env(CLOCK_TREE_TOLERANCE)]} {
+      fail "CLOCK_TREE_REFERENCE names no insertion delay for $clock, or CLOCK_TREE_TOLERANCE is unset"
+    }
+    set reference [dict get $::env(CLOCK_TREE_REFERENCE) $clock]
+    set difference [expr {$insertion - $reference}]
+    puts [format "         against reference %6.1f ps: %+.1f ps (tolerance %s ps)" $reference $difference \
+      $::env(CLOCK_TREE_TOLERANCE)]
+    if {abs($difference) > $::env(CLOCK_TREE_TOLERANCE)} {
+      puts [format "FAIL  %s insertion delay %.1f ps is %+.1f ps from the reference %.1f ps" $clock $insertion \
+        $difference $reference]
+      incr failures
+    }
+  }
 }
 
 # Every macro clock pin hangs on one of the two trees
