@@ -159,8 +159,8 @@ grade-checks: $(GRADE_STAMPS)/final.done $(GRADE_STAMPS)/netlist.done
 	exit $$status
 
 # The grade's whole sign-off and its own checks, side by side, on its final database. The frozen
-# comparison reads release 1.0's final database, which make final builds.
-grade-signoff: $(GRADE_STAMPS)/final.done
+# comparison reads release 1.0's final database, so release 1.0 is built to the end first.
+grade-signoff: $(GRADE_STAMPS)/final.done $(FLOW_STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory grade-checks > $(GRADE_WORK)/signoff-checks.log 2>&1 & checks=$$!; \
 	$(GRADE_SIGNOFF) $(RECORD) --out $(GRADE_WORK)/signoff-full || status=1; \

@@ -142,7 +142,9 @@ side, both with `PLACED=gp`. The flow stops on an unconstrained endpoint, a cons
 nothing, an illegal macro or an unconnected supply. From a clean clone with an empty home,
 `.ci/run` passed in 14.7 minutes at 2078e03, beside the grade's trial placement, and in 20.4
 minutes at 7d043f3 with nothing else running; in the second, synthesis took 4.2 minutes against
-2.2 in route-9 and global placement 7.5 against 5.4, beside the benches and mutants. Synthesis,
+2.2 in route-9 and global placement 7.5 against 5.4, beside the benches and mutants. At 17522a0 it
+passed in 14.6 minutes beside release 1.0's and the grade's flows, both then in synthesis and
+placement on 8 threads each. Synthesis,
 floorplan and global placement take most of it, with the early sign-off after them, and the
 benches, coverage and mutants run beside the flow. Stages are redone when the content of their
 inputs changes.
