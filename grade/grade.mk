@@ -97,8 +97,11 @@ $(GRADE_STAMPS)/route.hash: $(GRADE_STAMPS)/grt.hash FORCE
 $(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/route.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash $(ECO_INPUTS),)
 
-$(GRADE_STAMPS)/final.hash: $(GRADE_STAMPS)/eco.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/eco.hash $(FINAL_INPUTS),)
+$(GRADE_STAMPS)/split.hash: $(GRADE_STAMPS)/eco.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/eco.hash grade/eco_split.tcl flow/eco_route.tcl flow/eco_route_check.tcl,ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
+
+$(GRADE_STAMPS)/final.hash: $(GRADE_STAMPS)/split.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/split.hash $(FINAL_INPUTS),)
 
 $(GRADE_STAMPS)/cts.done: $(GRADE_STAMPS)/cts.hash $(GRADE_STAMPS)/place.done
 	$(ORFS_GRADE_BACKEND) do-cts
@@ -118,7 +121,49 @@ $(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/route.done
 	$(call eco_stage,$(ORFS_GRADE_BACKEND),$(GRADE_LOGS),$(GRADE_RESULTS))
 	touch $@
 
-$(GRADE_STAMPS)/final.done: $(GRADE_STAMPS)/final.hash $(GRADE_STAMPS)/eco.done
+# Loads that the ECO's swaps leave over their slew limit get a buffer of their own, routed in
+# windows of the database as in release 1.1's ECO (flow/eco.tcl's own second step routes the whole
+# die from its extracted session, and crashed on the grade). The ECO then runs again on the result,
+# in a variant folder of its own, and its database stands in for the routed one.
+GRADE_SPLIT_RESULTS := $(GRADE_WORK)/flow/results/asap7/txs/1ghz_split
+GRADE_SPLIT_LOGS    := $(GRADE_WORK)/flow/logs/asap7/txs/1ghz_split
+GRADE_SPLIT_REPORTS := $(GRADE_WORK)/flow/reports/asap7/txs/1ghz_split
+ORFS_GRADE_SPLIT = $(subst FLOW_VARIANT=1ghz,FLOW_VARIANT=1ghz_split,$(ORFS_GRADE_BACKEND))
+GRADE_SPLIT_ROUTE_ENV = ECO_ROUTE_INPUT=$(CURDIR)/$(GRADE_SPLIT_RESULTS)/5_4_split_change.odb \
+  ECO_ROUTE_NETS=$(CURDIR)/$(GRADE_SPLIT_RESULTS)/5_4_split_nets.txt \
+  ECO_ROUTE_OUTPUT=$(CURDIR)/$(GRADE_SPLIT_RESULTS)/5_3_fillcell.odb \
+  ECO_ROUTE_BLOCKAGES=$(CURDIR)/$(GRADE_SPLIT_RESULTS)/5_4_split_blockages.txt
+
+$(GRADE_STAMPS)/split.done: $(GRADE_STAMPS)/split.hash $(GRADE_STAMPS)/eco.done
+	rm -rf $(GRADE_SPLIT_RESULTS) $(GRADE_SPLIT_LOGS) $(GRADE_SPLIT_REPORTS)
+	mkdir -p $(GRADE_SPLIT_RESULTS) $(GRADE_SPLIT_LOGS) $(GRADE_SPLIT_REPORTS)
+	if grep -q '^ECO: done' $(GRADE_LOGS)/5_4_eco.log; then \
+	  echo "ECO split: the ECO left nothing over a limit"; \
+	else \
+	  report=$$(ls -v $(GRADE_REPORTS)/5_4_eco_swap_*_electrical.rpt | tail -n 1); \
+	  ECO_INPUT=$(CURDIR)/$(GRADE_RESULTS)/5_4_eco_swaps.odb ECO_REPORT=$(CURDIR)/$$report \
+	    ECO_OUTPUT=$(CURDIR)/$(GRADE_SPLIT_RESULTS)/5_4_split_change.odb \
+	    ECO_NETS=$(CURDIR)/$(GRADE_SPLIT_RESULTS)/5_4_split_nets.txt \
+	    $(ORFS_GRADE_SPLIT) run RUN_SCRIPT=$(CURDIR)/grade/eco_split.tcl RUN_LOG_NAME_STEM=5_4_split_change; \
+	  grep -q '^ECO split: done' $(GRADE_SPLIT_LOGS)/5_4_split_change.log || exit 1; \
+	  for round in 1 2 3; do \
+	    echo "ECO route: round $$round"; \
+	    $(GRADE_SPLIT_ROUTE_ENV) $(ORFS_GRADE_SPLIT) NUM_CORES=$(ECO_ROUTE_THREADS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_split_route_$$round; \
+	    grep -q '^ECO route: done' $(GRADE_SPLIT_LOGS)/5_4_split_route_$$round.log || exit 1; \
+	    $(GRADE_SPLIT_ROUTE_ENV) $(ORFS_GRADE_SPLIT) NUM_CORES=$(ECO_ROUTE_THREADS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_4_split_route_check_$$round; \
+	    if grep -q '^ECO route check: clean' $(GRADE_SPLIT_LOGS)/5_4_split_route_check_$$round.log; then break; fi; \
+	    grep -q '^ECO route check: .* markers on routed nets' $(GRADE_SPLIT_LOGS)/5_4_split_route_check_$$round.log || exit 1; \
+	    if [ $$round -eq 3 ]; then echo "ECO route: markers left after three rounds"; exit 1; fi; \
+	  done; \
+	  $(ORFS_GRADE_SPLIT) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	  grep -q '^ECO: done' $(GRADE_SPLIT_LOGS)/5_4_eco.log || exit 1; \
+	  cp $(GRADE_SPLIT_RESULTS)/5_4_eco.odb $(GRADE_RESULTS)/5_route.odb; \
+	fi
+	touch $@
+
+$(GRADE_STAMPS)/final.done: $(GRADE_STAMPS)/final.hash $(GRADE_STAMPS)/split.done
 	$(ORFS_GRADE_BACKEND) do-finish do-gds
 	ODB=$(GRADE_RESULTS)/6_final.odb IMAGE=$(GRADE_REPORTS)/6_final.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl
@@ -170,7 +215,7 @@ grade-signoff: $(GRADE_STAMPS)/final.done $(FLOW_STAMPS)/final.done
 	exit $$status
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-trial grade-bench \
-  grade-cts grade-grt grade-route grade-eco grade-final grade-checks grade-signoff
+  grade-cts grade-grt grade-route grade-eco grade-split grade-final grade-checks grade-signoff
 grade-sources: $(GRADE_STAMPS)/sources.done
 grade-synth: $(GRADE_STAMPS)/synth.done
 grade-floorplan: $(GRADE_STAMPS)/floorplan.done
@@ -181,6 +226,7 @@ grade-cts: $(GRADE_STAMPS)/cts.done
 grade-grt: $(GRADE_STAMPS)/grt.done
 grade-route: $(GRADE_STAMPS)/route.done
 grade-eco: $(GRADE_STAMPS)/eco.done
+grade-split: $(GRADE_STAMPS)/split.done
 grade-final: $(GRADE_STAMPS)/final.done
 
 GRADE_SIGNOFF = signoff run signoff/txs_1ghz.toml
