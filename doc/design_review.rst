@@ -295,8 +295,12 @@ covers it passes, and open otherwise, with the reason given.
        FF). Specification, section 1 GHz speed grade, Clock trees.
      - ``scripts/clock_tree_report.tcl`` at SS and at FF
        (``CLOCK_TREE_CORNER=fast``) on the grade's final database
-     - open: the grade is not laid out yet. Release 1.0's FF figures were
-       measured on route-9's database
+     - open: on the grade's final database (run grade-1) core_clk is within
+       it (313.1 ps at SS, +9.7; 213.1 ps at FF, -2.4), but pipe_clk is
+       not (271.4 ps at SS, +21.2; 178.2 ps at FF, +19.4), because the tree
+       put 22 of lane 1's flops on one leaf fed by a long wire. Listed in
+       ``signoff/pending``. Release 1.0's FF figures were measured on
+       route-9's database
    * - G3
      - ACK_TIMEOUT resets to 3000 core cycles (3.3 us at 900 MHz, 3.0 us at
        1 GHz) and SCHEDULE_TIME ticks every 64 core cycles (71.1 ns, then
@@ -319,7 +323,8 @@ covers it passes, and open otherwise, with the reason given.
      - 2.3 mW in the grade's limits.
      - sign-off's IR check of ``txs_1ghz``; run grid-1 estimates the drop
        with the grade's grid and figures on release 1.0's layout
-     - open: the grade is not laid out yet
+     - closed: 2.47% on VDD and 2.24% on VSS on the grade's layout (run
+       grade-1)
    * - G5
      - ``die_area_um2`` at most 56,100 also passes a 250 by 224 um die.
      - low
@@ -328,7 +333,9 @@ covers it passes, and open otherwise, with the reason given.
        flow gives the floorplan release 1.0's core size.
      - sign-off's goals and frozen checks of ``txs_1ghz``; the trial
        placement's floorplan (run trial-1)
-     - open: the grade is not laid out yet
+     - closed: the ten goals pass on the grade's layout, and the frozen
+       check finds no change to ports, pins, pin order, outline, M8 or M9
+       (run grade-1)
 
 
 Release 1.1 register port

@@ -460,9 +460,12 @@ registers that count core cycles (ACK_TIMEOUT, SCHEDULE_TIME and the service
 intervals and deadlines in schedule ticks) with it. The interface document,
 section Core clock and times, lists them at both periods.
 
-Release 1.2 is not laid out yet. Its constraints and flow variant exist, and
-its testbench passes at 1.0 ns, but none of the figures in these notes apply to
-it until its own sign-off.
+Release 1.2 is laid out (run grade-1) and its sign-off configuration passes,
+but it is not signed off. Its ``pipe_clk`` tree is 21.2 ps later than release
+1.0's at SS and 19.4 ps at FF, over the 15 ps that these notes promise, so a
+chip that balanced its tree to release 1.0 would see the lane and gearbox
+registers that much later. Its ``core_clk`` tree is within 15 ps. The figures
+in these notes are release 1.0's and do not apply to release 1.2.
 
 
 What the figures rest on

@@ -1658,6 +1658,10 @@ clock_tree_report.tcl`` on route-9's final database:
      - 250.2 ps
      - 158.8 ps
 
+The grade's first layout meets this for ``core_clk`` (313.1 and 213.1 ps) but
+not for ``pipe_clk`` (271.4 and 178.2 ps), whose latest sinks are lane 1's
+launch flops on a leaf with a long input wire (run grade-1).
+
 Power
 -----
 
@@ -1678,4 +1682,6 @@ loses 1.9 mV. On release 1.0's layout with the grade's SRAM figures the worst
 drop went from 2.10% to 2.24% of the supply, and the router's growth per route
 box fell from 38.0 to 22.5 MB. On 14 threads its whole first pass peaked at
 31.0 GB, against 42.4 GB with release 1.0's grid, with as many violations left
-after the pass (run grid-1). The M2 rails stay, so no M2 track is freed.
+after the pass (run grid-1). The M2 rails stay, so no M2 track is freed. On
+the grade's own layout the router peaked at 33.2 GB over its whole run, and
+sign-off read 2.47% on VDD and 2.24% on VSS (run grade-1).

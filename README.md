@@ -28,17 +28,16 @@ view check passed on the ECO's database. What else is open is listed under Open 
 
 Release 1.2 is the 1 GHz speed grade: release 1.1's function, laid out again from its patched RTL
 with `core_clk` at 1.0 ns, in release 1.0's outline, pins, pin order and M8/M9 supply straps, so
-that it takes 1.0's place in a chip (specification, section 1 GHz speed grade). **Its layout is
-not done yet, and nothing of it is signed off.** What is in: its constraints (the functional
-constraints with `TXS_CORE_PERIOD=1000`, which change only the figures that follow from the core
-period), its flow variant in `grade/` through placement, its sign-off configuration
-`signoff/txs_1ghz.toml`, whose lock, design and bench checks pass in CI at 1.0 ns, a testbench
-that holds at any core period (run [bench-1](runs/bench-1.rst)), a grid with 96.6% fewer M1-M2
-rail cuts, with which the detailed router's first pass peaked at 31.0 GB instead of 42.4 GB on
-release 1.0's placement (run [grid-1](runs/grid-1.rst)), and a trial placement (run [trial-1](runs/trial-1.rst)): -216.5 ps of
-setup at SS with ideal clocks on 103 endpoints before any timing repair, which a repair by
-threshold voltage and sizing closed on a copy. Release 1.0's routed layout timed at 1.0 ns misses
-by 77.2 ps on 520 endpoints, none of them SRAM reads or west and north ports.
+that it takes 1.0's place in a chip (specification, section 1 GHz speed grade). Its flow variant
+(`grade/`, `make grade-final`) takes it from synthesis to GDS on a grid with 96.6% fewer M1-M2
+rail cuts (run [grid-1](runs/grid-1.rst)). In run [grade-1](runs/grade-1.rst)
+`make grade-signoff` gave **SIGNOFF PASS** for `signoff/txs_1ghz.toml`: setup +30.5 ps at SS at
+1.0 ns, hold +10.1 ps at FF, IR drop 2.47% with the grade's SRAM power, 0 DRC, and no change to
+release 1.0's ports, pins, pin order, outline or M8/M9 straps. The detailed router peaked at
+33.2 GB. **Release 1.2 is not signed off**, because one own check fails: `pipe_clk`'s insertion
+delay is 271.4 ps at SS and 178.2 ps at FF, 21.2 and 19.4 ps over release 1.0's, where the
+specification allows 15 ps so that a chip's tree stays balanced (`core_clk` is within it). The
+cause is one lane leaf of the grade's tree (see Open items).
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -97,18 +96,25 @@ levels, faults and record do not apply.
   hold. Release 1.0's grid stays as it is. Release 1.2's grid spaces those cuts 1.08 um apart
   (134,120 cuts). On release 1.0's placement with that grid the router's whole first pass on 14
   threads peaked at 31.0 GB instead of 42.4 GB, with as many violations after it, and the IR drop
-  read 2.24% (run grid-1). No whole route has run on that grid yet.
-- Release 1.2's layout: clock tree, routing and sign-off of `signoff/txs_1ghz.toml` are the next
-  work. Until then design review rows G2 (insertion delay within 15 ps of 1.0's at SS and FF),
-  G4 (IR drop at the grade's power) and G5 (outline goals) stay open. Its synthesis is flat like
-  1.0's for now. Keeping the builders and gearboxes as modules through mapping would leave them
-  byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
-  [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need. The choice is made
-  with placement results.
+  read 2.24% (run grid-1). The grade's whole route on that grid peaked at 33.2 GB, with 0
+  violations at its end (run grade-1).
+- Release 1.2's `pipe_clk` insertion delay (`txs_1ghz_clock_tree_report` in `signoff/pending`):
+  271.4 ps at SS and 178.2 ps at FF against release 1.0's 250.2 and 158.8 ps, over the 15 ps
+  that design review row G2 allows. The latest sinks are lane 1's launch flops. The grade's tree
+  put 22 of them on one leaf whose driver sits 15.6 um further from the south edge than in
+  release 1.0, and that stage takes 78.6 ps against 50.5 ps (run grade-1). The fix belongs in the
+  grade's clock tree stage and needs the stages after it to run again. The grade's hand-off
+  views have no make target yet, and no whole run of the grade from a clean clone has been made.
+  Its synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through mapping
+  would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
+  [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need.
 - `flow/eco.tcl`'s second step (inserting cells and routing them) has never run to its end on this
   machine. It routes the whole die with the first route's memory, and it starts from the extracted
   session, whose untouched nets have lost their patches. Neither route-8 nor release 1.1 needed a
-  repair. Release 1.1's own change is routed by `flow/eco_route.tcl`, which routes only the touched
+  repair. On the grade it was needed for one net over its slew limit at FF, and it stopped with a
+  connectivity error and a segmentation fault (run grade-1). The grade therefore repairs such
+  loads in a stage of its own (`make grade-split`, `grade/eco_split.tcl`), which buffers them on
+  the database read fresh and routes them in windows. Release 1.0's ECO stage is unchanged. Release 1.1's own change is routed by `flow/eco_route.tcl`, which routes only the touched
   nets in windows of the routed database (runs [eco-5](runs/eco-5.rst), [eco-6](runs/eco-6.rst)),
   with `flow/eco_route_check.tcl` checking their spacing in the whole database afterwards, since
   the router does not see corner spacing against the nets it holds fixed (run eco-7). The windowed
@@ -246,7 +252,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 |---|---|---|
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
-| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), in preparation | not laid out; lock, design and bench of `signoff/txs_1ghz.toml` pass (CI) |
+| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`) | grade-1: `make grade-signoff` SIGNOFF PASS of `txs_1ghz` (29 checks); own clock tree check failed on `pipe_clk` (+21.2 ps from 1.0 at SS); not signed off |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
