@@ -193,9 +193,46 @@ level-1 buffer match within 2 ps. The last two do not:
 The clock tree builder placed the level-2 buffer 15.6 um further from the south edge and grouped
 more of lane 1's flops on one leaf, so the long wire into that leaf costs about 28 ps. The tree is
 built by release 1.0's scripts on the grade's own placement, and nothing in them holds a lane
-leaf's depth. Neither this nor a fix was tried in this run. A fix belongs to the grade's clock tree
+leaf's depth. A fix belongs to the grade's clock tree
 stage (a lane leaf's driver placed near the south edge, or the lane clusters given a latency
 target), and it needs the stages from the clock tree on to run again.
+
+After the run we tried the grade's clock tree stage again on its placed database, in a scratch
+copy, with the tree builder's arguments for ``pipe_clk`` and ``hclk`` changed, and read the
+insertion delay with placement estimates (``scripts/clock_tree_report.tcl`` on ``4_cts.odb`` at
+SS). These estimates run well above the routed figures, so only the differences count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage, SS, estimated wires
+     - pipe_clk insertion
+     - pipe_clk skew
+     - latest sink
+   * - release 1.0 (route-9's flow)
+     - 305.9 ps
+     - 87.0 ps
+     - ``port0_gearbox.rest[74]``
+   * - grade-1
+     - 353.4 ps
+     - 125.7 ps
+     - ``port1_gearbox.tx_data[0]``
+   * - grade, ``-sink_clustering_size 12``
+     - 331.0 ps
+     - 76.2 ps
+     - ``port0_gearbox.tx_data[0]``
+   * - grade, ``-balance_levels``
+     - 353.4 ps
+     - 125.7 ps
+     - ``port1_gearbox.tx_data[0]``
+   * - grade, both
+     - 331.0 ps
+     - 76.2 ps
+     - ``port0_gearbox.tx_data[0]``
+
+Smaller clusters take 22.4 ps off the grade's latest sink at this stage, which still leaves it
+25.1 ps above release 1.0's at the same stage, and ``core_clk`` is not changed by them. No variant
+was routed, so none of this says what the routed tree would give.
 
 Release 1.0 unchanged
 =====================

@@ -103,7 +103,9 @@ levels, faults and record do not apply.
   that design review row G2 allows. The latest sinks are lane 1's launch flops. The grade's tree
   put 22 of them on one leaf whose driver sits 15.6 um further from the south edge than in
   release 1.0, and that stage takes 78.6 ps against 50.5 ps (run grade-1). The fix belongs in the
-  grade's clock tree stage and needs the stages after it to run again. The grade's hand-off
+  grade's clock tree stage and needs the stages after it to run again. A trial of that stage
+  with clusters of at most 12 sinks took 22.4 ps off the latest sink with estimated wires, still
+  25.1 ps above release 1.0 at the same stage, and was not routed. The grade's hand-off
   views have no make target yet, and no whole run of the grade from a clean clone has been made.
   Its synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through mapping
   would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
@@ -150,7 +152,8 @@ nothing, an illegal macro or an unconnected supply. From a clean clone with an e
 minutes at 7d043f3 with nothing else running; in the second, synthesis took 4.2 minutes against
 2.2 in route-9 and global placement 7.5 against 5.4, beside the benches and mutants. At 17522a0 it
 passed in 14.6 minutes beside release 1.0's and the grade's flows, both then in synthesis and
-placement on 8 threads each. Synthesis,
+placement on 8 threads each, and at e1735d1 in 15.3 minutes (918 s) beside three clock tree
+trials. Synthesis,
 floorplan and global placement take most of it, with the early sign-off after them, and the
 benches, coverage and mutants run beside the flow. Stages are redone when the content of their
 inputs changes.
