@@ -105,7 +105,8 @@ levels, faults and record do not apply.
   release 1.0, and that stage takes 78.6 ps against 50.5 ps (run grade-1). The fix belongs in the
   grade's clock tree stage and needs the stages after it to run again. A trial of that stage
   with clusters of at most 12 sinks took 22.4 ps off the latest sink with estimated wires, still
-  25.1 ps above release 1.0 at the same stage, and was not routed. The grade's hand-off
+  25.1 ps above release 1.0 at the same stage. Routed (run [grade-2](runs/grade-2.rst)), it gave
+  274.6 ps at SS and 168.2 ps at FF, so it was not kept. The grade's hand-off
   views have no make target yet, and no whole run of the grade from a clean clone has been made.
   Its synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through mapping
   would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
