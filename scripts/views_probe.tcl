@@ -9,14 +9,24 @@
 # clock tree path.
 proc probe_constraints {sdc} {
   set file [open $sdc]
+  set text [read $file]
+  close $file
+
+  # The constraints derive their figures from variables set ahead of the first clock (the core
+  # period), so that part runs whole.
+  set first_clock [string first "\ncreate_clock" $text]
+  if {$first_clock < 0} {
+    fail "no create_clock in $sdc"
+  }
+  uplevel #0 [string range $text 0 $first_clock]
+
   set taken 0
-  foreach line [split [read $file] \n] {
+  foreach line [split $text \n] {
     if {[regexp {^\s*(create_clock|set_case_analysis|set_load|set_false_path)\s} $line]} {
       uplevel #0 $line
       incr taken
     }
   }
-  close $file
   if {[llength [all_clocks]] == 0} {
     fail "no clock in $sdc"
   }
