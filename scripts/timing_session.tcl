@@ -58,7 +58,8 @@ if {![file exists constraints/txs_$mode.sdc]} {
 set ::clock_tree_built 1
 read_sdc constraints/txs_$mode.sdc
 
-# Extracted parasitics once the design is routed, placement estimates before
+# Extracted parasitics once the design is routed, global-route estimates after global routing, and
+# placement estimates before
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -76,8 +77,14 @@ if {$routed} {
     write_spef $spef
   }
   read_spef $spef
+  set parasitics extracted
+} elseif {[grt::have_routes]} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global-route"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
+  set parasitics placement
 }
-puts "Mode $mode, corner $corner, [expr {$routed ? {extracted} : {estimated}}] parasitics, $::env(ODB)"
+puts "Mode $mode, corner $corner, $parasitics parasitics, $::env(ODB)"
