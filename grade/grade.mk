@@ -78,12 +78,25 @@ $(GRADE_STAMPS)/place.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/gp.done
 	  openroad -no_splash -exit flow/image.tcl
 	touch $@
 
+# The floorplan and scan targets and the early sign-off on the grade's placed database, as for
+# release 1.0 (PLACED=gp in CI)
+GRADE_PLACED_ODB_gp    = $(GRADE_RESULTS)/3_3_place_gp.odb
+GRADE_PLACED_ODB_place = $(GRADE_RESULTS)/3_place.odb
+
+grade-check-floorplan: $(GRADE_STAMPS)/$(PLACED).done
+	env FLOORPLAN_ODB=$(GRADE_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(GRADE_PLACED_ODB_$(PLACED)) \
+	  $$($(ORFS_GRADE) print-TARGET_UTILIZATION print-MAX_ROUTING_LAYER | sed 's/: /=/') \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+
+grade-early: $(GRADE_STAMPS)/$(PLACED).done
+	$(GRADE_SIGNOFF) --early $(GRADE_PLACED_ODB_$(PLACED)) --out $(GRADE_WORK)/signoff-early
+
 # From the clock tree on, as in release 1.0's flow, with the grade's settings over its own
 ORFS_GRADE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/grade/backend.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
   NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-GRADE_BACKEND_INPUTS = grade/backend.mk grade/variant.mk
+GRADE_BACKEND_INPUTS = grade/backend.mk grade/variant.mk grade/cts_finish.tcl grade/lane_tree.tcl
 
 $(GRADE_STAMPS)/cts.hash: $(GRADE_STAMPS)/place.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash $(GRADE_BACKEND_INPUTS) $(CTS_INPUTS),)
@@ -94,8 +107,11 @@ $(GRADE_STAMPS)/grt.hash: $(GRADE_STAMPS)/cts.hash FORCE
 $(GRADE_STAMPS)/route.hash: $(GRADE_STAMPS)/grt.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/grt.hash $(ROUTE_INPUTS),)
 
-$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/route.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash $(ECO_INPUTS),)
+$(GRADE_STAMPS)/check.hash: $(GRADE_STAMPS)/route.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash grade/route_check.tcl flow/eco_route.tcl flow/eco_route_check.tcl,ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
+
+$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/check.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/check.hash $(ECO_INPUTS),)
 
 $(GRADE_STAMPS)/split.hash: $(GRADE_STAMPS)/eco.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/eco.hash grade/eco_split.tcl flow/eco_route.tcl flow/eco_route_check.tcl,ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
@@ -117,7 +133,52 @@ $(GRADE_STAMPS)/route.done: $(GRADE_STAMPS)/route.hash $(GRADE_STAMPS)/grt.done
 	$(ORFS_GRADE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/route.done
+# Spacing markers that the router's last pass left unreported (run grade-3) are found by its own
+# check over the whole die, and their nets are routed again in windows, as in the split stage below.
+# Where a round leaves markers against other nets, those nets are routed in the next round too.
+# The repaired database stands in for the router's 5_3_fillcell.odb, which is kept in the stage's
+# folder.
+GRADE_CHECK_RESULTS := $(GRADE_WORK)/flow/results/asap7/txs/1ghz_check
+GRADE_CHECK_LOGS    := $(GRADE_WORK)/flow/logs/asap7/txs/1ghz_check
+GRADE_CHECK_REPORTS := $(GRADE_WORK)/flow/reports/asap7/txs/1ghz_check
+ORFS_GRADE_CHECK = $(subst FLOW_VARIANT=1ghz,FLOW_VARIANT=1ghz_check,$(ORFS_GRADE_BACKEND))
+GRADE_CHECK_ROUTE_ENV = ECO_ROUTE_INPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_routed.odb \
+  ECO_ROUTE_NETS=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_nets.txt \
+  ECO_ROUTE_OUTPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_fillcell.odb \
+  ECO_ROUTE_BLOCKAGES=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_blockages.txt
+
+$(GRADE_STAMPS)/check.done: $(GRADE_STAMPS)/check.hash $(GRADE_STAMPS)/route.done
+	rm -rf $(GRADE_CHECK_RESULTS) $(GRADE_CHECK_LOGS) $(GRADE_CHECK_REPORTS)
+	mkdir -p $(GRADE_CHECK_RESULTS) $(GRADE_CHECK_LOGS) $(GRADE_CHECK_REPORTS)
+	cp $(GRADE_RESULTS)/5_3_fillcell.odb $(GRADE_CHECK_RESULTS)/5_3_routed.odb
+	ROUTE_CHECK_INPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_routed.odb \
+	  ROUTE_CHECK_NETS=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_nets.txt \
+	  $(ORFS_GRADE_CHECK) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/grade/route_check.tcl RUN_LOG_NAME_STEM=5_3_route_check
+	grep -q '^Route check: done' $(GRADE_CHECK_LOGS)/5_3_route_check.log
+	if [ ! -s $(GRADE_CHECK_RESULTS)/5_3_check_nets.txt ]; then \
+	  echo "Route check: the router left nothing to repair"; \
+	else \
+	  for round in 1 2 3; do \
+	    echo "ECO route: round $$round"; \
+	    $(GRADE_CHECK_ROUTE_ENV) $(ORFS_GRADE_CHECK) NUM_CORES=$(ECO_ROUTE_THREADS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_check_route_$$round; \
+	    grep -q '^ECO route: done' $(GRADE_CHECK_LOGS)/5_3_check_route_$$round.log || exit 1; \
+	    $(GRADE_CHECK_ROUTE_ENV) $(ORFS_GRADE_CHECK) NUM_CORES=$(ECO_ROUTE_THREADS) run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_3_check_route_check_$$round; \
+	    if grep -q '^ECO route check: clean' $(GRADE_CHECK_LOGS)/5_3_check_route_check_$$round.log; then break; fi; \
+	    grep -q '^ECO route check: .* markers on routed nets' $(GRADE_CHECK_LOGS)/5_3_check_route_check_$$round.log || exit 1; \
+	    if [ $$round -eq 3 ]; then echo "ECO route: markers left after three rounds"; exit 1; fi; \
+	    ROUTE_CHECK_INPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_routed.odb \
+	      ROUTE_CHECK_NETS=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_nets.txt \
+	      ROUTE_CHECK_MARKERS=$(CURDIR)/$(GRADE_CHECK_LOGS)/5_3_check_route_check_$$round.log \
+	      $(ORFS_GRADE_CHECK) run RUN_SCRIPT=$(CURDIR)/grade/route_check.tcl RUN_LOG_NAME_STEM=5_3_check_nets_$$round; \
+	    grep -q '^Route check: done' $(GRADE_CHECK_LOGS)/5_3_check_nets_$$round.log || exit 1; \
+	  done; \
+	  cp $(GRADE_CHECK_RESULTS)/5_3_fillcell.odb $(GRADE_RESULTS)/5_3_fillcell.odb; \
+	fi
+	touch $@
+
+$(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/check.done
 	$(call eco_stage,$(ORFS_GRADE_BACKEND),$(GRADE_LOGS),$(GRADE_RESULTS))
 	touch $@
 
@@ -203,6 +264,26 @@ grade-checks: $(GRADE_STAMPS)/final.done $(GRADE_STAMPS)/netlist.done
 	  CLOCK_TREE_REFERENCE="core_clk 215.5 pipe_clk 158.8" || status=1; \
 	exit $$status
 
+# The trees after global routing, with global-route parasitics, at both corners. They read 34 to
+# 41 ps over the routed figures at SS and 19 to 27 ps at FF (run grade-3), so a tree is judged here
+# before it is routed. The clock tree report's limits are for the routed tree, so its status is
+# printed and not kept.
+GRADE_ESTIMATE_ODB ?= $(GRADE_RESULTS)/5_1_grt.odb
+grade-tree-estimate:
+	for corner in slow fast; do \
+	  ODB=$(GRADE_ESTIMATE_ODB) WORK=$(GRADE_WORK)/estimate/$$corner CLOCK_TREE_CORNER=$$corner \
+	    $(CHECKS_OPENROAD) scripts/clock_tree_report.tcl; \
+	  echo "grade-tree-estimate: clock tree report at $$corner ended with status $$?"; \
+	  ODB=$(GRADE_ESTIMATE_ODB) WORK=$(GRADE_WORK)/estimate/$$corner CLOCK_TREE_CORNER=$$corner \
+	    $(CHECKS_OPENROAD) scripts/lane_tree_report.tcl || exit 1; \
+	done
+
+# Hand-off views of the grade's final database, made and checked as release 1.0's, with the
+# constraints at the grade's core period
+grade-views: $(GRADE_STAMPS)/final.done
+	TXS_CORE_PERIOD=$(GRADE_CORE_PERIOD) $(MAKE) --no-print-directory views-only VIEWS_WORK=$(GRADE_WORK)/views \
+	  VIEWS_ODB=$(GRADE_FINAL_ODB) VIEWS_GDS=$(GRADE_RESULTS)/6_final.gds
+
 # The grade's whole sign-off and its own checks, side by side, on its final database. The frozen
 # comparison reads release 1.0's final database, so release 1.0 is built to the end first.
 grade-signoff: $(GRADE_STAMPS)/final.done $(FLOW_STAMPS)/final.done
@@ -215,7 +296,8 @@ grade-signoff: $(GRADE_STAMPS)/final.done $(FLOW_STAMPS)/final.done
 	exit $$status
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-trial grade-bench \
-  grade-cts grade-grt grade-route grade-eco grade-split grade-final grade-checks grade-signoff
+  grade-cts grade-grt grade-route grade-route-check grade-eco grade-split grade-final grade-checks grade-views grade-signoff \
+  grade-tree-estimate grade-check-floorplan grade-early
 grade-sources: $(GRADE_STAMPS)/sources.done
 grade-synth: $(GRADE_STAMPS)/synth.done
 grade-floorplan: $(GRADE_STAMPS)/floorplan.done
@@ -225,6 +307,7 @@ grade-trial: $(GRADE_STAMPS)/trial.done
 grade-cts: $(GRADE_STAMPS)/cts.done
 grade-grt: $(GRADE_STAMPS)/grt.done
 grade-route: $(GRADE_STAMPS)/route.done
+grade-route-check: $(GRADE_STAMPS)/check.done
 grade-eco: $(GRADE_STAMPS)/eco.done
 grade-split: $(GRADE_STAMPS)/split.done
 grade-final: $(GRADE_STAMPS)/final.done

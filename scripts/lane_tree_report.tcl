@@ -8,6 +8,7 @@ if {[info exists ::env(CLOCK_TREE_CORNER)] && $::env(CLOCK_TREE_CORNER) ne ""} {
 }
 source [file dirname [info script]]/timing_session.tcl
 source [file dirname [info script]]/../flow/clock_nets.tcl
+source [file dirname [info script]]/lane_flops.tcl
 unset_timing_derate
 sta::find_timing_cmd 1
 set dbu [$block getDbUnitsPerMicron]
@@ -45,25 +46,8 @@ proc net_loads {net} {
 
 set latest -1e9
 foreach lane {0 1 2 3} {
-  # Launch flops: each data pin's driver, through port buffers and inverters
-  set flops {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp "^pipe${lane}_tx_(data|sync_header|start_block|data_valid)" [$bterm getName]]} {
-      continue
-    }
-    set driver [net_driver [$bterm getNet]]
-    while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" \
-        && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      set driver [net_driver [[$driver findITerm A] getNet]]
-    }
-    if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
-      fail "lane $lane: [$bterm getName] is not driven by a flop through buffers"
-    }
-    lappend flops $driver
-  }
-  set flops [lsort -unique $flops]
-  if {[llength $flops] == 0} {
-    fail "lane $lane: no launch flop found"
+  if {[catch {lane_launch_flops $block $lane} flops]} {
+    fail $flops
   }
 
   # Leaves of the launch flops, with the latest flop on each
@@ -104,17 +88,8 @@ puts [format "latest launch flop %.1f ps" $latest]
 # The latest of the other pipe_clk registers, which bounds what the lanes alone can set
 set launch_names [dict create]
 foreach lane {0 1 2 3} {
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^pipe${lane}_tx_" [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      set driver [net_driver [$bterm getNet]]
-      while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" \
-          && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-        set driver [net_driver [[$driver findITerm A] getNet]]
-      }
-      if {$driver ne "NULL"} {
-        dict set launch_names [$driver getName] 1
-      }
-    }
+  foreach flop [lane_launch_flops $block $lane] {
+    dict set launch_names [$flop getName] 1
   }
 }
 set other_latest -1e9
