@@ -295,11 +295,11 @@ covers it passes, and open otherwise, with the reason given.
        FF). Specification, section 1 GHz speed grade, Clock trees.
      - ``scripts/clock_tree_report.tcl`` at SS and at FF
        (``CLOCK_TREE_CORNER=fast``) on the grade's final database
-     - open: on the grade's final database (run grade-1) core_clk is within
-       it (313.1 ps at SS, +9.7; 213.1 ps at FF, -2.4), but pipe_clk is
-       not (271.4 ps at SS, +21.2; 178.2 ps at FF, +19.4), because the tree
-       put 22 of lane 1's flops on one leaf fed by a long wire. Listed in
-       ``signoff/pending``. Release 1.0's FF figures were measured on
+     - closed on the grade's own tree step: core_clk 310.9 ps at SS (+7.5)
+       and 214.3 ps at FF (-1.2), pipe_clk 256.0 ps at SS (+5.8) and
+       163.8 ps at FF (+5.0) (run grade-3). The tree builder alone had
+       missed on pipe_clk (271.4 ps at SS, +21.2, run grade-1; 274.6 ps,
+       +24.4, run grade-2). Release 1.0's FF figures were measured on
        route-9's database
    * - G3
      - ACK_TIMEOUT resets to 3000 core cycles (3.3 us at 900 MHz, 3.0 us at

@@ -460,12 +460,65 @@ registers that count core cycles (ACK_TIMEOUT, SCHEDULE_TIME and the service
 intervals and deadlines in schedule ticks) with it. The interface document,
 section Core clock and times, lists them at both periods.
 
-Release 1.2 is laid out (run grade-1) and its sign-off configuration passes,
-but it is not signed off. Its ``pipe_clk`` tree is 21.2 ps later than release
-1.0's at SS and 19.4 ps at FF, over the 15 ps that these notes promise, so a
-chip that balanced its tree to release 1.0 would see the lane and gearbox
-registers that much later. Its ``core_clk`` tree is within 15 ps. The figures
-in these notes are release 1.0's and do not apply to release 1.2.
+The table gives what a chip sees change when release 1.2 takes release 1.0's
+place. The figures are from the grade's final database in run grade-3, at the
+grade's core period. A whole ``make signoff`` of all three releases from a
+clean checkout has not yet been run, and release 1.2 is not signed off (see
+the README).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.2
+   * - ``core_clk`` period
+     - 1.111 ns
+     - 1.0 ns
+   * - West and ``rx_`` budgets outside the block
+     - 500 and 445 ps
+     - 450 and 400 ps
+   * - ``core_clk`` insertion delay and skew, SS
+     - 303.4 and 68.3 ps
+     - 310.9 and 70.0 ps
+   * - ``core_clk`` insertion delay and skew, FF
+     - 215.5 ps
+     - 214.3 and 44.0 ps
+   * - ``pipe_clk`` insertion delay and skew, SS
+     - 250.2 and 53.1 ps
+     - 256.0 and 53.9 ps
+   * - ``pipe_clk`` insertion delay and skew, FF
+     - 158.8 ps
+     - 163.8 and 43.6 ps
+   * - Lane window at the pins, SS (t, ps)
+     - -80.7 to +11.5
+     - -111.9 to -20.9
+   * - Lane window at the pins, FF (t, ps)
+     - -42.5 to +5.3
+     - -57.5 to -8.3
+   * - Power at SS, of it the SRAMs' stated figures
+     - 88.6 mW, 69.5 mW
+     - 98.3 mW, 77.6 mW
+   * - SRAM power for IR, 256x128 and 128x64
+     - 5 and 2 mW
+     - 5.6 and 2.3 mW
+   * - Static IR drop, worst rail
+     - 1.98%
+     - 2.47%
+   * - ACK_TIMEOUT reset, schedule tick
+     - 3.3 us, 71.1 ns
+     - 3.0 us, 64 ns
+
+Everything else is as in release 1.0: the ports, the pin shapes, places and
+order, the die and core outline, the keep-out, the M8 and M9 straps with their
+supply points, the ``hclk`` and ``pipe_clk`` periods and budgets, the 16 scan
+chains by domain and the lane rules above. The insertion delays lie within
+15 ps of release 1.0's at both corners, so a chip tree balanced to release 1.0
+stays balanced within that. The lane window is judged against each lane's
+forwarded clock, which leaves its lane's leaf with the data, so the grade's
+lanes keep the same margins rule. ``make grade-views`` builds the grade's views
+into ``build/grade/views`` and checks them as ``make views`` does for release
+1.0, with the constraints at 1.0 ns.
 
 
 What the figures rest on

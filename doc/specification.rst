@@ -1658,9 +1658,28 @@ clock_tree_report.tcl`` on route-9's final database:
      - 250.2 ps
      - 158.8 ps
 
-The grade's first layout meets this for ``core_clk`` (313.1 and 213.1 ps) but
-not for ``pipe_clk`` (271.4 and 178.2 ps), whose latest sinks are lane 1's
-launch flops on a leaf with a long input wire (run grade-1).
+The grade's ``core_clk`` tree is built by release 1.0's own step and meets
+this on the grade's placement (310.9 and 214.3 ps in run grade-3). The tree
+builder's ``pipe_clk`` tree did not: on the grade's placement it strung 22 of
+lane 1's flops along the pins on one leaf fed by a long wire, and it puts each
+driver of leaves at a branch point of its own rather than among its leaves
+(271.4 and 178.2 ps, run grade-1). The grade therefore rebuilds part of that
+tree after the tree builder (``grade/lane_tree.tcl``):
+
+- each lane's 36 launch flops get two leaves of 18, each driver at the middle
+  of its flops beside the lane's pins, so that every lane has the same short
+  last stage; release 1.0's lane leaves hold 10 to 29 loads;
+- a driver of more than 14 leaves, release 1.0's largest, is split in two by
+  position, both parts driven from the same net;
+- every driver of ``pipe_clk`` leaves stands at the middle of the box of what
+  it drives, which puts the drivers of the lane leaves 22 to 25 um above the
+  south edge.
+
+With it the grade's ``pipe_clk`` tree reads 256.0 ps at SS and 163.8 ps at FF,
+5.8 and 5.0 ps over release 1.0's (run grade-3). A tree is judged before it is
+routed at global routing, where the grade's ``pipe_clk`` figure read 38.9 to
+43.0 ps over the routed one at SS and 24.5 to 26.9 ps at FF in runs grade-1 to
+grade-3 (``make grade-tree-estimate``).
 
 Power
 -----
@@ -1684,4 +1703,5 @@ box fell from 38.0 to 22.5 MB. On 14 threads its whole first pass peaked at
 31.0 GB, against 42.4 GB with release 1.0's grid, with as many violations left
 after the pass (run grid-1). The M2 rails stay, so no M2 track is freed. On
 the grade's own layout the router peaked at 33.2 GB over its whole run, and
-sign-off read 2.47% on VDD and 2.24% on VSS (run grade-1).
+sign-off read 2.47% on VDD and 2.24% on VSS (run grade-1; 33.4 GB and 2.47% in
+run grade-3).

@@ -107,11 +107,8 @@ $(GRADE_STAMPS)/grt.hash: $(GRADE_STAMPS)/cts.hash FORCE
 $(GRADE_STAMPS)/route.hash: $(GRADE_STAMPS)/grt.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/grt.hash $(ROUTE_INPUTS),)
 
-$(GRADE_STAMPS)/check.hash: $(GRADE_STAMPS)/route.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash grade/route_check.tcl flow/eco_route.tcl flow/eco_route_check.tcl,ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
-
-$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/check.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/check.hash $(ECO_INPUTS),)
+$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/route.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash $(ECO_INPUTS),)
 
 $(GRADE_STAMPS)/split.hash: $(GRADE_STAMPS)/eco.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/eco.hash grade/eco_split.tcl flow/eco_route.tcl flow/eco_route_check.tcl,ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
@@ -133,52 +130,7 @@ $(GRADE_STAMPS)/route.done: $(GRADE_STAMPS)/route.hash $(GRADE_STAMPS)/grt.done
 	$(ORFS_GRADE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Spacing markers that the router's last pass left unreported (run grade-3) are found by its own
-# check over the whole die, and their nets are routed again in windows, as in the split stage below.
-# Where a round leaves markers against other nets, those nets are routed in the next round too.
-# The repaired database stands in for the router's 5_3_fillcell.odb, which is kept in the stage's
-# folder.
-GRADE_CHECK_RESULTS := $(GRADE_WORK)/flow/results/asap7/txs/1ghz_check
-GRADE_CHECK_LOGS    := $(GRADE_WORK)/flow/logs/asap7/txs/1ghz_check
-GRADE_CHECK_REPORTS := $(GRADE_WORK)/flow/reports/asap7/txs/1ghz_check
-ORFS_GRADE_CHECK = $(subst FLOW_VARIANT=1ghz,FLOW_VARIANT=1ghz_check,$(ORFS_GRADE_BACKEND))
-GRADE_CHECK_ROUTE_ENV = ECO_ROUTE_INPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_routed.odb \
-  ECO_ROUTE_NETS=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_nets.txt \
-  ECO_ROUTE_OUTPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_fillcell.odb \
-  ECO_ROUTE_BLOCKAGES=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_blockages.txt
-
-$(GRADE_STAMPS)/check.done: $(GRADE_STAMPS)/check.hash $(GRADE_STAMPS)/route.done
-	rm -rf $(GRADE_CHECK_RESULTS) $(GRADE_CHECK_LOGS) $(GRADE_CHECK_REPORTS)
-	mkdir -p $(GRADE_CHECK_RESULTS) $(GRADE_CHECK_LOGS) $(GRADE_CHECK_REPORTS)
-	cp $(GRADE_RESULTS)/5_3_fillcell.odb $(GRADE_CHECK_RESULTS)/5_3_routed.odb
-	ROUTE_CHECK_INPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_routed.odb \
-	  ROUTE_CHECK_NETS=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_nets.txt \
-	  $(ORFS_GRADE_CHECK) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/grade/route_check.tcl RUN_LOG_NAME_STEM=5_3_route_check
-	grep -q '^Route check: done' $(GRADE_CHECK_LOGS)/5_3_route_check.log
-	if [ ! -s $(GRADE_CHECK_RESULTS)/5_3_check_nets.txt ]; then \
-	  echo "Route check: the router left nothing to repair"; \
-	else \
-	  for round in 1 2 3; do \
-	    echo "ECO route: round $$round"; \
-	    $(GRADE_CHECK_ROUTE_ENV) $(ORFS_GRADE_CHECK) NUM_CORES=$(ECO_ROUTE_THREADS) run \
-	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_3_check_route_$$round; \
-	    grep -q '^ECO route: done' $(GRADE_CHECK_LOGS)/5_3_check_route_$$round.log || exit 1; \
-	    $(GRADE_CHECK_ROUTE_ENV) $(ORFS_GRADE_CHECK) NUM_CORES=$(ECO_ROUTE_THREADS) run \
-	      RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=5_3_check_route_check_$$round; \
-	    if grep -q '^ECO route check: clean' $(GRADE_CHECK_LOGS)/5_3_check_route_check_$$round.log; then break; fi; \
-	    grep -q '^ECO route check: .* markers on routed nets' $(GRADE_CHECK_LOGS)/5_3_check_route_check_$$round.log || exit 1; \
-	    if [ $$round -eq 3 ]; then echo "ECO route: markers left after three rounds"; exit 1; fi; \
-	    ROUTE_CHECK_INPUT=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_routed.odb \
-	      ROUTE_CHECK_NETS=$(CURDIR)/$(GRADE_CHECK_RESULTS)/5_3_check_nets.txt \
-	      ROUTE_CHECK_MARKERS=$(CURDIR)/$(GRADE_CHECK_LOGS)/5_3_check_route_check_$$round.log \
-	      $(ORFS_GRADE_CHECK) run RUN_SCRIPT=$(CURDIR)/grade/route_check.tcl RUN_LOG_NAME_STEM=5_3_check_nets_$$round; \
-	    grep -q '^Route check: done' $(GRADE_CHECK_LOGS)/5_3_check_nets_$$round.log || exit 1; \
-	  done; \
-	  cp $(GRADE_CHECK_RESULTS)/5_3_fillcell.odb $(GRADE_RESULTS)/5_3_fillcell.odb; \
-	fi
-	touch $@
-
-$(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/check.done
+$(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/route.done
 	$(call eco_stage,$(ORFS_GRADE_BACKEND),$(GRADE_LOGS),$(GRADE_RESULTS))
 	touch $@
 
@@ -296,7 +248,7 @@ grade-signoff: $(GRADE_STAMPS)/final.done $(FLOW_STAMPS)/final.done
 	exit $$status
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-gp grade-place grade-trial grade-bench \
-  grade-cts grade-grt grade-route grade-route-check grade-eco grade-split grade-final grade-checks grade-views grade-signoff \
+  grade-cts grade-grt grade-route grade-eco grade-split grade-final grade-checks grade-views grade-signoff \
   grade-tree-estimate grade-check-floorplan grade-early
 grade-sources: $(GRADE_STAMPS)/sources.done
 grade-synth: $(GRADE_STAMPS)/synth.done
@@ -307,7 +259,6 @@ grade-trial: $(GRADE_STAMPS)/trial.done
 grade-cts: $(GRADE_STAMPS)/cts.done
 grade-grt: $(GRADE_STAMPS)/grt.done
 grade-route: $(GRADE_STAMPS)/route.done
-grade-route-check: $(GRADE_STAMPS)/check.done
 grade-eco: $(GRADE_STAMPS)/eco.done
 grade-split: $(GRADE_STAMPS)/split.done
 grade-final: $(GRADE_STAMPS)/final.done

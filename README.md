@@ -30,14 +30,15 @@ Release 1.2 is the 1 GHz speed grade: release 1.1's function, laid out again fro
 with `core_clk` at 1.0 ns, in release 1.0's outline, pins, pin order and M8/M9 supply straps, so
 that it takes 1.0's place in a chip (specification, section 1 GHz speed grade). Its flow variant
 (`grade/`, `make grade-final`) takes it from synthesis to GDS on a grid with 96.6% fewer M1-M2
-rail cuts (run [grid-1](runs/grid-1.rst)). In run [grade-1](runs/grade-1.rst)
-`make grade-signoff` gave **SIGNOFF PASS** for `signoff/txs_1ghz.toml`: setup +30.5 ps at SS at
-1.0 ns, hold +10.1 ps at FF, IR drop 2.47% with the grade's SRAM power, 0 DRC, and no change to
-release 1.0's ports, pins, pin order, outline or M8/M9 straps. The detailed router peaked at
-33.2 GB. **Release 1.2 is not signed off**, because one own check fails: `pipe_clk`'s insertion
-delay is 271.4 ps at SS and 178.2 ps at FF, 21.2 and 19.4 ps over release 1.0's, where the
-specification allows 15 ps so that a chip's tree stays balanced (`core_clk` is within it). The
-cause is one lane leaf of the grade's tree (see Open items).
+rail cuts (run [grid-1](runs/grid-1.rst)), with a `pipe_clk` lane tree step of its own
+(`grade/lane_tree.tcl`). In run [grade-3](runs/grade-3.rst) every own check passed, the trees
+among them: `pipe_clk` 256.0 ps at SS and 163.8 ps at FF and `core_clk` 310.9 and 214.3 ps, within
+the 15 ps of release 1.0's that design review row G2 sets. Sign-off of `signoff/txs_1ghz.toml` gave
+setup +22.9 ps at SS at 1.0 ns, hold +8.7 ps at FF, IR drop 2.47% with the grade's SRAM power and
+no change to release 1.0's ports, pins, pin order, outline or M8/M9 straps, but SIGNOFF FAIL on one
+M3 corner spacing marker that the detailed router left unreported (routing and drc, listed in
+`signoff/pending`). **Release 1.2 is not signed off**, and the whole `make signoff` of all three
+releases from a clean clone has not been run (see Open items).
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -54,27 +55,28 @@ Figures are sign-off's, on the routed and extracted databases of route-9 (commit
 the row says otherwise. route-9's release 1.0 gave the same layout and figures as route-8. Figures
 on paths through the SRAMs are estimates, since the macros have typical timing only.
 
-| Target | Specification | Release 1.0 | Release 1.1 (ECO) | Run |
-|---|---|---|---|---|
-| core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | met, worst +30.5 ps (func) | [route-9](runs/route-9.rst) |
-| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met; hclk worst +535.3 ps | met; hclk worst +328.1 ps, through the new address decode | route-9 |
-| Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | the same | route-9 |
-| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane | the same | route-9 |
-| Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins | the same | route-9 |
-| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | the same | route-9 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | met | route-9 |
-| SLVT share | at most 28% | 2.6% | 2.6% | route-9 |
-| Static IR drop per rail | at most 3% | 1.98% on the worst rail | 1.98% | route-9 |
-| DRC and LVS | a stock block's markers only, LVS clean | met | met | route-9 |
-| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | 11.881 | route-9 |
-| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | 16 added, none moved or removed | route-9, [synth-1](runs/synth-1.rst) |
-| Die area | at most 56,100 um2 | 56,015 um2 | the same outline | route-9 |
-| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | the same floorplan | route-9 |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | 99.1% of lines, 98.2% of branches, no exclusion | route-9 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | route-9 |
-| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | 88.6 mW | route-9 |
+| Target | Specification | Release 1.0 | Release 1.1 (ECO) | Release 1.2, 1 GHz ([grade-3](runs/grade-3.rst)) | Run |
+|---|---|---|---|---|---|
+| core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | met, worst +30.5 ps (func) | 1 GHz: met, worst +22.9 ps (func) | [route-9](runs/route-9.rst) |
+| pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met; hclk worst +535.3 ps | met; hclk worst +328.1 ps, through the new address decode | met | route-9 |
+| Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | the same | met, worst +8.7 ps at FF, +14.7 ps at TT, +20.0 ps at SS | route-9 |
+| Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane | the same | -111.9 to -20.9 ps at SS and -57.5 to -8.3 ps at FF, every lane | route-9 |
+| Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins | the same | 310.9 ps (+7.5 from 1.0) and 70.0 ps at SS, 214.3 ps (-1.2) at FF, within 15 ps | route-9 |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | the same | 256.0 ps (+5.8) and 53.9 ps at SS, 163.8 ps (+5.0) at FF, within 15 ps | route-9 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | met | met | route-9 |
+| SLVT share | at most 28% | 2.6% | 2.6% | 3.0% | route-9 |
+| Static IR drop per rail | at most 3% | 1.98% on the worst rail | 1.98% | 2.47% with 5.6 and 2.3 mW SRAMs | route-9 |
+| DRC and LVS | a stock block's markers only, LVS clean | met | met | LVS met; **one M3 corner spacing marker** (M3.S.6), not met | route-9 |
+| Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | 11.881 | 13.2 at 1.0 ns (at most 13.22) | route-9 |
+| Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | 16 added, none moved or removed | 96,679 before scan; 100,884 placed | route-9, [synth-1](runs/synth-1.rst) |
+| Die area | at most 56,100 um2 | 56,015 um2 | the same outline | release 1.0's outline | route-9 |
+| Utilization | 53% at the floorplan | 53.3% (core 293.8 x 183.6 um) | the same floorplan | release 1.0's floorplan | route-9 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.2% of branches, no exclusion | 99.1% of lines, 98.2% of branches, no exclusion | 99.1% of lines, 98.2% of branches | route-9 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 28 of 30, 20 of 20 (a second survivor, see Known weaknesses) | route-9 |
+| Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | 88.6 mW | 98.3 mW at SS, 77.6 of them in the SRAMs' stated figures | route-9 |
 
-Sign-off in route-9: release 1.0 SIGNOFF PASS, 28 checks passed (lock included); frozen, antenna,
+Release 1.2's column is from run grade-3 at commit bf705a0, built in the repository's build folder
+and not yet from a clean clone. Sign-off in route-9: release 1.0 SIGNOFF PASS, 28 checks passed (lock included); frozen, antenna,
 rebuilt, levels, faults and record do not apply to it or to a recording run. Release 1.1 SIGNOFF
 OPEN, 28 checks passed, frozen among them, and equiv open on its `tool:` row; antenna, rebuilt,
 levels, faults and record do not apply.
@@ -98,18 +100,24 @@ levels, faults and record do not apply.
   threads peaked at 31.0 GB instead of 42.4 GB, with as many violations after it, and the IR drop
   read 2.24% (run grid-1). The grade's whole route on that grid peaked at 33.2 GB, with 0
   violations at its end (run grade-1).
-- Release 1.2's `pipe_clk` insertion delay (`txs_1ghz_clock_tree_report` in `signoff/pending`):
-  271.4 ps at SS and 178.2 ps at FF against release 1.0's 250.2 and 158.8 ps, over the 15 ps
-  that design review row G2 allows. The latest sinks are lane 1's launch flops. The grade's tree
-  put 22 of them on one leaf whose driver sits 15.6 um further from the south edge than in
-  release 1.0, and that stage takes 78.6 ps against 50.5 ps (run grade-1). The fix belongs in the
-  grade's clock tree stage and needs the stages after it to run again. A trial of that stage
-  with clusters of at most 12 sinks took 22.4 ps off the latest sink with estimated wires, still
-  25.1 ps above release 1.0 at the same stage. Routed (run [grade-2](runs/grade-2.rst)), it gave
-  274.6 ps at SS and 168.2 ps at FF, so it was not kept. The grade's hand-off
-  views have no make target yet, and no whole run of the grade from a clean clone has been made.
-  Its synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through mapping
-  would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
+- Release 1.2's one DRC marker (`txs_1ghz:routing:rules/Corner_Spacing/M3` and
+  `txs_1ghz:drc:rule/M3.S.6` in `signoff/pending`): a corner spacing of two M3 wires at
+  (62.56, 140.26) um, which the detailed router left while reporting 0 violations, and which its
+  own `drt::check_drc` finds on the routed database. Rerouting the two nets in windows with
+  `flow/eco_route.tcl` did not converge (each round left new corner spacing markers against the
+  nets held as special wires), so that stage was taken out again (run grade-3). A repair on the
+  whole database, with every other net an ordinary one, is the next attempt.
+- Release 1.2's `pipe_clk` tree is closed by the grade's own lane tree step (run grade-3), after
+  the tree builder had missed twice (runs [grade-1](runs/grade-1.rst) and
+  [grade-2](runs/grade-2.rst), +21.2 and +24.4 ps at SS). Trees are judged after global routing
+  (`make grade-tree-estimate`), whose figure read 38.9 to 43.0 ps over the routed one at SS in the
+  grade's three runs.
+- One whole `make signoff` of releases 1.0, 1.1 and 1.2 from a clean clone (about four hours) has
+  not been run, so the release 1.2 column of the targets table and the Releases table rest on run
+  grade-3, built in the repository's build folder. Release 1.1's equivalence tool row is to be tried
+  again in that run.
+  The grade's synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through
+  mapping would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
   [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need.
 - `flow/eco.tcl`'s second step (inserting cells and routing them) has never run to its end on this
   machine. It routes the whole die with the first route's memory, and it starts from the extracted
@@ -134,7 +142,10 @@ time never passes its 16-bit wrap in the bench (the deadline_queue case wraps on
 and round robin is tried with two endpoints per port. Release 1.1's case for an unlisted transfer
 around the core reset's release finds the release cycle from the pins and assumes that every
 release lands at the same phase against both clocks; at another core period two releases could
-differ by a cycle, and the case would then fail without saying why (run bench-1).
+differ by a cycle, and the case would then fail without saying why (run bench-1). The grade's
+mutant run at 1.0 ns (`txs_1ghz`) leaves a second survivor, bit 5 of `command_progress_q` in
+`txs_ep_state` inverted (runs grade-1 to grade-3); the locked bench is not changed for it, and it is
+not yet analysed.
 
 ## Testing
 
@@ -145,16 +156,18 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants`, release 1.1's
 `signoff run signoff/txs_eco.toml --only lock,design,bench` on the patched copy (`make eco-bench`)
 and the 1 GHz grade's `signoff run signoff/txs_1ghz.toml --only lock,design,bench`, the same
-patched bench at 1.0 ns (`make grade-bench`), beside the flow through global placement (`make gp`), then the floorplan and scan check (`make
-check-floorplan`) and `signoff run --early` on the globally placed database (`make early`) side by
-side, both with `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches
+patched bench at 1.0 ns (`make grade-bench`), beside the flows of release 1.0 and of the grade
+through global placement (`make gp`, `make grade-gp`), each then with the floorplan and scan check
+(`make check-floorplan`, `make grade-check-floorplan`) and `signoff run --early` on its globally
+placed database (`make early`, `make grade-early`) side by side, all with `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply. From a clean clone with an empty home,
 `.ci/run` passed in 14.7 minutes at 2078e03, beside the grade's trial placement, and in 20.4
 minutes at 7d043f3 with nothing else running; in the second, synthesis took 4.2 minutes against
 2.2 in route-9 and global placement 7.5 against 5.4, beside the benches and mutants. At 17522a0 it
 passed in 14.6 minutes beside release 1.0's and the grade's flows, both then in synthesis and
 placement on 8 threads each, and at e1735d1 in 15.3 minutes (918 s) beside three clock tree
-trials. Synthesis,
+trials. With the grade's flow added it passed at bf705a0 in 18.3 minutes (1,097 s), beside a
+routing repair trial of the grade on 8 threads. Synthesis,
 floorplan and global placement take most of it, with the early sign-off after them, and the
 benches, coverage and mutants run beside the flow. Stages are redone when the content of their
 inputs changes.
@@ -166,9 +179,16 @@ both modes at every corner, with the own checks below on the routed database and
 beside it. Beside these it builds release 1.1 (`make eco-synth eco-layout`, see Release 1.1's ECO
 below), runs the whole `signoff run signoff/txs_eco.toml`, `scripts/equiv_bdd` on its equivalence
 check, and the own checks and views on the ECO's database (`make eco-checks eco-views`).
+It also builds release 1.2 (`make grade-grt`, `grade-route`, `grade-signoff` with `grade-checks`,
+then `grade-views`). Both flows run to global routing side by side, release 1.0's detailed routing
+runs alone, the grade's beside 1.0's last stages, and the three sign-offs with their checks and
+views run side by side. `RELEASES="1.0 1.2"` (say) builds fewer; release 1.0 is always built, since
+the ECO starts from its routed database and the grade's frozen check reads its final one.
 `make signoff RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of 99d61be it
-took 2 hours 7 minutes for both releases on 15 cores (run route-9). Detailed routing runs on 14 threads with nothing beside
-it, since it needs about 45 GB of the machine's 47 (runs route-8, heap-1 and mem-1).
+took 2 hours 7 minutes for releases 1.0 and 1.1 on 15 cores (run route-9). The target with
+release 1.2 (commit bf705a0) has not yet been run whole. Detailed routing runs on 14 threads with
+nothing beside it, since release 1.0's needs about 45 GB of the machine's 47 (runs route-8,
+heap-1 and mem-1); the grade's needs 33.4 GB (run grade-3).
 
 The ECO stage (`flow/eco.tcl`) extracts the routed database and reads the functional constraints
 after the extraction, with the port delays counted from the register that sign-off chooses at FF
@@ -234,6 +254,11 @@ once on a deliberately broken copy.
 
 Any database can be given on the command line (`SCAN_ODB`, `VT_SHARE_ODB`, `CLOCK_TREE_ODB`,
 `LANE_WINDOW_ODB`, `ELECTRICAL_ODB`, `UTILIZATION_ODB`, and `XCHECK_DESIGN` with `XCHECK_NETLIST`).
+`make grade-checks` runs them all on release 1.2's final database at 1.0 ns, with the clock tree
+report also at FF and each tree's insertion delay held within 15 ps of release 1.0's
+(`CLOCK_TREE_REFERENCE`). `make grade-tree-estimate` runs the clock tree report and
+`scripts/lane_tree_report.tcl` (each lane's leaves and stages) after global routing; it is a
+report to judge a tree before routing, not a check.
 `make eco-checks` runs them all on release 1.1's final database, with xcheck on the patched RTL and
 its synthesized netlist and the scan chains of 1.0, which the ECO leaves as they are. The electrical report was seen to fail on route-4's routed
 database, where it found the 10 pins of the `scan_mode` net at SS and 3 at FF that sign-off found.
@@ -256,10 +281,10 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 |---|---|---|
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
-| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`) | grade-1: `make grade-signoff` SIGNOFF PASS of `txs_1ghz` (29 checks); own clock tree check failed on `pipe_clk` (+21.2 ps from 1.0 at SS); not signed off |
+| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`) at bf705a0, built in the repository's build folder | grade-3: every own check passed (`pipe_clk` +5.8 ps from 1.0 at SS, +5.0 at FF); `make grade-signoff` SIGNOFF FAIL of `txs_1ghz` on one M3 corner spacing marker (27 checks passed); not built from a clean clone; not signed off |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
 SDC for `func` and `shift`, and the per-lane pin window report) are built and checked by `make
-views` for 1.0 and `make eco-views` for 1.1, and are not committed. The integration notes, with
+views` for 1.0, `make eco-views` for 1.1 and `make grade-views` for 1.2, and are not committed. The integration notes, with
 what release 1.1 changes for the integrator, are in [Integration notes](doc/integration.rst).
