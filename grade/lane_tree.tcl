@@ -9,6 +9,7 @@
 # (split_loads, free_point) are defined in this session already.
 
 source $::env(FLOW_SCRIPTS)/clock_nets.tcl
+source $::env(PROJECT_HOME)/scripts/lane_flops.tcl
 set block [ord::get_db_block]
 set lane_leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
@@ -43,31 +44,13 @@ proc real_loads {net} {
 }
 
 foreach lane {0 1 2 3} {
-  # Launch flops: each data pin's driver, through port buffers and inverters
-  set flops [dict create]
-  foreach bterm [$block getBTerms] {
-    if {![regexp "^pipe${lane}_tx_(data|sync_header|start_block|data_valid)" [$bterm getName]]} {
-      continue
-    }
-    set driver [net_driver [$bterm getNet]]
-    while {$driver ne "NULL" && [$driver findITerm CLK] eq "NULL" \
-        && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      set driver [net_driver [[$driver findITerm A] getNet]]
-    }
-    if {$driver eq "NULL" || [$driver findITerm CLK] eq "NULL"} {
-      error "lane $lane: [$bterm getName] is not driven by a flop through buffers"
-    }
-    dict set flops [$driver getName] $driver
-  }
-  if {[dict size $flops] == 0} {
-    error "lane $lane: no launch flop found"
-  }
+  set flops [lane_launch_flops $block $lane]
 
   # The driver of leaves that most of the lane's flops hang from
   set parents [dict create]
   set old_leaves [dict create]
   set loads {}
-  foreach inst [dict values $flops] {
+  foreach inst $flops {
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
     set leaf_driver [net_driver $leaf]
