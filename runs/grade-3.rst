@@ -221,6 +221,14 @@ three new corner spacing markers against nets that the windowed route holds as s
 the blockages of one round only moved them. Adding the other nets of those markers left the third
 round's router at one violation, and adding the signal nets of every cell within 2 um (101 nets)
 left 18 markers on routed nets in the window's check, which uses one grid, so that some of them
-may be artefacts (they were not read one by one). The stage was taken out again, and the marker stands in ``signoff/pending``. A repair
-that reroutes the two nets on the whole database, with every other net an ordinary one, is the next
-attempt; the whole ``make signoff`` of item 3 was not run in this session.
+may be artefacts (they were not read one by one). The stage was taken out again, and the marker stands in ``signoff/pending``.
+
+We then tried a repair on the whole database in a scratch session, not in the flow: the two nets'
+wires destroyed between ``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route`` on 14 threads. It stopped 1 min 49 s in, at 29.1 GB, with no violation left so
+far::
+
+    [ERROR DRT-1231] Pin port2_hold_queue.g_entry\[2\].body\[33\]$_DFF_P_/SE does not have access point
+
+That net was not touched. Destroying its wires too and running again is the next attempt, and then
+the whole ``make signoff`` of the three releases, which was not run in this session.

@@ -106,7 +106,9 @@ levels, faults and record do not apply.
   own `drt::check_drc` finds on the routed database. Rerouting the two nets in windows with
   `flow/eco_route.tcl` did not converge (each round left new corner spacing markers against the
   nets held as special wires), so that stage was taken out again (run grade-3). A repair on the
-  whole database, with every other net an ordinary one, is the next attempt.
+  whole database (incremental global route, then the detailed router on 14 threads) was tried in
+  a scratch session and stopped with DRT-1231 on an untouched pin; destroying that net's wires too
+  is the next attempt.
 - Release 1.2's `pipe_clk` tree is closed by the grade's own lane tree step (run grade-3), after
   the tree builder had missed twice (runs [grade-1](runs/grade-1.rst) and
   [grade-2](runs/grade-2.rst), +21.2 and +24.4 ps at SS). Trees are judged after global routing
