@@ -107,8 +107,11 @@ $(GRADE_STAMPS)/grt.hash: $(GRADE_STAMPS)/cts.hash FORCE
 $(GRADE_STAMPS)/route.hash: $(GRADE_STAMPS)/grt.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/grt.hash $(ROUTE_INPUTS),)
 
-$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/route.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash $(ECO_INPUTS),)
+$(GRADE_STAMPS)/repair.hash: $(GRADE_STAMPS)/route.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash grade/route_check.tcl grade/route_repair.tcl,ROUTE_CORES=$(ROUTE_CORES))
+
+$(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/repair.hash FORCE
+	$(call content_hash,$@,$(GRADE_STAMPS)/repair.hash $(ECO_INPUTS),)
 
 $(GRADE_STAMPS)/split.hash: $(GRADE_STAMPS)/eco.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/eco.hash grade/eco_split.tcl flow/eco_route.tcl flow/eco_route_check.tcl,ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
@@ -124,13 +127,74 @@ $(GRADE_STAMPS)/grt.done: $(GRADE_STAMPS)/grt.hash $(GRADE_STAMPS)/cts.done
 	$(ORFS_GRADE_BACKEND) do-grt
 	touch $@
 
-# Detailed routing alone on the machine, on release 1.0's thread count
+# Detailed routing alone on the machine, on release 1.0's thread count. The router's database is
+# kept as 5_2_route_router.odb for the repair below.
 $(GRADE_STAMPS)/route.done: $(GRADE_STAMPS)/route.hash $(GRADE_STAMPS)/grt.done
 	$(ORFS_GRADE_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	cp $(GRADE_RESULTS)/5_2_route.odb $(GRADE_RESULTS)/5_2_route_router.odb
+	touch $@
+
+# Markers that the router left unreported. In run grade-3 the router ended at 0 and left one M3
+# corner spacing marker, which sign-off's routing and drc checks reported. grade/route_check.tcl
+# finds such markers over the whole die, and grade/route_repair.tcl routes their nets again over the
+# whole die, before the filler cells go in. A pin that the router then finds without access
+# (DRT-1231) has its net routed again too, in a new attempt. The result is checked around the
+# routed nets; markers left there add their nets to the next round, from the router's database
+# again. A repair that does not end clean leaves the router's database in place, writes 'failed' to
+# 5_2_route_repair_status.txt and fails make grade-signoff, whose routing check judges the marker.
+GRADE_REPAIR_ROUNDS   = 3
+GRADE_REPAIR_ATTEMPTS = 4
+$(GRADE_STAMPS)/repair.done: $(GRADE_STAMPS)/repair.hash $(GRADE_STAMPS)/route.done
+	rm -f $(GRADE_RESULTS)/5_2_route_repair* $(GRADE_RESULTS)/5_2_route_check* \
+	  $(GRADE_LOGS)/5_2_route_check*.log $(GRADE_LOGS)/5_2_route_repair*.log
+	cp $(GRADE_RESULTS)/5_2_route_router.odb $(GRADE_RESULTS)/5_2_route.odb
+	ROUTE_CHECK_INPUT=$(CURDIR)/$(GRADE_RESULTS)/5_2_route_router.odb \
+	  ROUTE_CHECK_NETS=$(CURDIR)/$(GRADE_RESULTS)/5_2_route_check_nets.txt \
+	  $(ORFS_GRADE_BACKEND) run RUN_SCRIPT=$(CURDIR)/grade/route_check.tcl RUN_LOG_NAME_STEM=5_2_route_check
+	grep -q '^Route check: done' $(GRADE_LOGS)/5_2_route_check.log
+	results=$(CURDIR)/$(GRADE_RESULTS); status=failed; \
+	if [ ! -s $$results/5_2_route_check_nets.txt ]; then \
+	  echo "Route repair: the router left no marker"; status=clean; \
+	else \
+	  cp $$results/5_2_route_check_nets.txt $$results/5_2_route_repair_request.txt; \
+	  round=1; while [ $$round -le $(GRADE_REPAIR_ROUNDS) ]; do \
+	    attempt=1; routed=; \
+	    while [ $$attempt -le $(GRADE_REPAIR_ATTEMPTS) ]; do \
+	      log=$(GRADE_LOGS)/5_2_route_repair_$${round}_$$attempt.log; \
+	      ROUTE_REPAIR_INPUT=5_2_route_router.odb ROUTE_REPAIR_OUTPUT=5_2_route_repair_$$round.odb \
+	        ROUTE_REPAIR_NETS=$$results/5_2_route_repair_request.txt ROUTE_REPAIR_PINS=$$results/5_2_route_repair_pins.txt \
+	        $(ORFS_GRADE_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/grade/route_repair.tcl \
+	        RUN_LOG_NAME_STEM=5_2_route_repair_$${round}_$$attempt; \
+	      if grep -q '^Route repair: done' $$log; then routed=yes; break; fi; \
+	      pins=$$(sed -n 's/.*\[ERROR DRT-1231\] No access point for \([^ ]*\).*/\1/p' $$log | sed 's/\.$$//'); \
+	      if [ -z "$$pins" ]; then echo "Route repair: round $$round, attempt $$attempt stopped without a pin to add"; break; fi; \
+	      if printf '%s\n' "$$pins" | grep -qxFf $$results/5_2_route_repair_pins.txt 2>/dev/null; then \
+	        echo "Route repair: DRT-1231 again on a pin already added: $$pins"; break; fi; \
+	      echo "Route repair: round $$round, attempt $$attempt: DRT-1231 on $$pins; its net is routed again too"; \
+	      printf '%s\n' "$$pins" >> $$results/5_2_route_repair_pins.txt; \
+	      attempt=$$((attempt + 1)); \
+	    done; \
+	    [ -n "$$routed" ] || break; \
+	    ROUTE_CHECK_INPUT=$$results/5_2_route_repair_$$round.odb \
+	      ROUTE_CHECK_AROUND=$$results/5_2_route_repair_nets.txt \
+	      ROUTE_CHECK_NETS=$$results/5_2_route_check_nets_$$round.txt \
+	      $(ORFS_GRADE_BACKEND) run RUN_SCRIPT=$(CURDIR)/grade/route_check.tcl RUN_LOG_NAME_STEM=5_2_route_check_$$round; \
+	    grep -q '^Route check: done' $(GRADE_LOGS)/5_2_route_check_$$round.log || break; \
+	    if [ ! -s $$results/5_2_route_check_nets_$$round.txt ]; then \
+	      cp $$results/5_2_route_repair_$$round.odb $$results/5_2_route.odb; status=repaired; \
+	      echo "Route repair: clean after round $$round"; break; \
+	    fi; \
+	    cat $$results/5_2_route_repair_nets.txt $$results/5_2_route_check_nets_$$round.txt | sort -u \
+	      > $$results/5_2_route_repair_request.txt; \
+	    round=$$((round + 1)); \
+	  done; \
+	fi; \
+	echo $$status > $$results/5_2_route_repair_status.txt; \
+	if [ $$status = failed ]; then echo "Route repair: FAILED; the router's database goes on with its markers"; fi
 	$(ORFS_GRADE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/route.done
+$(GRADE_STAMPS)/eco.done: $(GRADE_STAMPS)/eco.hash $(GRADE_STAMPS)/repair.done
 	$(call eco_stage,$(ORFS_GRADE_BACKEND),$(GRADE_LOGS),$(GRADE_RESULTS))
 	touch $@
 
@@ -244,6 +308,9 @@ grade-signoff: $(GRADE_STAMPS)/final.done $(FLOW_STAMPS)/final.done
 	$(GRADE_SIGNOFF) $(RECORD) --out $(GRADE_WORK)/signoff-full || status=1; \
 	wait $$checks || status=1; \
 	cat $(GRADE_WORK)/signoff-checks.log; \
+	repair=$$(cat $(GRADE_RESULTS)/5_2_route_repair_status.txt); \
+	echo "grade-signoff: the route repair stage ended $$repair"; \
+	[ "$$repair" != failed ] || status=1; \
 	echo "grade-signoff: ended with status $$status"; \
 	exit $$status
 
@@ -258,7 +325,7 @@ grade-place: $(GRADE_STAMPS)/place.done
 grade-trial: $(GRADE_STAMPS)/trial.done
 grade-cts: $(GRADE_STAMPS)/cts.done
 grade-grt: $(GRADE_STAMPS)/grt.done
-grade-route: $(GRADE_STAMPS)/route.done
+grade-route: $(GRADE_STAMPS)/repair.done
 grade-eco: $(GRADE_STAMPS)/eco.done
 grade-split: $(GRADE_STAMPS)/split.done
 grade-final: $(GRADE_STAMPS)/final.done
