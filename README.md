@@ -146,8 +146,12 @@ around the core reset's release finds the release cycle from the pins and assume
 release lands at the same phase against both clocks; at another core period two releases could
 differ by a cycle, and the case would then fail without saying why (run bench-1). The grade's
 mutant run at 1.0 ns (`txs_1ghz`) leaves a second survivor, bit 5 of `command_progress_q` in
-`txs_ep_state` inverted (runs grade-1 to grade-3); the locked bench is not changed for it, and it is
-not yet analysed.
+`txs_ep_state` inverted, which the bench catches at 1.111 ns. The check inverts the flop's output
+for its own hold path too, so the bit flips on every core cycle until stage 3 takes it, and the
+write is right or wrong by the slot phase at which the command arrives. At exactly 1.0 ns hclk is
+two core periods and the bench releases the core reset at a fixed offset from an hclk edge, so
+every register command arrives in the phase that hides it; at 0.999 and 1.001 ns the hclk reset
+case catches it (run [mutant-1](runs/mutant-1.rst)). The locked bench is not changed for it.
 
 ## Testing
 
