@@ -138,7 +138,8 @@ $(GRADE_STAMPS)/route.done: $(GRADE_STAMPS)/route.hash $(GRADE_STAMPS)/grt.done
 # corner spacing marker, which sign-off's routing and drc checks reported. grade/route_check.tcl
 # finds such markers over the whole die, and grade/route_repair.tcl routes their nets again over the
 # whole die, before the filler cells go in. A pin that the router then finds without access
-# (DRT-1231) has its net routed again too, in a new attempt. The result is checked around the
+# (DRT-1231, on the same untouched pin in a scratch trial and in the whole run at 05121c7) has its
+# net routed again too, in a new attempt. The result is checked around the
 # routed nets; markers left there add their nets to the next round, from the router's database
 # again. A repair that does not end clean leaves the router's database in place, writes 'failed' to
 # 5_2_route_repair_status.txt and fails make grade-signoff, whose routing check judges the marker.
@@ -166,7 +167,8 @@ $(GRADE_STAMPS)/repair.done: $(GRADE_STAMPS)/repair.hash $(GRADE_STAMPS)/route.d
 	        $(ORFS_GRADE_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/grade/route_repair.tcl \
 	        RUN_LOG_NAME_STEM=5_2_route_repair_$${round}_$$attempt; \
 	      if grep -q '^Route repair: done' $$log; then routed=yes; break; fi; \
-	      pins=$$(sed -n 's/.*\[ERROR DRT-1231\] No access point for \([^ ]*\).*/\1/p' $$log | sed 's/\.$$//'); \
+	      pins=$$(sed -n -e 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+	        -e 's/.*\[ERROR DRT-1231\] No access point for \([^ ]*\).*/\1/p' $$log | sed 's/\.$$//'); \
 	      if [ -z "$$pins" ]; then echo "Route repair: round $$round, attempt $$attempt stopped without a pin to add"; break; fi; \
 	      if printf '%s\n' "$$pins" | grep -qxFf $$results/5_2_route_repair_pins.txt 2>/dev/null; then \
 	        echo "Route repair: DRT-1231 again on a pin already added: $$pins"; break; fi; \
