@@ -108,7 +108,7 @@ $(GRADE_STAMPS)/route.hash: $(GRADE_STAMPS)/grt.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/grt.hash $(ROUTE_INPUTS),)
 
 $(GRADE_STAMPS)/repair.hash: $(GRADE_STAMPS)/route.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash grade/route_check.tcl grade/route_repair.tcl,ROUTE_CORES=$(ROUTE_CORES))
+	$(call content_hash,$@,$(GRADE_STAMPS)/route.hash grade/grade.mk grade/route_check.tcl grade/route_repair.tcl,ROUTE_CORES=$(ROUTE_CORES))
 
 $(GRADE_STAMPS)/eco.hash: $(GRADE_STAMPS)/repair.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/repair.hash $(ECO_INPUTS),)
@@ -143,6 +143,7 @@ $(GRADE_STAMPS)/route.done: $(GRADE_STAMPS)/route.hash $(GRADE_STAMPS)/grt.done
 # routed nets; markers left there add their nets to the next round, from the router's database
 # again. A repair that does not end clean leaves the router's database in place, writes 'failed' to
 # 5_2_route_repair_status.txt and fails make grade-signoff, whose routing check judges the marker.
+# The stage's loop lives in this file, so the file's content is among its inputs.
 GRADE_REPAIR_ROUNDS   = 3
 GRADE_REPAIR_ATTEMPTS = 4
 $(GRADE_STAMPS)/repair.done: $(GRADE_STAMPS)/repair.hash $(GRADE_STAMPS)/route.done
