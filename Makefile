@@ -30,7 +30,9 @@ mutants:
 #
 # The machine holds one detailed router at a time (1.0's peaks near 45 GB), so the stages run in
 # this order: both flows to global routing side by side, 1.0's routing alone, the grade's routing
-# beside 1.0's last stages, and then the three sign-offs with their checks and views side by side.
+# beside 1.0's last stages, then 1.0's and the ECO's sign-offs with their checks and views side by
+# side, and the grade's sign-off and views once 1.0's sign-off has ended. Three sign-offs side by
+# side ran out of memory (run route-10).
 # 1.0's checks and views run in one make of their own (build/signoff-checks.log), the ECO's in
 # another (build/eco/signoff.log) and the grade's in a third (build/grade/signoff.log). A release
 # whose flow failed leaves out its views and the releases built on it. scripts/equiv_bdd decides by
@@ -74,16 +76,21 @@ signoff:
 	elif [ -n "$(filter 1.1,$(RELEASES))" ]; then \
 	  echo "signoff: release 1.0's flow failed, so the ECO was not run"; \
 	fi; \
+	$(SIGNOFF) $(RECORD) --out build/signoff-full & signoff=$$!; \
 	graded=; \
 	if [ -n "$$grade" ] && [ $$status -eq 0 ] && [ $$grade_status -eq 0 ]; then \
-	  ( $(MAKE) --no-print-directory grade-signoff RECORD=$(RECORD) && \
-	    $(MAKE) --no-print-directory grade-views; \
-	    grade_result=$$?; echo "signoff: release 1.2 ended with status $$grade_result"; \
+	  ( grade_result=0; \
+	    $(MAKE) --no-print-directory grade-final || grade_result=1; \
+	    while kill -0 $$signoff 2>/dev/null; do sleep 30; done; \
+	    echo "signoff: release 1.0's sign-off has ended; the grade's starts"; \
+	    $(MAKE) --no-print-directory grade-signoff RECORD=$(RECORD) || grade_result=1; \
+	    $(MAKE) --no-print-directory grade-views || grade_result=1; \
+	    echo "signoff: release 1.2 ended with status $$grade_result"; \
 	    exit $$grade_result ) > $(GRADE_WORK)/signoff.log 2>&1 & graded=$$!; \
 	elif [ -n "$$grade" ]; then \
 	  echo "signoff: release 1.0's or the grade's flow failed, so the grade was not signed off"; \
 	fi; \
-	$(SIGNOFF) $(RECORD) --out build/signoff-full || status=1; \
+	wait $$signoff || status=1; \
 	wait $$checks || status=1; \
 	cat build/signoff-checks.log; \
 	if [ -n "$$eco" ]; then wait $$eco || status=1; cat $(ECO_WORK)/signoff.log; \
