@@ -89,8 +89,8 @@ levels, faults and record do not apply.
   netlist. The check's SAT step stops at 50,000 conflicts whatever the patience, and leaves 119
   registers undecided. The miter it leaves is constant 0 as a BDD in about 2 s, which
   `scripts/equiv_bdd` shows in `make signoff` (run [eco-7](runs/eco-7.rst)). That proof rests on
-  the command's own miter. The check was tried again on route-9's build with the same signoff
-  1.6d (17 minutes) and left the same 119 registers undecided.
+  the command's own miter. The check was tried again on route-9's and route-10's builds with the
+  same signoff 1.6d and left the same 119 registers undecided.
 - Release 1.0's detailed router needs about 45 GB in its first pass (route-8: 44.9 GB, route-9:
   44.7 GB; the machine has 47), over the 40 GB aim. A heap profile (run [heap-1](runs/heap-1.rst))
   shows each finished route box keeping its own DRC engine until its batch of about 900 boxes ends,
@@ -114,10 +114,12 @@ levels, faults and record do not apply.
   [grade-2](runs/grade-2.rst), +21.2 and +24.4 ps at SS). Trees are judged after global routing
   (`make grade-tree-estimate`), whose figure read 38.9 to 43.0 ps over the routed one at SS in the
   grade's three runs.
-- One whole `make signoff` of releases 1.0, 1.1 and 1.2 from a clean clone (about four hours) has
-  not been run, so the release 1.2 column of the targets table and the Releases table rest on run
-  grade-3, built in the repository's build folder. Release 1.1's equivalence tool row is to be tried
-  again in that run.
+- One whole `make signoff` of releases 1.0, 1.1 and 1.2 from a clean clone has not yet ended
+  clean. Run route-10 (05121c7) built all three: release 1.0 came out byte for byte as in route-8
+  with every own check and view check passed, release 1.1 as in route-9, and the grade to GDS with
+  its own checks passed; but release 1.0's and the grade's sign-offs were killed for memory, and
+  the grade's repair stage missed the router's message. Both are fixed on main and the new order is
+  not yet run whole, so the next whole run is the first that can sign off all three at once.
   The grade's synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through
   mapping would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
   [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need.
@@ -185,14 +187,18 @@ both modes at every corner, with the own checks below on the routed database and
 beside it. Beside these it builds release 1.1 (`make eco-synth eco-layout`, see Release 1.1's ECO
 below), runs the whole `signoff run signoff/txs_eco.toml`, `scripts/equiv_bdd` on its equivalence
 check, and the own checks and views on the ECO's database (`make eco-checks eco-views`).
-It also builds release 1.2 (`make grade-grt`, `grade-route`, `grade-signoff` with `grade-checks`,
-then `grade-views`). Both flows run to global routing side by side, release 1.0's detailed routing
-runs alone, the grade's beside 1.0's last stages, and the three sign-offs with their checks and
-views run side by side. `RELEASES="1.0 1.2"` (say) builds fewer; release 1.0 is always built, since
+It also builds release 1.2 (`make grade-grt`, `grade-route` with its route repair stage,
+`grade-final`, `grade-signoff` with `grade-checks`, then `grade-views`). Both flows run to global
+routing side by side, release 1.0's detailed routing runs alone, the grade's beside 1.0's last
+stages, 1.0's and the ECO's sign-offs with their checks and views side by side, and the grade's
+sign-off and views after 1.0's sign-off. `RELEASES="1.0 1.2"` (say) builds fewer; release 1.0 is always built, since
 the ECO starts from its routed database and the grade's frozen check reads its final one.
 `make signoff RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of 99d61be it
-took 2 hours 7 minutes for releases 1.0 and 1.1 on 15 cores (run route-9). The target with
-release 1.2 (commit bf705a0) has not yet been run whole. Detailed routing runs on 14 threads with
+took 2 hours 7 minutes for releases 1.0 and 1.1 on 15 cores (run route-9). From a clean clone of
+05121c7, with all three releases, it ran 3 hours 21 minutes and ended with status 1 (run
+[route-10](runs/route-10.rst)): three sign-offs side by side ran the machine out of memory and the
+kernel killed release 1.0's and the grade's. Since 1e50987 the grade's sign-off and views start
+once release 1.0's sign-off has ended; that order has not yet been run whole. Detailed routing runs on 14 threads with
 nothing beside it, since release 1.0's needs about 45 GB of the machine's 47 (runs route-8,
 heap-1 and mem-1); the grade's needs 33.4 GB (run grade-3).
 
