@@ -1,0 +1,88 @@
+==================================================================
+grade-4: the grade's route repair stage clears the M3 marker
+==================================================================
+
+In run grade-3 the grade's detailed router ended with 0 violations and left one M3 corner spacing
+marker between ``net13408`` and ``net18330`` at (62.56, 140.26) um, which sign-off's routing and
+drc checks reported. Rerouting the two nets in windows did not converge, since the windowed router
+holds every other net as a special wire and never sees corner spacing against it. This run routes
+them again over the whole database instead.
+
+The stage
+=========
+
+``make grade-route`` now keeps the router's database (``5_2_route_router.odb``) and runs a repair
+before the filler cells go in:
+
+1. ``grade/route_check.tcl`` runs the router's own check over the whole die twice, at gcell grids
+   of 1.87 and 2.47 um, and keeps the markers seen at both, since a marker on a cut edge can be an
+   artefact.
+2. ``grade/route_repair.tcl`` destroys those nets' wires, runs an incremental global route, and
+   runs the detailed router over the whole die with the flow's own arguments and every guide kept.
+   On the flow's small example block, clearing the other nets' guides let the router rip up wires
+   it could not route again (86 violations at its end), so they stay.
+3. When the router stops on a pin without access (DRT-1231), the pin's net is added and the repair
+   starts again.
+4. The check runs again around the routed nets. Markers left there add their nets to the next
+   round, from the router's database again, up to three rounds.
+
+A repair that does not end clean leaves the router's database in place, writes ``failed`` and
+fails ``make grade-signoff``.
+
+The run
+=======
+
+The stage ran at 364b875 (the stage as in 1e50987) in a copy of route-10's build folder, whose
+grade had been routed at 05121c7 with the same router inputs. It ran alone on the machine with
+``make grade-route``, then ``make grade-final`` and ``make -j2 grade-signoff grade-views
+RECORD=--record``. An earlier try of the same stage at 01:00 was spoilt by our own harness, which
+started ``make grade-final`` beside it; that second make ran the stage again from its start and
+deleted the first one's files.
+
+The stage ran from 01:31 to about 02:08 (37 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - check over the whole die
+     - 01:34
+     - 178 markers at the 1.87 um grid and 94 at 2.47 um; one at both, grade-3's
+   * - repair, attempt 1
+     - 01:40
+     - stopped with DRT-1231 on ``port2_hold_queue.g_entry[2].body[33]$_DFF_P_/SE``; its net
+       ``net13748`` added
+   * - repair, attempt 2
+     - 02:01
+     - three nets routed again; 71, 17 and 0 violations after passes 0, 1 and 2; 16 min 15 s,
+       peak 33,186 MB (``DRT-0267``)
+   * - check around the routed nets
+     - 02:04
+     - box (49.1, 56.9) to (220.8, 154.2) um: 25 and 43 markers at the two grids, none at both
+
+The check's log::
+
+    Route check: Corner Spacing on M3 at (62.5500, 140.2610) - (62.5680, 140.2690) um: net:net13408 net:net18330
+    Route check: 1 markers at both grids, 2 nets to route again
+    ...
+    Route check: 0 markers at both grids, 0 nets to route again
+    Route repair: clean after round 1
+
+The check takes a marker that only one grid shows as an artefact of its cuts, as set in grade-3. We
+did not look at where these 68 lie; sign-off's routing and drc checks below judge the whole result
+on their own.
+
+Sign-off
+========
+
+SIGNOFF_RESULTS
+
+Not run or not judged
+=====================
+
+The stage ran on a copy of route-10's build, not within a whole ``make signoff`` from a clean
+clone. The DRT-1231 attempt and the round structure were first tried on the flow's small example
+block with a planted message, and the stage's own failure path (no pin to add) was seen in
+route-10.
