@@ -462,9 +462,9 @@ section Core clock and times, lists them at both periods.
 
 The table gives what a chip sees change when release 1.2 takes release 1.0's
 place. The figures are from the grade's final database in run grade-3, at the
-grade's core period. A whole ``make signoff`` of all three releases from a
-clean checkout has not yet been run, and release 1.2 is not signed off (see
-the README).
+grade's core period, and run grade-4, which repaired one spacing marker of that
+layout, gave the same. Release 1.2 is not yet signed off from one whole
+``make signoff`` of a clean checkout (see the README).
 
 .. list-table::
    :header-rows: 1

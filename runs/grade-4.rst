@@ -77,7 +77,57 @@ on their own.
 Sign-off
 ========
 
-SIGNOFF_RESULTS
+``make grade-final`` then ran the ECO stage (``ECO: no change``), the split stage and the finish
+in 5 minutes. ``make -j2 grade-signoff grade-views RECORD=--record`` ran from 02:14 to 02:35. The
+sign-off, with signoff/pending still holding the marker's two rows::
+
+    FAIL  routing      6 of 7 items passed, 863 s
+            fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row txs_1ghz:routing:rules/Corner_Spacing/M3: remove the row
+    FAIL  drc          3 of 4 items passed, 955 s
+            fail pending/rule/M3.S.6: nothing fails under the pending row txs_1ghz:drc:rule/M3.S.6: remove the row
+    SIGNOFF FAIL txs_1ghz (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+    figures: ... wire_length_um=6.954e+05 power_mw=98.288 period_ns=1 setup_slack_ns=0.022918 hold_slack_ns=0.008712 ...
+
+Every other check passed. The rows were then removed (8ae00a9), and a second sign-off with
+``--record`` was started on the same build at 02:34. SECOND_RUN
+
+Figures against grade-3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grade-3
+     - grade-4
+   * - Setup, SS, 1.0 ns
+     - +22.9 ps
+     - +22.9 ps
+   * - Hold, FF
+     - +8.7 ps
+     - +8.7 ps
+   * - Power, SS
+     - 98.3 mW
+     - 98.3 mW
+   * - Wire length
+     - 695,380 um
+     - 695,400 um
+   * - ``pipe_clk`` insertion delay, SS and FF
+     - 256.0 and 163.8 ps
+     - 256.0 and 163.8 ps (own clock tree check PASS)
+   * - ``core_clk`` insertion delay, FF
+     - 214.3 ps
+     - 214.3 ps
+   * - routing and drc
+     - one M3 corner spacing marker
+     - none
+   * - Detailed router peak
+     - 33.4 GB
+     - 33.3 GB (routing), 33.2 GB (repair)
+
+Every own check passed (``make grade-checks``: clock trees at SS and FF, lane window at SS and FF,
+electrical reports, unknown outputs, scan chains, utilization, SLVT 3.0%). ``make grade-views``
+built the views and every view check passed, the Liberty models within 2.21 ps of the flat
+netlist at every port. The layout picture is ``runs/img/grade-4.png``; its placement is grade-3's.
 
 Not run or not judged
 =====================

@@ -33,12 +33,16 @@ that it takes 1.0's place in a chip (specification, section 1 GHz speed grade). 
 rail cuts (run [grid-1](runs/grid-1.rst)), with a `pipe_clk` lane tree step of its own
 (`grade/lane_tree.tcl`). In run [grade-3](runs/grade-3.rst) every own check passed, the trees
 among them: `pipe_clk` 256.0 ps at SS and 163.8 ps at FF and `core_clk` 310.9 and 214.3 ps, within
-the 15 ps of release 1.0's that design review row G2 sets. Sign-off of `signoff/txs_1ghz.toml` gave
-setup +22.9 ps at SS at 1.0 ns, hold +8.7 ps at FF, IR drop 2.47% with the grade's SRAM power and
-no change to release 1.0's ports, pins, pin order, outline or M8/M9 straps, but SIGNOFF FAIL on one
-M3 corner spacing marker that the detailed router left unreported (routing and drc, listed in
-`signoff/pending`). **Release 1.2 is not signed off**, and the whole `make signoff` of all three
-releases from a clean clone has not been run (see Open items).
+the 15 ps of release 1.0's that design review row G2 sets. Its sign-off failed on one M3 corner
+spacing marker that the detailed router left unreported. The grade's route repair stage now routes
+the nets of such markers again over the whole die (`grade/route_check.tcl`,
+`grade/route_repair.tcl`). In run [grade-4](runs/grade-4.rst), on a copy of route-10's build made
+again from that stage on, the marker was gone and sign-off of `signoff/txs_1ghz.toml` failed only
+on its two pending rows having nothing left under them (routing and drc), with setup +22.9 ps at SS
+at 1.0 ns, hold +8.7 ps at FF, power 98.3 mW, and no change to release 1.0's ports, pins, pin
+order, outline or M8/M9 straps; every own check and view check passed. The rows are removed.
+**Release 1.2 is not signed off**: no SIGNOFF PASS of it has come from one whole `make signoff`
+from a clean clone, and `signoff run --release` has not been run on it (see Open items).
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -55,7 +59,7 @@ Figures are sign-off's, on the routed and extracted databases of route-9 (commit
 the row says otherwise. route-9's release 1.0 gave the same layout and figures as route-8. Figures
 on paths through the SRAMs are estimates, since the macros have typical timing only.
 
-| Target | Specification | Release 1.0 | Release 1.1 (ECO) | Release 1.2, 1 GHz ([grade-3](runs/grade-3.rst)) | Run |
+| Target | Specification | Release 1.0 | Release 1.1 (ECO) | Release 1.2, 1 GHz ([grade-4](runs/grade-4.rst)) | Run |
 |---|---|---|---|---|---|
 | core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | met, worst +30.5 ps (func) | 1 GHz: met, worst +22.9 ps (func) | [route-9](runs/route-9.rst) |
 | pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met; hclk worst +535.3 ps | met; hclk worst +328.1 ps, through the new address decode | met | route-9 |
@@ -66,7 +70,7 @@ on paths through the SRAMs are estimates, since the macros have typical timing o
 | Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | met | met | route-9 |
 | SLVT share | at most 28% | 2.6% | 2.6% | 3.0% | route-9 |
 | Static IR drop per rail | at most 3% | 1.98% on the worst rail | 1.98% | 2.47% with 5.6 and 2.3 mW SRAMs | route-9 |
-| DRC and LVS | a stock block's markers only, LVS clean | met | met | LVS met; **one M3 corner spacing marker** (M3.S.6), not met | route-9 |
+| DRC and LVS | a stock block's markers only, LVS clean | met | met | met (grade-4, after the route repair stage; grade-3 left one M3 corner spacing marker) | route-9 |
 | Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | 11.881 | 13.2 at 1.0 ns (at most 13.22) | route-9 |
 | Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | 16 added, none moved or removed | 96,679 before scan; 100,884 placed | route-9, [synth-1](runs/synth-1.rst) |
 | Die area | at most 56,100 um2 | 56,015 um2 | the same outline | release 1.0's outline | route-9 |
@@ -75,8 +79,9 @@ on paths through the SRAMs are estimates, since the macros have typical timing o
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 28 of 30, 20 of 20 (a second survivor, see Known weaknesses) | route-9 |
 | Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | 88.6 mW | 98.3 mW at SS, 77.6 of them in the SRAMs' stated figures | route-9 |
 
-Release 1.2's column is from run grade-3 at commit bf705a0, built in the repository's build folder
-and not yet from a clean clone. Sign-off in route-9: release 1.0 SIGNOFF PASS, 28 checks passed (lock included); frozen, antenna,
+Release 1.2's column is from run grade-4 (the grade of route-10's clean clone of 05121c7, made
+again from its route repair stage at 364b875); its figures equal grade-3's, whose layout differs
+from it only in the three repaired nets. It is not yet from one whole `make signoff`. Sign-off in route-9: release 1.0 SIGNOFF PASS, 28 checks passed (lock included); frozen, antenna,
 rebuilt, levels, faults and record do not apply to it or to a recording run. Release 1.1 SIGNOFF
 OPEN, 28 checks passed, frozen among them, and equiv open on its `tool:` row; antenna, rebuilt,
 levels, faults and record do not apply.
@@ -100,15 +105,14 @@ levels, faults and record do not apply.
   threads peaked at 31.0 GB instead of 42.4 GB, with as many violations after it, and the IR drop
   read 2.24% (run grid-1). The grade's whole route on that grid peaked at 33.2 GB, with 0
   violations at its end (run grade-1).
-- Release 1.2's one DRC marker (`txs_1ghz:routing:rules/Corner_Spacing/M3` and
-  `txs_1ghz:drc:rule/M3.S.6` in `signoff/pending`): a corner spacing of two M3 wires at
-  (62.56, 140.26) um, which the detailed router left while reporting 0 violations, and which its
-  own `drt::check_drc` finds on the routed database. Rerouting the two nets in windows with
-  `flow/eco_route.tcl` did not converge (each round left new corner spacing markers against the
-  nets held as special wires), so that stage was taken out again (run grade-3). A repair on the
-  whole database (incremental global route, then the detailed router on 14 threads) was tried in
-  a scratch session and stopped with DRT-1231 on an untouched pin; destroying that net's wires too
-  is the next attempt.
+- Release 1.2's M3 corner spacing marker of grade-3, which the detailed router left while reporting
+  0 violations, is cleared by the grade's route repair stage (run grade-4). The stage's first
+  attempt stops on an untouched pin without access (DRT-1231), and the second, with that pin's net
+  added, routes the three nets clean in 16 minutes at 33.2 GB, with the detailed router working
+  over the whole die. It has run on a copy of route-10's build, not yet inside a whole
+  `make signoff`. Its route check keeps only markers seen at two gcell grids; the 68 that one grid
+  alone showed around the repaired nets were not looked at, though sign-off's routing and drc found
+  none.
 - Release 1.2's `pipe_clk` tree is closed by the grade's own lane tree step (run grade-3), after
   the tree builder had missed twice (runs [grade-1](runs/grade-1.rst) and
   [grade-2](runs/grade-2.rst), +21.2 and +24.4 ps at SS). Trees are judged after global routing
@@ -293,7 +297,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 |---|---|---|
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
-| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`) at bf705a0, built in the repository's build folder | grade-3: every own check passed (`pipe_clk` +5.8 ps from 1.0 at SS, +5.0 at FF); `make grade-signoff` SIGNOFF FAIL of `txs_1ghz` on one M3 corner spacing marker (27 checks passed); not built from a clean clone; not signed off |
+| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 05121c7 in route-10 and made again from its route repair stage at 364b875 | grade-4: marker cleared, every own check and view check passed, sign-off failed only on its two emptied pending rows (now removed); not from one whole `make signoff`; not signed off |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
