@@ -89,7 +89,8 @@ sign-off, with signoff/pending still holding the marker's two rows::
     figures: ... wire_length_um=6.954e+05 power_mw=98.288 period_ns=1 setup_slack_ns=0.022918 hold_slack_ns=0.008712 ...
 
 Every other check passed. The rows were then removed (8ae00a9), and a second sign-off with
-``--record`` was started on the same build at 02:34. SECOND_RUN
+``--record`` was started on the same build at 02:34; it had not ended when this record was written, so no SIGNOFF PASS of
+the grade is claimed here.
 
 Figures against grade-3:
 
@@ -109,7 +110,7 @@ Figures against grade-3:
      - 98.3 mW
      - 98.3 mW
    * - Wire length
-     - 695,380 um
+     - 695,404 um
      - 695,400 um
    * - ``pipe_clk`` insertion delay, SS and FF
      - 256.0 and 163.8 ps
