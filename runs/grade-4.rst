@@ -89,8 +89,13 @@ sign-off, with signoff/pending still holding the marker's two rows::
     figures: ... wire_length_um=6.954e+05 power_mw=98.288 period_ns=1 setup_slack_ns=0.022918 hold_slack_ns=0.008712 ...
 
 Every other check passed. The rows were then removed (8ae00a9), and a second sign-off with
-``--record`` was started on the same build at 02:34; it had not ended when this record was written, so no SIGNOFF PASS of
-the grade is claimed here.
+``--record`` was started on the same build at 02:34. By 02:58 it had given::
+
+    PASS  routing      6 of 6 items passed, 698 s
+    PASS  drc          3 of 3 items passed, 786 s
+
+with every check before them passed, and ``constrained`` and ``rtl`` still running. It had not
+ended when this record was written, so no SIGNOFF PASS of the grade is claimed here.
 
 Figures against grade-3:
 
