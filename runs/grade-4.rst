@@ -70,9 +70,8 @@ The check's log::
     Route check: 0 markers at both grids, 0 nets to route again
     Route repair: clean after round 1
 
-The check takes a marker that only one grid shows as an artefact of its cuts, as set in grade-3. We
-did not look at where these 68 lie; sign-off's routing and drc checks below judge the whole result
-on their own.
+The check takes a marker that only one grid shows as an artefact of its cuts, as set in grade-3.
+The 68 markers of the last check were examined afterwards, in the next session (below).
 
 Sign-off
 ========
@@ -94,8 +93,10 @@ Every other check passed. The rows were then removed (8ae00a9), and a second sig
     PASS  routing      6 of 6 items passed, 698 s
     PASS  drc          3 of 3 items passed, 786 s
 
-with every check before them passed, and ``constrained`` and ``rtl`` still running. It had not
-ended when this record was written, so no SIGNOFF PASS of the grade is claimed here.
+with every check before them passed, and ``constrained`` and ``rtl`` still running. By 03:02 its
+log also gave ``exceptions``, ``clocks``, ``constrained`` and ``sdc`` passed. Its ``rtl`` check
+had not ended when the session ended, which stopped the run, so no SIGNOFF PASS of the grade is
+claimed here.
 
 Figures against grade-3:
 
@@ -142,3 +143,42 @@ The stage ran on a copy of route-10's build, not within a whole ``make signoff``
 clone. The DRT-1231 attempt and the round structure were first tried on the flow's small example
 block with a planted message, and the stage's own failure path (no pin to add) was seen in
 route-10.
+
+The markers that one grid alone showed
+======================================
+
+In the next session we looked at the 68 markers that the last check found around the three
+repaired nets (25 at the 1.87 um grid and 43 at 2.47 um). They lie at 23 places, and most of them
+line up on a few vertical lines (x = 213.44 um at 1.87 um, x = 55.87 and 99.73 um at 2.47 um),
+which real spacing faults would not do. Three probes were run on the repaired database
+(``5_2_route.odb``) and on the final GDS of this run:
+
+1. The router's own check on an 8 by 8 um box centred on each place, at grids of 1.87, 2.11 and
+   2.47 um. Each place shows its markers again at its own grid and none at the others, so the
+   markers follow the gcell grid and not the box. The 2.11 um grid showed one new place, a
+   same-net spacing marker of ``_009037_`` at (151.70, 82.01) um.
+2. The wire and via shapes that the database holds for the markers' nets within 60 nm of each
+   marker. Each of the 11 Metal Spacing markers names one net only, and lies in the 14 nm gap
+   between two via landings of that net, which one wire of the same net covers whole, for example
+   ``_009037_``'s M3 wire from 81.990 to 82.053 um across the marker from 82.013 to 82.027 um. Three
+   of the five Corner Spacing markers lie between shapes of two nets that run side by side on
+   adjacent tracks, where no corner faces another. The other two (``net12855`` and ``net12850`` at
+   (213.43, 74.45) um, ``_001566_`` and ``_041133_`` at (55.86, 97.68) um) are true corners, 18 nm
+   apart across the tracks and 8 nm along them. The five Min Width markers are 3 to 15 nm boxes
+   beside a via landing, where the net's wires and vias hold no shape.
+3. The kit's DRC deck, run by KLayout on a 6 by 6 um clip of the final GDS, flattened, around each
+   of the 23 places. Inside the clips (the last 50 nm at each clip edge aside, where the clip cuts
+   shapes and the deck reports them) it found markers only in rules that sign-off does not judge
+   because stock blocks break them too (V1.S.4, M4.S.3, M4.S.4, M4.S.5, M1.S.6, V0.S.1 and the
+   AUX rules). At the two true corners, the rule M3.S.6 (20 nm corner to corner) finds the 19.7 nm
+   gap and then leaves it out, as the deck states the rule: a corner that touches a region where
+   an M3 edge of 36 nm or more runs within 20 nm of another is not reported. We ran those lines of
+   the deck alone on the two clips to see this. The full deck does report M3.S.6 at the clip
+   edges, so the rule runs on these clips; it was not seen to fail on grade-3's real marker, whose
+   GDS no longer exists.
+
+So none of the 68 is a fault under the rules that sign-off judges, and the check's rule of two
+grids held here. The same probes show that the router's own check is not exact at any one grid:
+it loses a wire piece at some cuts and reports its ends. The probes were scripts outside the
+repository, run by hand on this run's files, and are not part of the flow.
+

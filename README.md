@@ -110,9 +110,11 @@ levels, faults and record do not apply.
   attempt stops on an untouched pin without access (DRT-1231), and the second, with that pin's net
   added, routes the three nets clean in 16 minutes at 33.2 GB, with the detailed router working
   over the whole die. It has run on a copy of route-10's build, not yet inside a whole
-  `make signoff`. Its route check keeps only markers seen at two gcell grids; the 68 that one grid
-  alone showed around the repaired nets were not looked at, though sign-off's routing and drc found
-  none.
+  `make signoff`. Its route check keeps only markers seen at two gcell grids. The 68 that one grid
+  alone showed around the repaired nets were examined afterwards: each follows the grid, the
+  database holds whole wires across the same-net ones, and the kit's deck on clips of the final
+  GDS finds nothing there in the rules that sign-off judges (run grade-4). The router's own check
+  is therefore not exact at any one grid.
 - Release 1.2's `pipe_clk` tree is closed by the grade's own lane tree step (run grade-3), after
   the tree builder had missed twice (runs [grade-1](runs/grade-1.rst) and
   [grade-2](runs/grade-2.rst), +21.2 and +24.4 ps at SS). Trees are judged after global routing
