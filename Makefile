@@ -31,8 +31,9 @@ mutants:
 # The machine holds one detailed router at a time (1.0's peaks near 45 GB), so the stages run in
 # this order: both flows to global routing side by side, 1.0's routing alone, the grade's routing
 # beside 1.0's last stages, then 1.0's and the ECO's sign-offs with their checks and views side by
-# side, and the grade's sign-off and views once 1.0's sign-off has ended. Three sign-offs side by
-# side ran out of memory (run route-10).
+# side, and the grade's sign-off and views last, once 1.0's sign-off, checks and views and the whole
+# ECO branch have ended. Three sign-offs side by side ran out of memory (run route-10), and so did
+# the grade's beside the ECO's with both releases' checks (run route-11).
 # 1.0's checks and views run in one make of their own (build/signoff-checks.log), the ECO's in
 # another (build/eco/signoff.log) and the grade's in a third (build/grade/signoff.log). A release
 # whose flow failed leaves out its views and the releases built on it. scripts/equiv_bdd decides by
@@ -81,8 +82,10 @@ signoff:
 	if [ -n "$$grade" ] && [ $$status -eq 0 ] && [ $$grade_status -eq 0 ]; then \
 	  ( grade_result=0; \
 	    $(MAKE) --no-print-directory grade-final || grade_result=1; \
-	    while kill -0 $$signoff 2>/dev/null; do sleep 30; done; \
-	    echo "signoff: release 1.0's sign-off has ended; the grade's starts"; \
+	    for job in $$signoff $$checks $$eco; do \
+	      while kill -0 $$job 2>/dev/null; do sleep 30; done; \
+	    done; \
+	    echo "signoff: release 1.0's and the ECO's sign-offs, checks and views have ended; the grade's sign-off starts"; \
 	    $(MAKE) --no-print-directory grade-signoff RECORD=$(RECORD) || grade_result=1; \
 	    $(MAKE) --no-print-directory grade-views || grade_result=1; \
 	    echo "signoff: release 1.2 ended with status $$grade_result"; \

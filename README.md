@@ -197,14 +197,15 @@ It also builds release 1.2 (`make grade-grt`, `grade-route` with its route repai
 `grade-final`, `grade-signoff` with `grade-checks`, then `grade-views`). Both flows run to global
 routing side by side, release 1.0's detailed routing runs alone, the grade's beside 1.0's last
 stages, 1.0's and the ECO's sign-offs with their checks and views side by side, and the grade's
-sign-off and views after 1.0's sign-off. `RELEASES="1.0 1.2"` (say) builds fewer; release 1.0 is always built, since
-the ECO starts from its routed database and the grade's frozen check reads its final one.
-`make signoff RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of 99d61be it
-took 2 hours 7 minutes for releases 1.0 and 1.1 on 15 cores (run route-9). From a clean clone of
-05121c7, with all three releases, it ran 3 hours 21 minutes and ended with status 1 (run
-[route-10](runs/route-10.rst)): three sign-offs side by side ran the machine out of memory and the
-kernel killed release 1.0's and the grade's. Since 1e50987 the grade's sign-off and views start
-once release 1.0's sign-off has ended; that order has not yet been run whole. Detailed routing runs on 14 threads with
+sign-off and views last, once 1.0's sign-off, checks and views and the whole ECO branch have
+ended. `RELEASES="1.0 1.2"` (say) builds fewer; release 1.0 is always built, since the ECO starts
+from its routed database and the grade's frozen check reads its final one. `make signoff
+RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of 99d61be it took 2 hours 7
+minutes for releases 1.0 and 1.1 on 15 cores (run route-9). From a clean clone of 4f7a31e, with all
+three releases, it ran 4 hours 1 minute and ended with status 1 (run [route-11](runs/route-11.rst)):
+the grade's sign-off, then held back only until 1.0's had ended, started beside the ECO's sign-off
+and was killed for memory. The order above, which waits for the ECO branch too, adds about 40
+minutes and has not yet been run whole. Detailed routing runs on 14 threads with
 nothing beside it, since release 1.0's needs about 45 GB of the machine's 47 (runs route-8,
 heap-1 and mem-1); the grade's needs 33.4 GB (run grade-3).
 
