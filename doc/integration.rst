@@ -461,10 +461,9 @@ intervals and deadlines in schedule ticks) with it. The interface document,
 section Core clock and times, lists them at both periods.
 
 The table gives what a chip sees change when release 1.2 takes release 1.0's
-place. The figures are from the grade's final database in run grade-3, at the
-grade's core period, and run grade-4, which repaired one spacing marker of that
-layout, gave the same. Release 1.2 is not yet signed off from one whole
-``make signoff`` of a clean checkout (see the README).
+place. The figures are from the grade's final database in run route-11, one
+whole ``make signoff`` of a clean checkout of commit 4f7a31e, at the grade's
+core period. Runs grade-3 and grade-4 gave the same figures to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +485,7 @@ layout, gave the same. Release 1.2 is not yet signed off from one whole
      - 214.3 and 44.0 ps
    * - ``pipe_clk`` insertion delay and skew, SS
      - 250.2 and 53.1 ps
-     - 256.0 and 53.9 ps
+     - 255.9 and 53.9 ps
    * - ``pipe_clk`` insertion delay and skew, FF
      - 158.8 ps
      - 163.8 and 43.6 ps

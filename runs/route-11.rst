@@ -12,7 +12,8 @@ Release 1.0 came out byte for byte as in route-8 and got SIGNOFF PASS. Release 1
 route-9, SIGNOFF OPEN on its equivalence ``tool:`` row. The grade's repair stage cleared grade-3's
 marker as it did in grade-4, but the grade's sign-off was killed for memory nine minutes in: it
 had started as soon as 1.0's ended, at the same minute as the ECO's sign-off, the ECO's checks and
-views and its own checks. It was run again alone on the same build (below).
+views and its own checks. Run again alone on the same build, it gave SIGNOFF PASS, and so did
+``signoff run --release`` (below).
 
 Stages
 ======
@@ -138,4 +139,69 @@ Release 1.2
 The grade's layout is grade-4's: the router and the repair stage gave the same counts, markers and
 nets, and the three repaired nets were routed clean again. Its sign-off in the make was killed
 before it reached the layout checks. We ran ``make grade-signoff RECORD=--record`` again on the
-same build at 07:23, alone on the machine.
+same build at 07:23, alone on the machine. It ran 19 minutes and gave::
+
+    PASS  frozen       6 of 6 items passed, 297 s
+    PASS  routing      6 of 6 items passed, 736 s
+    PASS  ir           2 of 2 items passed, 769 s
+    PASS  drc          3 of 3 items passed, 789 s
+    PASS  rtl          7 of 7 items passed, 1145 s
+    PASS  goals        10 of 10 items passed, 0 s
+    figures: bench_cycles_per_block=13.2 synth_cells=96679 die_area_um2=56015 core_area_um2=53934 cell_area_um2=17688 wire_length_um=6.954e+05 power_mw=98.288 period_ns=1 setup_slack_ns=0.022918 hold_slack_ns=0.008712 ...
+    SIGNOFF PASS txs_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    grade-signoff: the route repair stage ended repaired
+    grade-signoff: ended with status 0
+
+Every own check passed beside it (``make grade-checks``), as they had in the make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - grade-4
+     - route-11
+   * - Setup, SS, 1.0 ns
+     - +22.9 ps
+     - +22.9 ps
+   * - Hold at FF, TT and SS
+     - +8.7, +14.7, +20.0 ps
+     - +8.7, +14.7, +20.0 ps
+   * - IR drop, worst rail
+     - 2.47%
+     - 2.47% (VDD; VSS 2.24%)
+   * - Power, SS
+     - 98.3 mW
+     - 98.3 mW
+   * - ``core_clk`` insertion delay and skew, SS; insertion delay, FF
+     - 310.9 and 70.0 ps; 214.3 ps
+     - 310.9 ps (+7.5 from 1.0) and 70.0 ps; 214.3 ps (-1.2)
+   * - ``pipe_clk`` insertion delay and skew, SS; insertion delay, FF
+     - 256.0 and 53.9 ps; 163.8 ps
+     - 255.9 ps (+5.7) and 53.9 ps; 163.8 ps (+5.0)
+   * - Lane window, SS and FF
+     - -111.9 to -20.9 ps; -57.5 to -8.3 ps
+     - the same
+   * - SLVT
+     - 3.0%
+     - 3.0%
+
+The recorded figures replace grade-1's ``txs_1ghz`` rows in ``runs/signoff.csv``. The views built in
+the make passed every view check, the Liberty models within 2.21 ps of the flat netlist at every
+port.
+
+Since the grade gave SIGNOFF PASS and every own check passed, ``signoff run
+signoff/txs_1ghz.toml --release`` was run on the same build from 07:50 to 08:16, alone::
+
+    PASS  drc          3 of 3 items passed, 720 s
+    PASS  rtl          7 of 7 items passed, 1072 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS txs_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The layout picture, the grade's routing from this run's final report, is ``runs/img/route-11.png``.
+
+Not run or not judged
+=====================
+
+The grade's sign-off passed in a run of its own after the make had ended, not inside the make.
+The order that ``make signoff`` now uses, which waits for the whole ECO branch before the grade's
+sign-off, has not yet been run whole.

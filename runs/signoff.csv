@@ -14,19 +14,19 @@ txs,synth_cells,96614
 txs,timed_endpoints,105385
 txs,wire_length_um,692037
 txs_1ghz,bench_cycles_per_block,13.2
-txs_1ghz,cell_area_um2,17685.4
+txs_1ghz,cell_area_um2,17687.8
 txs_1ghz,core_area_um2,53934.3
 txs_1ghz,die_area_um2,56015.2
 txs_1ghz,excepted_endpoints,12538
 txs_1ghz,exceptions,32
-txs_1ghz,hold_slack_ns,0.01009
+txs_1ghz,hold_slack_ns,0.008712
 txs_1ghz,max_delays_ns,16.2
 txs_1ghz,period_ns,1
-txs_1ghz,power_mw,98.2844
-txs_1ghz,setup_slack_ns,0.030548
+txs_1ghz,power_mw,98.2875
+txs_1ghz,setup_slack_ns,0.022918
 txs_1ghz,synth_cells,96679
 txs_1ghz,timed_endpoints,105385
-txs_1ghz,wire_length_um,695380
+txs_1ghz,wire_length_um,695399
 txs_eco,bench_cycles_per_block,11.881
 txs_eco,cell_area_um2,17619.6
 txs_eco,core_area_um2,53934.3

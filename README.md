@@ -31,18 +31,19 @@ with `core_clk` at 1.0 ns, in release 1.0's outline, pins, pin order and M8/M9 s
 that it takes 1.0's place in a chip (specification, section 1 GHz speed grade). Its flow variant
 (`grade/`, `make grade-final`) takes it from synthesis to GDS on a grid with 96.6% fewer M1-M2
 rail cuts (run [grid-1](runs/grid-1.rst)), with a `pipe_clk` lane tree step of its own
-(`grade/lane_tree.tcl`). In run [grade-3](runs/grade-3.rst) every own check passed, the trees
-among them: `pipe_clk` 256.0 ps at SS and 163.8 ps at FF and `core_clk` 310.9 and 214.3 ps, within
-the 15 ps of release 1.0's that design review row G2 sets. Its sign-off failed on one M3 corner
-spacing marker that the detailed router left unreported. The grade's route repair stage now routes
-the nets of such markers again over the whole die (`grade/route_check.tcl`,
-`grade/route_repair.tcl`). In run [grade-4](runs/grade-4.rst), on a copy of route-10's build made
-again from that stage on, the marker was gone and sign-off of `signoff/txs_1ghz.toml` failed only
-on its two pending rows having nothing left under them (routing and drc), with setup +22.9 ps at SS
-at 1.0 ns, hold +8.7 ps at FF, power 98.3 mW, and no change to release 1.0's ports, pins, pin
-order, outline or M8/M9 straps; every own check and view check passed. The rows are removed.
-**Release 1.2 is not signed off**: no SIGNOFF PASS of it has come from one whole `make signoff`
-from a clean clone, and `signoff run --release` has not been run on it (see Open items).
+(`grade/lane_tree.tcl`), and a route repair stage that routes again the nets of any spacing
+marker that the detailed router leaves unreported (`grade/route_check.tcl`,
+`grade/route_repair.tcl`, run [grade-4](runs/grade-4.rst)). Run [route-11](runs/route-11.rst), one
+whole `make signoff RECORD=--record` from a clean clone of 4f7a31e, built it to GDS beside releases
+1.0 and 1.1. The grade's sign-off in that make was killed for memory, beside the ECO's; run again
+alone on the same build it gave SIGNOFF PASS (29 checks), and `signoff run --release` on that build
+also gave SIGNOFF PASS (30 checks, record included), with setup +22.9 ps at SS at 1.0 ns, hold
++8.7 ps at FF, power 98.3 mW, and no change to release 1.0's ports, pins, pin order, outline or
+M8/M9 straps. Every own check and view check passed, the trees among them: `pipe_clk` 255.9 ps at
+SS and 163.8 ps at FF and `core_clk` 310.9 and 214.3 ps, within the 15 ps of release 1.0's that
+design review row G2 sets. **Release 1.2 is signed off** on that build, with the sign-off step run
+outside the make as said; the make's order was fixed after it and has not yet been run whole (see
+Open items).
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -59,18 +60,18 @@ Figures are sign-off's, on the routed and extracted databases of route-9 (commit
 the row says otherwise. route-9's release 1.0 gave the same layout and figures as route-8. Figures
 on paths through the SRAMs are estimates, since the macros have typical timing only.
 
-| Target | Specification | Release 1.0 | Release 1.1 (ECO) | Release 1.2, 1 GHz ([grade-4](runs/grade-4.rst)) | Run |
+| Target | Specification | Release 1.0 | Release 1.1 (ECO) | Release 1.2, 1 GHz ([route-11](runs/route-11.rst)) | Run |
 |---|---|---|---|---|---|
 | core_clk setup, SS | 900 MHz, no violation | met, worst +30.5 ps (func) | met, worst +30.5 ps (func) | 1 GHz: met, worst +22.9 ps (func) | [route-9](runs/route-9.rst) |
 | pipe_clk and hclk setup, SS | 312.5 and 500 MHz | met; hclk worst +535.3 ps | met; hclk worst +328.1 ps, through the new address decode | met | route-9 |
 | Hold, SS, TT and FF, both modes | no violation | met, worst +6.8 ps at FF, +10.1 ps at TT, +13.7 ps at SS | the same | met, worst +8.7 ps at FF, +14.7 ps at TT, +20.0 ps at SS | route-9 |
 | Lane pin window, SS and FF | +154/-240 ps at the pins | data from -80.7 to +11.5 ps at SS and -42.5 to +5.3 ps at FF around the falling edge, every lane | the same | -111.9 to -20.9 ps at SS and -57.5 to -8.3 ps at FF, every lane | route-9 |
 | Insertion delay and skew, core_clk | 350 ps and 80 ps | 303.4 ps and 68.3 ps at SS over every sink with the SRAM clock pins | the same | 310.9 ps (+7.5 from 1.0) and 70.0 ps at SS, 214.3 ps (-1.2) at FF, within 15 ps | route-9 |
-| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | the same | 256.0 ps (+5.8) and 53.9 ps at SS, 163.8 ps (+5.0) at FF, within 15 ps | route-9 |
+| Insertion delay and skew, pipe_clk | 350 ps and 80 ps | 250.2 ps and 53.1 ps | the same | 255.9 ps (+5.7) and 53.9 ps at SS, 163.8 ps (+5.0) at FF, within 15 ps | route-9 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; fanout capped at 64 by the flow | met | met | route-9 |
 | SLVT share | at most 28% | 2.6% | 2.6% | 3.0% | route-9 |
 | Static IR drop per rail | at most 3% | 1.98% on the worst rail | 1.98% | 2.47% with 5.6 and 2.3 mW SRAMs | route-9 |
-| DRC and LVS | a stock block's markers only, LVS clean | met | met | met (grade-4, after the route repair stage; grade-3 left one M3 corner spacing marker) | route-9 |
+| DRC and LVS | a stock block's markers only, LVS clean | met | met | met (after the route repair stage; grade-3 left one M3 corner spacing marker) | route-9 |
 | Line rate, bench_cycles_per_block | at most 11.9 | 11.881 on every port, HOLD_DEPTH 4 | 11.881 | 13.2 at 1.0 ns (at most 13.22) | route-9 |
 | Cells | 97,000, the estimate corrected at the first synthesis | 96,614 at HOLD_DEPTH 4, before scan; 99,992 placed | 16 added, none moved or removed | 96,679 before scan; 100,884 placed | route-9, [synth-1](runs/synth-1.rst) |
 | Die area | at most 56,100 um2 | 56,015 um2 | the same outline | release 1.0's outline | route-9 |
@@ -79,9 +80,9 @@ on paths through the SRAMs are estimates, since the macros have typical timing o
 | Mutants | 85% of all, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the same survivor) | 28 of 30, 20 of 20 (a second survivor, see Known weaknesses) | route-9 |
 | Power | estimate | 88.6 mW at SS, 69.5 of them in the SRAMs' stated figures | 88.6 mW | 98.3 mW at SS, 77.6 of them in the SRAMs' stated figures | route-9 |
 
-Release 1.2's column is from run grade-4 (the grade of route-10's clean clone of 05121c7, made
-again from its route repair stage at 364b875); its figures equal grade-3's, whose layout differs
-from it only in the three repaired nets. It is not yet from one whole `make signoff`. Sign-off in route-9: release 1.0 SIGNOFF PASS, 28 checks passed (lock included); frozen, antenna,
+Release 1.2's column is from run route-11 (clean clone of 4f7a31e), the grade's sign-off run again
+alone on that build; grade-3 and grade-4 gave the same figures to within 0.1 ps. In route-11
+release 1.0 gave SIGNOFF PASS again, 28 checks, with the same figures. Sign-off in route-9: release 1.0 SIGNOFF PASS, 28 checks passed (lock included); frozen, antenna,
 rebuilt, levels, faults and record do not apply to it or to a recording run. Release 1.1 SIGNOFF
 OPEN, 28 checks passed, frozen among them, and equiv open on its `tool:` row; antenna, rebuilt,
 levels, faults and record do not apply.
@@ -109,8 +110,8 @@ levels, faults and record do not apply.
   0 violations, is cleared by the grade's route repair stage (run grade-4). The stage's first
   attempt stops on an untouched pin without access (DRT-1231), and the second, with that pin's net
   added, routes the three nets clean in 16 minutes at 33.2 GB, with the detailed router working
-  over the whole die. It has run on a copy of route-10's build, not yet inside a whole
-  `make signoff`. Its route check keeps only markers seen at two gcell grids. The 68 that one grid
+  over the whole die. Inside the whole run route-11 it did the same, the second attempt taking
+  21 minutes at 33.7 GB. Its route check keeps only markers seen at two gcell grids. The 68 that one grid
   alone showed around the repaired nets were examined afterwards: each follows the grid, the
   database holds whole wires across the same-net ones, and the kit's deck on clips of the final
   GDS finds nothing there in the rules that sign-off judges (run grade-4). The router's own check
@@ -120,12 +121,12 @@ levels, faults and record do not apply.
   [grade-2](runs/grade-2.rst), +21.2 and +24.4 ps at SS). Trees are judged after global routing
   (`make grade-tree-estimate`), whose figure read 38.9 to 43.0 ps over the routed one at SS in the
   grade's three runs.
-- One whole `make signoff` of releases 1.0, 1.1 and 1.2 from a clean clone has not yet ended
-  clean. Run route-10 (05121c7) built all three: release 1.0 came out byte for byte as in route-8
-  with every own check and view check passed, release 1.1 as in route-9, and the grade to GDS with
-  its own checks passed; but release 1.0's and the grade's sign-offs were killed for memory, and
-  the grade's repair stage missed the router's message. Both are fixed on main and the new order is
-  not yet run whole, so the next whole run is the first that can sign off all three at once.
+- One whole `make signoff` of releases 1.0, 1.1 and 1.2 from a clean clone has not yet ended with
+  status 0. In run route-11 (4f7a31e) it built all three and gave release 1.0 SIGNOFF PASS and
+  release 1.1 SIGNOFF OPEN on its `tool:` row, but the grade's sign-off, started beside the ECO's
+  sign-off and both releases' checks, was killed for memory; it passed when run again alone on the
+  same build. Since then the grade's sign-off waits for the whole ECO branch and 1.0's checks and
+  views (about 40 minutes more), an order not yet run whole.
   The grade's synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through
   mapping would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
   [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need.
@@ -300,7 +301,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 |---|---|---|
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
-| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 05121c7 in route-10 and made again from its route repair stage at 364b875 | grade-4: marker cleared, every own check and view check passed, sign-off failed only on its two emptied pending rows (now removed); not from one whole `make signoff`; not signed off |
+| 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 4f7a31e in route-11 | route-11: the make's grade sign-off killed for memory; run again alone on the same build SIGNOFF PASS (29 checks), `signoff run --release` SIGNOFF PASS (30 checks); every own check and view check passed; signed off |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
