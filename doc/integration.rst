@@ -134,7 +134,8 @@ follow the enable rule below, and each link is retrained when its port is
 enabled again. A pipe reset retrains all connected links. An AHB reset leaves
 the core running and its registers unchanged. The AHB master must keep HTRANS
 at IDLE while ``hresetn`` is low, and may start a transfer in the first cycle
-after it rises. The interface document, section
+after it rises. ``hresetn`` must be held low across at least five rising edges
+of a running ``hclk``. The interface document, section
 Resets, gives what the ports show during and after each reset. The first
 transfers after each release are:
 

@@ -98,7 +98,8 @@ Clocks, resets and test
      - 16
      - shift
      - 30% of the shift period
-     - Scan chain outputs, one per chain. Low in the functional mode.
+     - Scan chain outputs, one per chain. In the functional mode each follows
+       the last flop of its chain and has no meaning.
 
 The three clocks are asynchronous to each other. Any reset may be asserted and
 released at any time, alone or with the others.
@@ -683,8 +684,8 @@ block. A data packet is its HEADER block, then its payload beats as data blocks
 in order, then its END block. Header-only packets and link commands may be
 inserted between any two blocks of a data packet, including between the HEADER
 block and the first beat. Nothing else is ever inserted into a data packet.
-Idle blocks are sent only outside data packets, so the lane waits for a late
-beat rather than fill the gap.
+Idle blocks are sent only outside data packets, except after a pipe reset (see
+Resets), so the lane waits for a late beat rather than fill the gap.
 
 CRCs
 ----
@@ -783,7 +784,9 @@ received, and acknowledges that header and all before it. A bad acknowledgement
 asks for a replay. A credit tells the port that the far end has freed one
 receive header buffer. The specification, section Hold queue and replay, gives
 how acknowledgements and credits are applied in each port state, what is
-replayed, and the timeout.
+replayed, and the timeout. A payload ended by an END block with abort after the
+far end received its header is not sent again. As in USB 3.2, the protocol
+layer retries the transaction.
 
 The hold queue cannot tell a repeated credit from a new one, so the receive
 side must deliver each credit exactly once. It must also drop the
@@ -804,7 +807,10 @@ after the pin, and the times below include that cycle.
 ``link_recover_req[p]`` rises when port p enters TRAIN (its enable has been set)
 or RECOVER (a timeout, a fall of ``link_up`` or a pipe domain reset). It stays
 high until ``link_up[p]`` has been low for at least one core cycle and has risen
-again, and falls within 2 core cycles after that rise. The link state machine
+again, and falls within 2 core cycles after that rise. A low of ``link_up``
+that sent the port to RECOVER counts, even if it ended before the request rose.
+The retraining that answers that rise then takes the port through RECOVER once
+more. The link state machine
 must answer each rise of ``link_recover_req`` with one retraining, taking
 ``link_up`` low for at least one core cycle and high again once the link is back
 in U0. If ``link_up`` is already low when the request rises, the retraining
@@ -859,7 +865,9 @@ slave. Addresses are byte offsets in the 4 KB window.
      - ACK_TIMEOUT
      - RW
      - 3000
-     - [15:0] acknowledgement timeout in core cycles
+     - [15:0] acknowledgement timeout in core cycles. It must exceed the
+       round trip from a header, or from the SYNC block, to its
+       acknowledgement.
    * - 0x00C
      - LANE_CLOCK_ENABLE
      - RW
@@ -950,7 +958,7 @@ with an OKAY response. PORT_STATUS and LANE_STATUS show the current state
 as they are at the pins). PORT_STATUS bit 8+p is high from a bad
 acknowledgement, or from the first acknowledgement in REPLAY_WAIT that leaves
 headers to replay, until the replay has sent the newest held header (or only
-its RETRY block, if nothing is held).
+its RETRY block, if nothing is held), or until the port leaves UP.
 
 Listed addresses
 ----------------
@@ -1198,14 +1206,17 @@ transfer into the logic behind it.
        running if its lane clock is enabled. ``pipeN_phy_status`` is ignored.
        The west interfaces, the ``rx_`` inputs and the AHB slave carry on as
        usual. Ports in START, UP, RESYNC or REPLAY_WAIT go to RECOVER.
+       Blocks in the lane's FIFO are lost, link commands among them. Held
+       headers come back with the replay.
      - ``pipeN_tx_start_block`` is high for the first time within 5
        ``pipe_clk`` cycles after ``pipe_rst_n`` rises, and the 33-cycle
        pattern runs from there. The lane sends idle blocks from its local LFSR
        until blocks from the core reach it. Ports in RECOVER leave it after the
-       link handshake.
+       link handshake. A data packet cut by the reset is not ended.
    * - hclk
      - The master keeps ``ahb_htrans`` at IDLE, as AHB-Lite requires.
-       After the fifth ``hclk`` edge of the reset, ``ahb_hreadyout`` is high,
+       ``hresetn`` must be held low across at least five rising edges of a
+       running ``hclk``. After the fifth ``hclk`` edge of the reset, ``ahb_hreadyout`` is high,
        ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero. Before that the
        outputs may still show the state from before the reset, or from
        power-up. The reset reaches the synchronizer at the first edge and the

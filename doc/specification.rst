@@ -383,9 +383,15 @@ among themselves.
 
 Weighted round robin serves the current asynchronous endpoint for up to
 weight + 1 consecutive packets, with the weight from its WEIGHT register, and
-then moves to the next endpoint in round-robin order of queue position. Only
-the oldest queued entry of each endpoint is a candidate, periodic or not, so
-the packets of one endpoint keep their order.
+then moves to the next endpoint in round-robin order of queue position. The
+places are internal, so the order of turns between endpoints is free, but an
+endpoint whose oldest entry is eligible gets its turn within eight turns of
+others. Only asynchronous packets count toward weight + 1. A periodic or
+header-only packet sent in between, or a time with nothing eligible, does not
+end the turn. It ends after weight + 1 packets, or when the endpoint has no
+eligible entry and another is picked. Only the oldest queued entry of each
+endpoint is a candidate, periodic or not, so the packets of one endpoint keep
+their order.
 
 A data packet header is eligible when all its beats are committed, its
 endpoint-state operation has returned, and the builder reports ``dph_ok``. A
@@ -801,8 +807,10 @@ A fall of ``link_up`` or a pipe reset also sends a port in START or RESYNC to
 RECOVER. Entering RECOVER drops the header in the pending slot and a framed
 header not yet sent, and cancels a replay that is due or running, since the
 replay after the recovery sends them again. A payload in progress is ended by
-an END block with abort set, since the link is about to be retrained, and the
-replay later sends it whole.
+an END block with abort set, since the link is about to be retrained. The
+replay sends it whole again only if the far end had not received its header.
+Otherwise the payload is not sent again. After a pipe reset the payload is lost
+with the lane's blocks and no END block follows.
 
 A cleared enable sends the port to DOWN from any state and flushes it (see the
 interface document, section Disabled ports). A core reset leaves all ports in
@@ -967,8 +975,8 @@ Each domain sees the others' synchronized resets through a ``txs_sync``.
        core.
    * - pipe
      - core
-     - Each FIFO's write pointer is held at zero. Each builder stops at a block
-       boundary. Ports in START, UP, RESYNC or REPLAY_WAIT go to
+     - Each FIFO's write pointer is held at zero. Each builder drops the block
+       in its register and any payload in progress, with no END block. Ports in START, UP, RESYNC or REPLAY_WAIT go to
        RECOVER and count as down to the scheduler. The underrun edge detector
        is held.
    * - hclk
