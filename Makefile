@@ -5,6 +5,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
 include grade/grade.mk
+include repair/repair.mk
 
 SIGNOFF = signoff run signoff/txs.toml
 
@@ -104,16 +105,17 @@ signoff:
 	echo "signoff: make signoff of releases $(RELEASES) ended with status $$status"; \
 	exit $$status
 
-# Continuous integration: the bench and its mutants, release 1.1's bench on its patched copy and the
-# 1 GHz grade's bench at 1.0 ns, beside the flows of release 1.0 and of the grade through global
-# placement, each with the floorplan and scan targets and the early sign-off on the database that it
-# placed
+# Continuous integration: the bench and its mutants, release 1.1's bench on its patched copy, and the
+# 1 GHz grade's and release 1.3's benches at 1.0 ns, beside the flows of release 1.0 and of the
+# grade through global placement, each with the floorplan and scan targets and the early sign-off on
+# the database that it placed
 ci:
-	mkdir -p build $(ECO_WORK) $(GRADE_WORK)
+	mkdir -p build $(ECO_WORK) $(GRADE_WORK) $(REPAIR_WORK)
 	$(MAKE) --no-print-directory mutants > build/ci-mutants.log 2>&1 & \
 	  pid=$$!; \
 	  { $(MAKE) --no-print-directory eco-bench > $(ECO_WORK)/ci-bench.log 2>&1; \
-	    $(MAKE) --no-print-directory grade-bench > $(GRADE_WORK)/ci-bench.log 2>&1; } & \
+	    $(MAKE) --no-print-directory grade-bench > $(GRADE_WORK)/ci-bench.log 2>&1; \
+	    $(MAKE) --no-print-directory repair-bench > $(REPAIR_WORK)/ci-bench.log 2>&1; } & \
 	  eco=$$!; \
 	  { $(MAKE) --no-print-directory grade-gp && \
 	    $(MAKE) --no-print-directory -j 2 PLACED=gp grade-check-floorplan grade-early; } > $(GRADE_WORK)/ci-flow.log 2>&1 & \
@@ -125,11 +127,13 @@ ci:
 	  tail -n 40 build/ci-mutants.log; \
 	  tail -n 20 $(ECO_WORK)/ci-bench.log; \
 	  tail -n 20 $(GRADE_WORK)/ci-bench.log; \
+	  tail -n 20 $(REPAIR_WORK)/ci-bench.log; \
 	  tail -n 40 $(GRADE_WORK)/ci-flow.log; \
 	  passed=0; failed=0; \
 	  if [ $$bench -eq 0 ] && grep -q '^SIGNOFF PARTIAL' build/ci-mutants.log; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	  if grep -q '^SIGNOFF PARTIAL' $(ECO_WORK)/ci-bench.log; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	  if grep -q '^SIGNOFF PARTIAL' $(GRADE_WORK)/ci-bench.log; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
+	  if grep -q '^SIGNOFF PARTIAL' $(REPAIR_WORK)/ci-bench.log; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	  if [ $$flow -eq 0 ]; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	  if [ $$grade_flow -eq 0 ]; then passed=$$((passed+1)); else failed=$$((failed+1)); fi; \
 	  echo "ci: $$passed passed, $$failed failed"; \

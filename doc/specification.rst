@@ -526,7 +526,7 @@ A block boundary is every edge at which the builder writes its block register
 into the FIFO and takes the next block. At each boundary it picks the first of
 these that applies:
 
-1. SYNC, when START or RESYNC is due.
+1. SYNC, when START or RESYNC is due and no payload is in progress.
 2. The link command in the slot.
 3. The header-only packet in the slot.
 4. The payload in progress, that is its next beat, or its END block after the
@@ -540,7 +540,10 @@ these that applies:
 
 If a payload is in progress and its next beat has not arrived, the builder
 sends nothing at that boundary rather than an idle block, unless one of items 1
-to 3 applies. A data packet header enters the slot only when ``dph_ok`` is high
+to 3 applies. A port that leaves UP ends its payload in progress with an END
+block with abort set (item 4) before its SYNC, also when it passes through
+RECOVER to RESYNC within one block time. Releases 1.0 to 1.2 send the SYNC first
+and never end that payload. A data packet header enters the slot only when ``dph_ok`` is high
 (no payload in progress, or its last beat has been read), and never while a
 replay is due or running. Its own payload therefore follows it directly, and
 the sequence numbers on the lane rise in the order the HEADER blocks are sent,
@@ -949,13 +952,23 @@ Resets
 ------
 
 Each domain has one ``txs_reset_sync``, which asserts asynchronously and
-releases through two flops. Its output is replaced by the raw reset pin while
-``scan_mode`` is 1. These three synchronizers hold the only flops with an
-asynchronous reset. Scan flops in ASAP7 have none, so all functional registers
-reset synchronously from their domain's synchronized reset. Storage that needs
-no reset (queue payload fields, FIFO words, write-buffer data) has none.
+releases through two flops. Its output is replaced by its reset input while
+``scan_mode`` is 1. Scan flops in ASAP7 have no asynchronous reset, so all
+functional registers reset synchronously from their domain's synchronized reset,
+and the reset synchronizers stay out of the scan chains. Storage that needs no
+reset (queue payload fields, FIFO words, write-buffer data) has none.
 
-Each domain sees the others' synchronized resets through a ``txs_sync``.
+The core's synchronized reset reaches the ``hclk`` domain and each lane's read
+side through a ``txs_reset_sync`` of their own, which it asserts
+asynchronously, because it can be shorter than one ``pipe_clk`` or ``hclk``
+cycle. Both are released two of their own edges after the core's release, as
+through a ``txs_sync``. The pipe and ``hclk`` resets reach the core through a
+``txs_sync``, since each lasts at least one of their own periods, longer than a
+core cycle. Releases 1.0 to 1.2 take the core reset into the other domains
+through a ``txs_sync`` as well, and miss a core reset that falls between two of
+their edges. The AHB side then completes a transfer with OKAY and stale or
+reset data, and the lane's read side keeps its FIFO pointer and sends old
+blocks.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,11 @@
 # Release 1.2, the 1 GHz speed grade, in a flow variant and build folder of its own. Included after
 # flow/flow.mk, whose hash function it uses. Release 1.0's and 1.1's sources and results are read,
-# never written.
+# never written. Release 1.3 runs the same targets with its own folder, design file, patches and
+# sign-off configuration given on the command line (repair/repair.mk).
 
 GRADE_WORK    := build/grade
+GRADE_DESIGN  := grade/design.json
+GRADE_PATCHES := eco/release_1_1.patch
 GRADE_SOURCES := $(GRADE_WORK)/src
 GRADE_STAMPS  := $(GRADE_WORK)/stamps
 GRADE_RESULTS := $(GRADE_WORK)/flow/results/asap7/txs/1ghz
@@ -14,10 +17,10 @@ GRADE_CORE_PERIOD := $(shell sed -n 's/^export TXS_CORE_PERIOD *= *//p' grade/va
 
 ORFS_GRADE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/grade/config.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
-  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" GRADE_DESIGN=$(GRADE_DESIGN)
 
 # Release 1.1's RTL and testbench, patched into a copy of their own
-GRADE_SOURCE_INPUTS = eco/release_1_1.patch $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*))
+GRADE_SOURCE_INPUTS = $(GRADE_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*))
 
 $(GRADE_STAMPS)/sources.hash: FORCE
 	@mkdir -p $(GRADE_STAMPS)
@@ -27,12 +30,14 @@ $(GRADE_STAMPS)/sources.done: $(GRADE_STAMPS)/sources.hash
 	rm -rf $(GRADE_SOURCES)
 	mkdir -p $(GRADE_SOURCES)
 	cp -r rtl tb $(GRADE_SOURCES)/
-	patch -d $(GRADE_SOURCES) -p1 --no-backup-if-mismatch < eco/release_1_1.patch
+	for patch in $(GRADE_PATCHES); do \
+	  patch -d $(GRADE_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	touch $@
 
 # Stage hashes, as in release 1.0's flow. Synthesis follows the patched RTL alone, so that a change
 # of the testbench leaves the layout alone.
-GRADE_NETLIST_INPUTS = $(GRADE_SOURCES)/rtl/*.sv grade/design.json grade/config.mk grade/variant.mk flow/config.mk \
+GRADE_NETLIST_INPUTS = $(GRADE_SOURCES)/rtl/*.sv $(GRADE_DESIGN) grade/config.mk grade/variant.mk flow/config.mk \
   flow/synth_arrays.tcl flow/synth_stat.tcl
 
 $(GRADE_STAMPS)/netlist.hash: $(GRADE_STAMPS)/sources.done FORCE
@@ -94,7 +99,7 @@ grade-early: $(GRADE_STAMPS)/$(PLACED).done
 # From the clock tree on, as in release 1.0's flow, with the grade's settings over its own
 ORFS_GRADE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/grade/backend.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
-  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" GRADE_DESIGN=$(GRADE_DESIGN)
 
 GRADE_BACKEND_INPUTS = grade/backend.mk grade/variant.mk grade/cts_finish.tcl grade/lane_tree.tcl
 
@@ -274,7 +279,7 @@ GRADE_CHECKS = $(MAKE) --no-print-directory -k TXS_CORE_PERIOD=$(GRADE_CORE_PERI
 
 grade-checks: $(GRADE_STAMPS)/final.done $(GRADE_STAMPS)/netlist.done
 	status=0; \
-	$(GRADE_CHECKS) checks CHECKS_WORK=$(GRADE_WORK)/checks XCHECK_DESIGN=grade/design.json \
+	$(GRADE_CHECKS) checks CHECKS_WORK=$(GRADE_WORK)/checks XCHECK_DESIGN=$(GRADE_DESIGN) \
 	  XCHECK_NETLIST=$(GRADE_RESULTS)/1_2_yosys.v UTILIZATION_ODB=$(GRADE_FINAL_ODB) SCAN_ODB=$(GRADE_FINAL_ODB) \
 	  SCAN_CHAINS=$(GRADE_REPORTS)/scan_chains.rpt VT_SHARE_ODB=$(GRADE_FINAL_ODB) \
 	  LANE_WINDOW_ODB=$(GRADE_FINAL_ODB) ELECTRICAL_ODB=$(GRADE_FINAL_ODB) \

@@ -1,6 +1,8 @@
 # Settings of the 1 GHz speed grade over release 1.0's, for every stage of its flow
 
-export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_HOME)/grade/design.json"))["files"]))'))
+# Release 1.3 runs this flow on its own sources and gives its design file in GRADE_DESIGN.
+GRADE_DESIGN ?= grade/design.json
+export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_HOME)/$(GRADE_DESIGN)"))["files"]))'))
 
 # Core period (ps), read by the functional constraints and by synthesis
 export TXS_CORE_PERIOD        = 1000
