@@ -521,6 +521,32 @@ into ``build/grade/views`` and checks them as ``make views`` does for release
 1.0, with the constraints at 1.0 ns.
 
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with two faults repaired. It is laid out by the
+grade's flow at 1.0 ns into the same outline, pins, pin order and M8 and M9
+straps, so that it takes release 1.0's or 1.2's place in the same way. It has
+not yet been taken to GDS or signed off, so these notes give no figures for it.
+Releases 1.0, 1.1 and 1.2 carry both faults.
+
+* A port that leaves UP and passes through RECOVER to RESYNC within one block
+  time, as after a fall of ``link_up`` of two core cycles, sent its SYNC block
+  before the END block with abort of a data packet in progress, so the far end
+  saw a packet without its end. The SYNC block now waits for that END block.
+* A core reset shorter than one ``pipe_clk`` or ``hclk`` cycle could be missed
+  by those domains. An AHB read in flight could then end with OKAY and the
+  reset value or the previous read's data, and a lane could send blocks from
+  before the reset after the new stream had begun. The core reset now asserts
+  the pipe and AHB domains' view of it asynchronously, and releases it two of
+  their edges after the core's release, as before.
+
+ID still reads 0x7458_0101, and no register, port or documented timing
+changes, so software and the chip need no change. The 16 scan chains keep
+their domains. The pipe and ``hclk`` chains lose the plain synchronizer flops
+that the core reset used to pass through, since its synchronizers are now
+asynchronous-reset flops outside the chains.
+
 What the figures rest on
 ========================
 
