@@ -45,9 +45,26 @@ design review row G2 sets. **Release 1.2 is signed off** on that build, with the
 outside the make as said; the make's order was fixed after it and has not yet been run whole (see
 Open items).
 
+**Releases 1.0, 1.1 and 1.2 carry two faults.** A port that passes through RECOVER to RESYNC
+within one block time (a fall of `link_up` of two core cycles is enough) sends its SYNC block
+before the END block with abort of a data packet in progress, so the far end sees a packet without
+its end. A core reset shorter than one `pipe_clk` or `hclk` cycle can be missed by those domains,
+so an AHB read in flight ends with OKAY and stale or reset data, and a lane sends blocks from before
+the reset after the new stream has begun. Release 1.3 repairs both: the SYNC block waits for the
+payload in progress, and the core reset asserts the pipe and AHB domains' synchronizers of it
+asynchronously (specification, sections Block order and Resets). Its patch,
+`eco/release_1_3.patch`, goes over release 1.1's and carries the RTL change and the bench cases
+that find each fault, and release 1.3 is laid out by the grade's flow at 1.0 ns in 1.0's outline,
+pins and straps (`repair/repair.mk`, `make repair-final`, `signoff/txs_repair.toml`). In run
+[repair-1](runs/repair-1.rst) the new cases failed on release 1.1's RTL and passed on 1.3's,
+sign-off's bench, coverage and mutants checks passed at 1.0 ns, and the layout reached global
+routing with `core_clk` +19.2 ps and no overflow. Its detailed routing was stopped after the first
+pass, so **release 1.3 is not yet laid out or signed off**.
+
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
-make applies to a copy in `build/eco/src`. `HOLD_DEPTH` is 4. Synthesis gives 96,624 cells and
+make applies to a copy in `build/eco/src`, and release 1.3's are `eco/release_1_3.patch`, which
+make applies over it in `build/repair/src`. `HOLD_DEPTH` is 4. Synthesis gives 96,624 cells and
 25,391 flops by yosys's count (run route-5). The specification's estimate of about 50,000 cells was
 corrected at the first synthesis, with `HOLD_DEPTH` at 4, to the 97,000 that the limits now hold.
 The core is 293.8 by 183.6 um (53,934 um2, die 56,015 um2, under the 56,100 um2 bound) at 53.3%
@@ -126,7 +143,13 @@ levels, faults and record do not apply.
   release 1.1 SIGNOFF OPEN on its `tool:` row, but the grade's sign-off, started beside the ECO's
   sign-off and both releases' checks, was killed for memory; it passed when run again alone on the
   same build. Since then the grade's sign-off waits for the whole ECO branch and 1.0's checks and
-  views (about 40 minutes more), an order not yet run whole.
+  views (about 40 minutes more), an order not yet run whole. Run [route-12](runs/route-12.rst)
+  (cdf9f59) was stopped in 1.0's detailed routing, on a machine where every stage took about twice
+  as long as in route-11, so that a whole run of the three releases would take about eight hours.
+- Release 1.3 has not been routed to GDS or signed off, and `make signoff` does not build it yet.
+  Its RTL change (asynchronously asserted synchronizers of the core reset in the pipe and AHB
+  domains) has not been through the design review that the plan had, and the sign-off's crossings
+  check has not yet judged it.
   The grade's synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through
   mapping would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
   [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need.
@@ -170,8 +193,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/txs.toml --only lock,design,bench,coverage,mutants`, release 1.1's
 `signoff run signoff/txs_eco.toml --only lock,design,bench` on the patched copy (`make eco-bench`)
-and the 1 GHz grade's `signoff run signoff/txs_1ghz.toml --only lock,design,bench`, the same
-patched bench at 1.0 ns (`make grade-bench`), beside the flows of release 1.0 and of the grade
+the 1 GHz grade's `signoff run signoff/txs_1ghz.toml --only lock,design,bench`, the same
+patched bench at 1.0 ns (`make grade-bench`), and release 1.3's `signoff run
+signoff/txs_repair.toml --only lock,design,bench` at 1.0 ns (`make repair-bench`), beside the flows of release 1.0 and of the grade
 through global placement (`make gp`, `make grade-gp`), each then with the floorplan and scan check
 (`make check-floorplan`, `make grade-check-floorplan`) and `signoff run --early` on its globally
 placed database (`make early`, `make grade-early`) side by side, all with `PLACED=gp`. The flow stops on an unconstrained endpoint, a constraint that matches
@@ -235,6 +259,13 @@ includes the same limits, freezes ports, pins, pin order, outline, placement and
 1.0's final database, and holds the ECO's own goals (cells added, removed, moved and resized, nets
 routed again), set from the change script's count before its first sign-off run.
 
+Release 1.3 (`repair/repair.mk`) runs the grade's targets with its own build folder
+(`build/repair`), design file (`repair/design.json`), patches (`eco/release_1_1.patch`, then
+`eco/release_1_3.patch`) and sign-off configuration (`signoff/txs_repair.toml`, the grade's limits
+and frozen comparison with 1.0's final database), so `make repair-NAME` is `make grade-NAME` for
+release 1.3: `repair-bench`, `repair-final`, `repair-signoff`, `repair-checks`, `repair-views`
+and the stages between. `make signoff` does not build it yet.
+
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `eco` and `final`, `make views` for the hand-off views, `make -k checks` for the
@@ -251,7 +282,11 @@ patched bench adds an AHB response monitor to every run and a twelfth run, `+tes
 sweeps every word of the map with reads and writes, IDLE and BUSY at both ends of every gap,
 back-to-back and uncancelled transfers around an ERROR, and unlisted transfers around each reset.
 On the patched RTL it gives the same coverage and mutant figures (run route-9), and its unlisted
-and registers runs fail on 1.0's RTL.
+and registers runs fail on 1.0's RTL. Release 1.3's patch adds a short retraining in a data packet
+to the link run and short core resets across an AHB read and between `pipe_clk` edges to the core
+reset run. Both runs fail on release 1.1's RTL and pass on 1.3's, whose bench covers 99.4% of
+lines and 98.6% of branches and catches 28 of 30 mutants and 20 of 20 in control logic at 1.0 ns
+(run [repair-1](runs/repair-1.rst)).
 
 ## Own checks
 
@@ -302,6 +337,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
 | 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 4f7a31e in route-11 | route-11: the make's grade sign-off killed for memory; run again alone on the same build SIGNOFF PASS (29 checks), `signoff run --release` SIGNOFF PASS (30 checks); every own check and view check passed; signed off |
+| 1.3 | 1.2 with the two faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair`) | repair-1: bench, coverage and mutants PASS at 1.0 ns; layout to global routing, detailed routing stopped; not signed off |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
