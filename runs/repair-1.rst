@@ -81,6 +81,10 @@ Layout
 
 ``make repair-synth``, ``repair-place``, ``repair-cts`` and ``repair-grt`` on 8 threads:
 
+.. image:: img/repair-1.png
+   :alt: Release 1.3's placed die, the payload SRAMs along the north edge and the keep-out in the south-east corner
+
+
 .. list-table::
    :header-rows: 1
 
