@@ -49,7 +49,7 @@ Open items).
 within one block time (a fall of `link_up` of two core cycles is enough) sends its SYNC block
 before the END block with abort of a data packet in progress, so the far end sees a packet without
 its end. A core reset shorter than one `pipe_clk` or `hclk` cycle can be missed by those domains,
-so an AHB read in flight ends with OKAY and stale or reset data, and a lane sends blocks from before
+so an AHB read in flight can end with OKAY and stale or reset data, and a lane can send blocks from before
 the reset after the new stream has begun. Release 1.3 repairs both: the SYNC block waits for the
 payload in progress, and the core reset asserts the pipe and AHB domains' synchronizers of it
 asynchronously (specification, sections Block order and Resets). Its patch,
@@ -58,8 +58,8 @@ that find each fault, and release 1.3 is laid out by the grade's flow at 1.0 ns 
 pins and straps (`repair/repair.mk`, `make repair-final`, `signoff/txs_repair.toml`). In run
 [repair-1](runs/repair-1.rst) the new cases failed on release 1.1's RTL and passed on 1.3's,
 sign-off's bench, coverage and mutants checks passed at 1.0 ns, and the layout reached global
-routing with `core_clk` +19.2 ps and no overflow. Its detailed routing was stopped after the first
-pass, so **release 1.3 is not yet laid out or signed off**.
+routing with `core_clk` +19.2 ps and no overflow. Its detailed routing was stopped in its second
+iteration, so **release 1.3 is not yet laid out or signed off**.
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
