@@ -206,7 +206,9 @@ minutes at 7d043f3 with nothing else running; in the second, synthesis took 4.2 
 passed in 14.6 minutes beside release 1.0's and the grade's flows, both then in synthesis and
 placement on 8 threads each, and at e1735d1 in 15.3 minutes (918 s) beside three clock tree
 trials. With the grade's flow added it passed at bf705a0 in 18.3 minutes (1,097 s), beside a
-routing repair trial of the grade on 8 threads. Synthesis,
+routing repair trial of the grade on 8 threads. At 4504445, with release 1.3's bench added, it
+passed in 30.9 minutes (6 passed) with nothing beside it, on the machine of run route-12, where
+every flow stage takes about twice as long as before. Synthesis,
 floorplan and global placement take most of it, with the early sign-off after them, and the
 benches, coverage and mutants run beside the flow. Stages are redone when the content of their
 inputs changes.
