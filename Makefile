@@ -24,32 +24,39 @@ mutants:
 
 # Every release from its sources to GDS, each with the whole sign-off in both modes at every corner,
 # the project's own checks and the hand-off views: release 1.0, release 1.1's ECO on 1.0's routed
-# database and release 1.2, the 1 GHz grade. It takes hours and runs outside CI. RELEASES may name
-# fewer for a working run; 1.0 is always built, since the other two start from it or compare with
-# it. Every step runs even after one fails, and the target fails when any did. RECORD=--record
-# renews runs/signoff.csv.
+# database, release 1.2, the 1 GHz grade, and release 1.3, the grade's flow on the repaired RTL. It
+# takes hours and runs outside CI. RELEASES may name fewer for a working run; 1.0 is always built,
+# since the others start from it or compare with it. Every step runs even after one fails, and the
+# target fails when any did. RECORD=--record renews runs/signoff.csv.
 #
 # The machine holds one detailed router at a time (1.0's peaks near 45 GB), so the stages run in
 # this order: both flows to global routing side by side, 1.0's routing alone, the grade's routing
 # beside 1.0's last stages, then 1.0's and the ECO's sign-offs with their checks and views side by
 # side, and the grade's sign-off and views last, once 1.0's sign-off, checks and views and the whole
 # ECO branch have ended. Three sign-offs side by side ran out of memory (run route-10), and so did
-# the grade's beside the ECO's with both releases' checks (run route-11).
+# the grade's beside the ECO's with both releases' checks (run route-11). Release 1.3 goes to global
+# routing beside the other two flows and takes its routing, sign-off and views alone at the end.
 # 1.0's checks and views run in one make of their own (build/signoff-checks.log), the ECO's in
-# another (build/eco/signoff.log) and the grade's in a third (build/grade/signoff.log). A release
+# another (build/eco/signoff.log), the grade's in a third (build/grade/signoff.log) and release
+# 1.3's in a fourth (build/repair/signoff.log). A release
 # whose flow failed leaves out its views and the releases built on it. scripts/equiv_bdd decides by
 # BDD what the ECO's equivalence check leaves undecided, and stands in for the check's pending row.
 RECORD   ?=
-RELEASES ?= 1.0 1.1 1.2
+RELEASES ?= 1.0 1.1 1.2 1.3
 signoff:
-	mkdir -p build $(ECO_WORK) $(GRADE_WORK)
-	status=0; grade_status=0; \
+	mkdir -p build $(ECO_WORK) $(GRADE_WORK) $(REPAIR_WORK)
+	status=0; grade_status=0; repair_status=0; \
 	grade=$(if $(filter 1.2,$(RELEASES)),yes,); \
+	repair=$(if $(filter 1.3,$(RELEASES)),yes,); \
 	if [ -n "$$grade" ]; then \
 	  $(MAKE) --no-print-directory grade-grt > $(GRADE_WORK)/signoff-front.log 2>&1 & front=$$!; \
 	fi; \
+	if [ -n "$$repair" ]; then \
+	  $(MAKE) --no-print-directory repair-grt > $(REPAIR_WORK)/signoff-front.log 2>&1 & repair_front=$$!; \
+	fi; \
 	$(MAKE) --no-print-directory grt || status=1; \
 	if [ -n "$$grade" ]; then wait $$front || grade_status=1; tail -n 5 $(GRADE_WORK)/signoff-front.log; fi; \
+	if [ -n "$$repair" ]; then wait $$repair_front || repair_status=1; tail -n 5 $(REPAIR_WORK)/signoff-front.log; fi; \
 	[ $$status -ne 0 ] || $(MAKE) --no-print-directory route || status=1; \
 	if [ -n "$$grade" ] && [ $$grade_status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory grade-route > $(GRADE_WORK)/signoff-route.log 2>&1 & route=$$!; \
@@ -102,6 +109,20 @@ signoff:
 	if [ -n "$$graded" ]; then wait $$graded || status=1; cat $(GRADE_WORK)/signoff.log; \
 	elif [ -n "$$grade" ]; then status=1; fi; \
 	[ $$grade_status -eq 0 ] || status=1; \
+	if [ -n "$$repair" ] && [ $$repair_status -eq 0 ]; then \
+	  ( result=0; \
+	    $(MAKE) --no-print-directory repair-final || result=1; \
+	    if [ $$result -eq 0 ]; then \
+	      $(MAKE) --no-print-directory repair-signoff RECORD=$(RECORD) || result=1; \
+	      $(MAKE) --no-print-directory repair-views || result=1; \
+	    fi; \
+	    exit $$result ) > $(REPAIR_WORK)/signoff.log 2>&1 || repair_status=1; \
+	  cat $(REPAIR_WORK)/signoff.log; \
+	  echo "signoff: release 1.3 ended with status $$repair_status"; \
+	elif [ -n "$$repair" ]; then \
+	  echo "signoff: release 1.3's flow failed before global routing, so it was not signed off"; \
+	fi; \
+	[ $$repair_status -eq 0 ] || status=1; \
 	echo "signoff: make signoff of releases $(RELEASES) ended with status $$status"; \
 	exit $$status
 

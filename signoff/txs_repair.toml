@@ -15,9 +15,13 @@ odb = "build/repair/flow/results/asap7/txs/1ghz/6_final.odb"
 gds = "build/repair/flow/results/asap7/txs/1ghz/6_final.gds"
 
 # Release 1.3 takes release 1.0's place in a chip: the same ports, pin shapes and order, outline, and
-# M8 and M9 straps with their supply points
+# M8 and M9 straps with their supply points. These are all made in release 1.0's floorplan stage
+# (pins placed FIRM, the M8 and M9 mesh), and its later stages route on M1 to M7 only, so its
+# floorplan database is read here. Routing release 1.0 again needs the machine's memory alone for
+# about two hours.
 [frozen]
-start = "build/flow/results/asap7/txs/base/6_final.odb"
+start = "build/flow/results/asap7/txs/base/2_floorplan.odb"
+reason = "release 1.0's ports, pins, outline and M8/M9 mesh are fixed in its floorplan database and no later stage of its flow changes them"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
 
