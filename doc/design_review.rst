@@ -8,7 +8,9 @@ Rows N1 to N6 are cases found later by reading the plan, and were fixed the
 same way. Rows E1 and E2 are the changes of release 1.1 to the register port,
 whose hazards are reviewed in the section Release 1.1 register port. Rows G1
 to G5 are the findings of the review of the 1 GHz speed grade's plan (release
-1.2), made before its testbench is frozen and its layout begins. Each row
+1.2), made before its testbench is frozen and its layout begins. Rows S1 to
+S4 are the findings of the review of release 1.3's change, in the section
+Release 1.3 reset crossings. Each row
 gives the failing case, its severity, the fix now in the specification or the
 interface document, and the test or run that covers it.
 
@@ -525,3 +527,107 @@ We found no fault. The cases and what covers them:
        only gains, since the paths get longer.
      - sign-off timing of release 1.1 in ``func`` at SS
      - closed: +328.1 ps at SS through the decode, from ``ahb_haddr[6]`` (run route-9)
+
+
+Release 1.3 reset crossings
+===========================
+
+Release 1.3's first RTL held the SYNC block behind a payload in progress and
+caught the core reset in the pipe and ``hclk`` domains with a ``txs_reset_sync``
+of their own. That change was reviewed in the same way as the plan, from the
+requirements, the specification, the interface document and the patch, by
+working cases through the RTL one edge at a time, and by bench runs where a
+case could be simulated. The review found four faults, all in the second part
+of the change, since a reset that now arrives at any moment was still used as
+synchronous data. The RTL was changed for each before its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A write to ACK_TIMEOUT hands its request to the core side at an
+       ``hclk`` edge, and a 100 ps core reset falls just after it. The AHB
+       side sees the reset at once and answers ERROR, but the reset ends
+       before the request has crossed the core side's two synchronizer flops,
+       so the core makes the write after its reset. The register then reads
+       the written value, not its reset value. A PORT_ENABLE write hit this
+       way would enable a port that software takes for disabled.
+     - high
+     - The bridge's core side stays in its reset 11 core cycles past the
+       core's release, answers every request that reaches it then with an
+       acknowledge marked as an error, and the AHB side answers from that mark
+       instead of leaving its wait on the reset. Specification, section
+       Resets; interface document, section Requests that meet.
+     - ``+test=reset +domain=core``, case short_core_reset_ahb_write (12
+       placements over two core phases). On the first RTL it fails 10 of 12
+       at 1.0 ns and 12 of 12 at 1.111 ns; case short_core_reset_ahb (reads,
+       cases A and B) fails on the mark alone, without the held reset
+     - closed: both cases pass at 1.0 and 1.111 ns, every write getting ERROR
+       with no effect (run repair-2)
+   * - S2
+     - The caught reset falls at any moment in an ``hclk`` cycle, and the
+       bridge's ``state``, ``hresp``, ``hreadyout``, ``request_toggle`` and
+       ``hrdata`` all decide on it at one edge through cones of different
+       delay. A fall between their arrival times gives OKAY for a transfer
+       that never reached the core, an ERROR three cycles long, or read data
+       of two accesses. Timing does not relate the flop's clear-to-output arc
+       to ``hclk``, and the crossings check sees an ``hclk`` flop feeding
+       ``hclk`` logic.
+     - medium
+     - The caught reset is retimed by a ``txs_sync``
+       (``u_hclk_core_reset_retime``), so the bridge reads a registered
+       signal. This alone would let the reset's acknowledge reach the wait
+       state before the reset, which the error mark of S1 makes harmless.
+     - the RTL's structure; a zero-delay simulation cannot show the case
+     - closed by the change
+   * - S3
+     - The same at a lane's block start: the caught reset reaches
+       ``rd_hold`` and through ``rd_valid`` the gearbox, whose header, words,
+       idle choice and 23 LFSR flops decide on it at one ``pipe_clk`` edge. The
+       lane can send a FIFO block's sync header with words of its local LFSR,
+       and leave the LFSR off its sequence. The link is retrained after a core
+       reset anyway.
+     - low
+     - Each lane's caught reset is retimed by a ``txs_sync``
+       (``portN_core_reset_retime``). The read side then sees the reset up to
+       three edges late, and its zeroed pointer reaches the write side up to
+       15.8 ns after the assertion at 1.0 ns, so the write side's restart wait
+       grows from 15 to 20 core cycles. Specification, section Resets.
+     - the RTL's structure; ``+test=reset +domain=core``, case
+       short_core_reset_lane, checks every lane's blocks after the reset
+     - closed: the case passes at 1.0 and 1.111 ns (run repair-2)
+   * - S4
+     - After a two-cycle fall of ``link_up`` in a payload the END block with
+       abort leaves while the port is already in RESYNC, but the Port link
+       states table gave only one SYNC block for RESYNC, and Block order still
+       excepted item 1 from the rule for a missing beat.
+     - low
+     - The RESYNC row names the END block first, and the exception names
+       items 2 and 3. Specification, sections Port link states and Block
+       order.
+     - the documents; ``+test=link``, case short_retraining_in_payload, shows
+       the behaviour
+     - closed
+
+The review also worked these cases and found no fault. The SYNC block is held
+back only until the END block with abort, which outside UP goes at the next
+boundary with room in the FIFO, since a link command needs UP or REPLAY_WAIT
+and a header needs UP. START comes only through DOWN and TRAIN, where no
+payload is in progress. A payload ends only by an END or SYNC load or a lane
+hold, so the END and the SYNC cannot both be skipped. The new asynchronous
+reset pins take ``stage[1]`` of the core's synchronizer through the scan mux,
+which ``scan_mode`` holds in ``func``, so they cannot glitch, and in shift and
+capture they follow the ``core_rst_n`` pin. Their recovery is covered by the
+1.0 ns bound on crossings out of ``core_clk``, and a late release costs one
+edge of the two-flop release. The scan script swaps only plain flops, so the
+asynchronous-reset flops stay out of the chains. The readies still rise at the
+third core edge, a pipe reset or an ``hclk`` reset alone does not touch the
+new synchronizers, and a stopped ``pipe_clk`` only holds the lane's view of
+the core reset low while its read side is held anyway.

@@ -537,15 +537,26 @@ Releases 1.0, 1.1 and 1.2 carry both faults.
 * A core reset shorter than one ``pipe_clk`` or ``hclk`` cycle could be missed
   by those domains. An AHB read in flight could then end with OKAY and the
   reset value or the previous read's data, and a lane could send blocks from
-  before the reset after the new stream had begun. The core reset now asserts
-  the pipe and AHB domains' view of it asynchronously, and releases it two of
-  their edges after the core's release, as before.
+  before the reset after the new stream had begun. The core reset is now caught
+  in the pipe and AHB domains by a synchronizer that it asserts asynchronously,
+  and retimed there by a plain one, so each domain sees it two or three of its
+  edges after it is asserted and four or five after the core's release.
 
-ID still reads 0x7458_0101, and no register, port or documented timing
-changes, so software and the chip need no change. The 16 scan chains keep
-their domains. The pipe and ``hclk`` chains lose the plain synchronizer flops
-that the core reset used to pass through, since its synchronizers are now
-asynchronous-reset flops outside the chains.
+The bridge's core side stays in reset 11 core cycles longer than the core, and
+answers a request that reaches it in that time with an error, so that an AHB
+transfer gets OKAY exactly when the core made it. A transfer in flight when the
+core reset is asserted, or whose address phase falls in the first three
+``hclk`` cycles of that reset, can take wait states before its ERROR, though
+never more than the same transfer without the reset. ``core_clk`` must keep
+running while ``core_rst_n`` is low, as the synchronous resets already need.
+After both resets a lane FIFO's write side waits 20 core cycles instead of 15.
+
+ID still reads 0x7458_0101, no register or port changes, and transfers that
+start 8 ``hclk`` cycles or more after ``core_rst_n`` rises still get OKAY, so
+software and the chip need no change. The 16 scan chains keep their domains.
+The asynchronous-reset flops of the new synchronizers stay outside the chains,
+and the flops that retime the core reset in the pipe and ``hclk`` domains are
+in them.
 
 What the figures rest on
 ========================

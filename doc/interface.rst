@@ -1150,13 +1150,13 @@ A transfer gets an ERROR response and has no effect if, at its address phase:
 ERROR is the usual two-cycle response (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). It follows the address phase with no
 wait state before it. Wait states come first only for a transfer whose address
-phase falls in the slave's reset (see Resets), or one already in flight when
-the core reset is asserted. ``ahb_hrdata`` has no meaning during an ERROR. All
+phase falls in the slave's reset (see Resets), one already in flight when the
+core reset is asserted, or one whose address phase falls in the first three
+``hclk`` cycles of a core reset. ``ahb_hrdata`` has no meaning during an ERROR. All
 other transfers get OKAY. In release 1.0 that includes a word transfer to an
 unlisted address, which reads 0 or ignores the write.
 
-These checks are made in the ``hclk`` domain, so a transfer that gets ERROR
-never reaches the core. A master need not cancel its next transfer when it sees
+A transfer that gets ERROR never takes effect in the core. A master need not cancel its next transfer when it sees
 the first cycle of an ERROR. If it leaves the transfer on the bus, the address
 phase is taken in the ERROR's second cycle and the transfer is served as if it
 came alone. Two ERRORs can therefore follow each other directly. A burst that
@@ -1278,8 +1278,10 @@ outcome is complete and the testbench must accept either.
    * - An AHB transfer while the core domain is in reset
      - ERROR, with no effect, whatever its address.
    * - An AHB transfer in flight when the core reset is asserted
-     - It completes with ERROR, or with OKAY if the core had finished it. The
-       slave never waits for a core domain in reset.
+     - It completes with ERROR and has no effect, or with OKAY if the core had
+       made the access before the reset. It takes no more wait states than it
+       would without the reset. ``core_clk`` must keep running while
+       ``core_rst_n`` is low.
    * - An unlisted read or write, from release 1.1
      - ERROR in the two cycles after the address phase, with no effect on any
        register. ``ahb_hrdata`` has no meaning during it. In release 1.0 the

@@ -539,8 +539,8 @@ these that applies:
 8. A logical idle block.
 
 If a payload is in progress and its next beat has not arrived, the builder
-sends nothing at that boundary rather than an idle block, unless one of items 1
-to 3 applies. A port that leaves UP ends its payload in progress with an END
+sends nothing at that boundary rather than an idle block, unless item 2 or 3
+applies. A port that leaves UP ends its payload in progress with an END
 block with abort set (item 4) before its SYNC, also when it passes through
 RECOVER to RESYNC within one block time. Releases 1.0 to 1.2 send the SYNC first
 and never end that payload. A data packet header enters the slot only when ``dph_ok`` is high
@@ -786,7 +786,8 @@ link state machine is in the interface document, section Link handshake.
      - ``link_up`` seen low and then high, to RESYNC
    * - RESYNC
      - 0
-     - one SYNC block. Credits 0.
+     - the END block with abort of a payload cut in UP, if it is still to be
+       sent, then one SYNC block. Credits 0.
      - SYNC sent, to REPLAY_WAIT
    * - REPLAY_WAIT
      - 0
@@ -958,11 +959,15 @@ functional registers reset synchronously from their domain's synchronized reset,
 and the reset synchronizers stay out of the scan chains. Storage that needs no
 reset (queue payload fields, FIFO words, write-buffer data) has none.
 
-The core's synchronized reset reaches the ``hclk`` domain and each lane's read
-side through a ``txs_reset_sync`` of their own, which it asserts
-asynchronously, because it can be shorter than one ``pipe_clk`` or ``hclk``
-cycle. Both are released two of their own edges after the core's release, as
-through a ``txs_sync``. The pipe and ``hclk`` resets reach the core through a
+The core's synchronized reset can be shorter than one ``pipe_clk`` or ``hclk``
+cycle, so it reaches the ``hclk`` domain and each lane's read side through a
+``txs_reset_sync`` of their own, which it asserts asynchronously, and then
+through a ``txs_sync``. The second synchronizer is there because many flops of
+the bridge, of the FIFO's read side and of the gearbox decide on that reset in
+the same cycle, and a reset that arrives at any moment could reach some of them
+before an edge and others after it. These domains therefore see the core reset
+two or three of their edges after it is asserted, and four or five after the
+core's release. The pipe and ``hclk`` resets reach the core through a
 ``txs_sync``, since each lasts at least one of their own periods, longer than a
 core cycle. Releases 1.0 to 1.2 take the core reset into the other domains
 through a ``txs_sync`` as well, and miss a core reset that falls between two of
@@ -984,8 +989,8 @@ blocks.
        toggle is held.
    * - core
      - hclk
-     - The bridge answers all transfers with ERROR and never waits for the
-       core.
+     - The bridge answers new transfers with ERROR. A transfer already handed
+       to the core side gets ERROR from the core side's answer (see below).
    * - pipe
      - core
      - Each FIFO's write pointer is held at zero. Each builder drops the block
@@ -997,6 +1002,21 @@ blocks.
      - The bridge's core side completes or drops a transfer in flight, discards
        its result, and realigns its handshake.
 
+The AHB side sees the core reset up to three ``hclk`` edges late, and may hand a
+request to the core side in that time. After a short core reset that request
+could arrive once the core's reset had ended, and be made, while the AHB side
+answers ERROR. So the bridge's core side stays in its reset for 11 core cycles
+after the core's release. In its reset it acknowledges every request that
+arrives, and marks the acknowledge as an error, which the AHB side turns into
+ERROR. The mark changes only together with the acknowledge toggle, so the AHB
+side reads it, as it reads the read data, only once the synchronized toggle
+has changed. An access is therefore made by the core exactly when it gets
+OKAY, unless the core reset clears its effect afterwards. The 11 cycles cover a
+request handed over three ``hclk`` edges (6 ns) after the reset is asserted
+and arriving three core edges later, at 1.0 and 1.111 ns. They also end before
+a request that the AHB side starts 8 ``hclk`` cycles after the release can
+arrive, so transfers from then on get OKAY as before.
+
 The bridge's synchronized reset ends two or three ``hclk`` edges after
 ``hresetn`` rises, but a master may start its first transfer in the first
 cycle after the rise. So the bridge keeps the address phases of the last three
@@ -1007,7 +1027,14 @@ nothing else is taken. The size check of the kept address phase, from release
 the response it would have got after the reset.
 
 A FIFO restarts only when both sides are out of reset, each side's pointer
-being held at zero while the other side's synchronized reset is active. A core
+being held at zero while the other side's synchronized reset is active. The
+write side then waits 20 core cycles (15 in releases 1.0 to 1.2) and the read
+side 3 ``pipe_clk`` cycles,
+so that the other side's pointer has settled at zero. The read side sees a core
+reset up to three ``pipe_clk`` edges late, and its zeroed pointer takes up to
+three more core edges to cross, 15.8 ns in all at 1.0 ns, which the write
+side's 20 cycles after a release at least one core cycle after the assertion
+cover. A core
 reset clears all port enables, so software must enable the ports again, and
 each link is retrained (see Port link states). What the ports show during and
 after each reset is in the interface document, section Resets.

@@ -1,97 +1,269 @@
 diff -ruN a/rtl/txs.sv b/rtl/txs.sv
 --- a/rtl/txs.sv
 +++ b/rtl/txs.sv
-@@ -348,12 +348,12 @@
+@@ -94,6 +94,7 @@
+   logic core_rst_sync_n;
+   logic pipe_rst_sync_n;
+   logic hclk_rst_sync_n;
++  logic hclk_core_rst_async_n;
+   logic hclk_core_rst_n;
+   logic core_hclk_rst_n;
+ 
+@@ -199,6 +200,7 @@
+ 
+   // Port 0 column
+   logic         port0_pipe_rst_n;
++  logic         port0_core_rst_async_n;
+   logic         port0_core_rst_n;
+   logic         port0_port_down;
+   logic         port0_sync_due;
+@@ -231,6 +233,7 @@
+ 
+   // Port 1 column
+   logic         port1_pipe_rst_n;
++  logic         port1_core_rst_async_n;
+   logic         port1_core_rst_n;
+   logic         port1_port_down;
+   logic         port1_sync_due;
+@@ -263,6 +266,7 @@
+ 
+   // Port 2 column
+   logic         port2_pipe_rst_n;
++  logic         port2_core_rst_async_n;
+   logic         port2_core_rst_n;
+   logic         port2_port_down;
+   logic         port2_sync_due;
+@@ -295,6 +299,7 @@
+ 
+   // Port 3 column
+   logic         port3_pipe_rst_n;
++  logic         port3_core_rst_async_n;
+   logic         port3_core_rst_n;
+   logic         port3_port_down;
+   logic         port3_sync_due;
+@@ -348,11 +353,21 @@
    );
  
    // Resets seen across the AHB crossing
--  txs_sync #(
--    .WIDTH (1)
--  ) u_hclk_core_reset_sync (
--    .clk (hclk),
--    .d   (core_rst_sync_n),
--    .q   (hclk_core_rst_n)
-+  // The core reset can be shorter than an hclk cycle, so it asserts here asynchronously.
++  // The core reset can be shorter than an hclk cycle, so a reset synchronizer catches it
++  // asynchronously. Several bridge flops decide on it in one cycle, so it reaches them through a
++  // second synchronizer as a registered signal.
 +  txs_reset_sync u_hclk_core_reset_sync (
 +    .clk       (hclk),
 +    .rst_n_in  (core_rst_sync_n),
 +    .scan_mode (scan_mode),
-+    .rst_n_out (hclk_core_rst_n)
++    .rst_n_out (hclk_core_rst_async_n)
++  );
++
+   txs_sync #(
+     .WIDTH (1)
+-  ) u_hclk_core_reset_sync (
++  ) u_hclk_core_reset_retime (
+     .clk (hclk),
+-    .d   (core_rst_sync_n),
++    .d   (hclk_core_rst_async_n),
+     .q   (hclk_core_rst_n)
    );
  
+@@ -602,6 +617,8 @@
+ 
+ 
+   // Port 0 resets across the lane crossing
++  // The FIFO's read side and the gearbox decide on the core reset in many flops at a block start,
++  // so the asynchronously caught reset is retimed before they see it.
    txs_sync #(
-@@ -610,12 +610,11 @@
+     .WIDTH (1)
+   ) port0_pipe_reset_sync (
+@@ -610,11 +627,18 @@
      .q   (port0_pipe_rst_n)
    );
  
--  txs_sync #(
--    .WIDTH (1)
--  ) port0_core_reset_sync (
--    .clk (pipe_clk),
--    .d   (core_rst_sync_n),
--    .q   (port0_core_rst_n)
 +  txs_reset_sync port0_core_reset_sync (
 +    .clk       (pipe_clk),
 +    .rst_n_in  (core_rst_sync_n),
 +    .scan_mode (scan_mode),
-+    .rst_n_out (port0_core_rst_n)
++    .rst_n_out (port0_core_rst_async_n)
++  );
++
+   txs_sync #(
+     .WIDTH (1)
+-  ) port0_core_reset_sync (
++  ) port0_core_reset_retime (
+     .clk (pipe_clk),
+-    .d   (core_rst_sync_n),
++    .d   (port0_core_rst_async_n),
+     .q   (port0_core_rst_n)
    );
  
-   // Port 0 hold queue and link state
-@@ -780,12 +779,11 @@
+@@ -780,11 +804,18 @@
      .q   (port1_pipe_rst_n)
    );
  
--  txs_sync #(
--    .WIDTH (1)
--  ) port1_core_reset_sync (
--    .clk (pipe_clk),
--    .d   (core_rst_sync_n),
--    .q   (port1_core_rst_n)
 +  txs_reset_sync port1_core_reset_sync (
 +    .clk       (pipe_clk),
 +    .rst_n_in  (core_rst_sync_n),
 +    .scan_mode (scan_mode),
-+    .rst_n_out (port1_core_rst_n)
++    .rst_n_out (port1_core_rst_async_n)
++  );
++
+   txs_sync #(
+     .WIDTH (1)
+-  ) port1_core_reset_sync (
++  ) port1_core_reset_retime (
+     .clk (pipe_clk),
+-    .d   (core_rst_sync_n),
++    .d   (port1_core_rst_async_n),
+     .q   (port1_core_rst_n)
    );
  
-   // Port 1 hold queue and link state
-@@ -950,12 +948,11 @@
+@@ -950,11 +981,18 @@
      .q   (port2_pipe_rst_n)
    );
  
--  txs_sync #(
--    .WIDTH (1)
--  ) port2_core_reset_sync (
--    .clk (pipe_clk),
--    .d   (core_rst_sync_n),
--    .q   (port2_core_rst_n)
 +  txs_reset_sync port2_core_reset_sync (
 +    .clk       (pipe_clk),
 +    .rst_n_in  (core_rst_sync_n),
 +    .scan_mode (scan_mode),
-+    .rst_n_out (port2_core_rst_n)
++    .rst_n_out (port2_core_rst_async_n)
++  );
++
+   txs_sync #(
+     .WIDTH (1)
+-  ) port2_core_reset_sync (
++  ) port2_core_reset_retime (
+     .clk (pipe_clk),
+-    .d   (core_rst_sync_n),
++    .d   (port2_core_rst_async_n),
+     .q   (port2_core_rst_n)
    );
  
-   // Port 2 hold queue and link state
-@@ -1120,12 +1117,11 @@
+@@ -1120,11 +1158,18 @@
      .q   (port3_pipe_rst_n)
    );
  
--  txs_sync #(
--    .WIDTH (1)
--  ) port3_core_reset_sync (
--    .clk (pipe_clk),
--    .d   (core_rst_sync_n),
--    .q   (port3_core_rst_n)
 +  txs_reset_sync port3_core_reset_sync (
 +    .clk       (pipe_clk),
 +    .rst_n_in  (core_rst_sync_n),
 +    .scan_mode (scan_mode),
-+    .rst_n_out (port3_core_rst_n)
++    .rst_n_out (port3_core_rst_async_n)
++  );
++
+   txs_sync #(
+     .WIDTH (1)
+-  ) port3_core_reset_sync (
++  ) port3_core_reset_retime (
+     .clk (pipe_clk),
+-    .d   (core_rst_sync_n),
++    .d   (port3_core_rst_async_n),
+     .q   (port3_core_rst_n)
    );
  
-   // Port 3 hold queue and link state
+diff -ruN a/rtl/txs_ahb_bridge.sv b/rtl/txs_ahb_bridge.sv
+--- a/rtl/txs_ahb_bridge.sv
++++ b/rtl/txs_ahb_bridge.sv
+@@ -5,8 +5,10 @@
+ // the register access and flips an acknowledge toggle, and the AHB side holds hreadyout low until
+ // the synchronized acknowledge matches. With the two-cycle answer of txs_regs an access ends 7 or
+ // 8 hclk cycles after its address phase. Other sizes, addresses that the register map does not
+-// list, and any access while the core domain is in reset get the two-cycle ERROR response without
+-// reaching the core.
++// list, and any access while the core domain is seen in reset get the two-cycle ERROR response
++// without reaching the core. An access already handed over when the core reset comes is answered
++// by the core side, which stays in its reset a little longer than the core and marks an
++// acknowledge made in its reset, so that the access ends in ERROR without having been made.
+ module txs_ahb_bridge
+   import txs_pkg::*;
+ (
+@@ -37,6 +39,8 @@
+   input  logic [31:0] resp_rdata
+ );
+ 
++  localparam int RESET_HOLD_CYCLES = 11;
++
+   typedef enum logic [2:0] {
+     STATE_IDLE,
+     STATE_DATA,
+@@ -69,6 +73,9 @@
+   logic        core_busy;
+   logic        core_stale;
+   logic        core_pending;
++  logic [3:0]  reset_hold;
++  logic        core_side_rst_n;
++  logic        acknowledge_error;
+   logic [31:0] core_rdata;
+ 
+   // Address phase
+@@ -131,8 +138,9 @@
+           end
+         end
+ 
++        // The core side acknowledges in its reset too, so the outcome comes with the acknowledge.
+         STATE_WAIT: begin
+-          if (!hclk_core_rst_n) begin
++          if (handshake_idle && acknowledge_error) begin
+             state <= STATE_ERROR;
+             hresp <= 1'b1;
+           end else if (handshake_idle) begin
+@@ -196,7 +204,7 @@
+   always_ff @(posedge hclk) begin
+     if (!hrst_n) begin
+       hrdata <= '0;
+-    end else if (state == STATE_WAIT && hclk_core_rst_n && handshake_idle && !hold_write) begin
++    end else if (state == STATE_WAIT && handshake_idle && !acknowledge_error && !hold_write) begin
+       hrdata <= core_rdata;
+     end
+   end
+@@ -218,6 +226,22 @@
+     .q   (request_synced)
+   );
+ 
++  // Core side reset, held past the core reset
++  // The AHB side sees the core reset up to three hclk edges late and may hand over a request in
++  // that time, which then takes up to three core edges to arrive here. After a short core reset
++  // such a request would arrive once the reset has ended and be made, although it gets ERROR.
++  // Holding this side's reset for 11 more core cycles covers that at 1.0 and 1.111 ns, and ends
++  // before a request that the AHB side starts 8 hclk cycles after the release can arrive.
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n) begin
++      reset_hold <= 4'(RESET_HOLD_CYCLES);
++    end else if (reset_hold != 4'd0) begin
++      reset_hold <= reset_hold - 4'd1;
++    end
++  end
++
++  assign core_side_rst_n = core_rst_n && (reset_hold == 4'd0);
++
+   assign core_pending = (request_synced != acknowledge_toggle) && !core_busy && core_hrst_n;
+ 
+   // While either reset is seen here the acknowledge follows the request toggle, so no
+@@ -225,7 +249,7 @@
+   // an hclk reset arrives is completed, but marked stale so that its answer cannot
+   // acknowledge a transfer that the AHB side starts after the reset.
+   always_ff @(posedge core_clk) begin
+-    if (!core_rst_n) begin
++    if (!core_side_rst_n) begin
+       acknowledge_toggle <= request_synced;
+       core_busy <= 1'b0;
+       core_stale <= 1'b0;
+@@ -255,6 +279,18 @@
+     end
+   end
+ 
++  // Outcome of each acknowledge
++  // An acknowledge made while either reset is seen here stands for an access that was not made.
++  // The flag changes only when the toggle does, so it is stable by the time the AHB side sees
++  // the toggle through its synchronizer.
++  always_ff @(posedge core_clk) begin
++    if ((!core_side_rst_n || !core_hrst_n) && acknowledge_toggle != request_synced) begin
++      acknowledge_error <= 1'b1;
++    end else if (core_side_rst_n && core_hrst_n && core_busy && resp_valid && !core_stale) begin
++      acknowledge_error <= 1'b0;
++    end
++  end
++
+   // Request fields are stable in the hclk registers when the toggle edge arrives.
+   always_ff @(posedge core_clk) begin
+     if (core_pending) begin
 diff -ruN a/rtl/txs_builder.sv b/rtl/txs_builder.sv
 --- a/rtl/txs_builder.sv
 +++ b/rtl/txs_builder.sv
@@ -106,6 +278,45 @@ diff -ruN a/rtl/txs_builder.sv b/rtl/txs_builder.sv
    assign choose_link = !choose_sync && slot_valid && slot_is_link && commands_ok;
    assign choose_header = !choose_sync && !choose_link && slot_valid && slot_is_header && !new_header_hold;
    assign higher_than_payload = choose_sync || choose_link || choose_header;
+diff -ruN a/rtl/txs_cdc_fifo.sv b/rtl/txs_cdc_fifo.sv
+--- a/rtl/txs_cdc_fifo.sv
++++ b/rtl/txs_cdc_fifo.sv
+@@ -21,7 +21,7 @@
+   output logic [131:0] rd_block
+ );
+ 
+-  localparam int WRITE_RESTART_CYCLES = 15;
++  localparam int WRITE_RESTART_CYCLES = 20;
+   localparam int READ_RESTART_CYCLES  = 3;
+ 
+   logic [131:0] entry [0:3];
+@@ -29,7 +29,7 @@
+   logic [3:0]   entry_enable;
+ 
+   logic       wr_hold;
+-  logic [3:0] wr_restart;
++  logic [4:0] wr_restart;
+   logic [2:0] wr_ptr;
+   logic [2:0] wr_ptr_next;
+   logic [2:0] wr_gray;
+@@ -47,13 +47,13 @@
+   // Write side hold and restart
+   always_ff @(posedge wr_clk) begin
+     if (!wr_rst_n || !wr_peer_rst_n) begin
+-      wr_restart <= 4'(WRITE_RESTART_CYCLES);
+-    end else if (wr_restart != 4'd0) begin
+-      wr_restart <= wr_restart - 4'd1;
++      wr_restart <= 5'(WRITE_RESTART_CYCLES);
++    end else if (wr_restart != 5'd0) begin
++      wr_restart <= wr_restart - 5'd1;
+     end
+   end
+ 
+-  assign wr_hold = !wr_rst_n || !wr_peer_rst_n || (wr_restart != 4'd0);
++  assign wr_hold = !wr_rst_n || !wr_peer_rst_n || (wr_restart != 5'd0);
+ 
+   // Write pointer
+   assign wr_accept = wr_en && !wr_hold;
 diff -ruN a/rtl/txs_reset_sync.sv b/rtl/txs_reset_sync.sv
 --- a/rtl/txs_reset_sync.sv
 +++ b/rtl/txs_reset_sync.sv
@@ -205,7 +416,7 @@ diff -ruN a/tb/txs_tb.sv b/tb/txs_tb.sv
      @(posedge pipe_clk);
      #0.1;
      pipe_rst_n = 1'b1;
-@@ -1640,7 +1645,225 @@
+@@ -1640,7 +1645,268 @@
      end
    endtask
  
@@ -301,6 +512,48 @@ diff -ruN a/tb/txs_tb.sv b/tb/txs_tb.sv
 +      end
 +      repeat (8) @(posedge hclk);
 +    end
++  endtask
++
++  // ACK_TIMEOUT write across a 100 ps core reset placed just after the hclk edge at which the
++  // bridge hands the write to the core, at six offsets and two core phases. A write that gets
++  // ERROR must leave the register at its reset value, and one that gets OKAY must have landed.
++  task automatic case_short_core_reset_ahb_write();
++    int errors;
++    tb_note("case short_core_reset_ahb_write");
++    errors = 0;
++    for (int trial = 0; trial < 12; trial++) begin
++      logic [31:0] data;
++      logic [31:0] value;
++      logic [31:0] after;
++      bit error;
++      realtime offset;
++      offset = 0.05 * (trial % 6 + 1);
++      value = 32'h0000_2000 + 32'(trial);
++      reg_write(REG_ACK_TIMEOUT, 32'h0000_1000 + 32'(trial));
++      align_core_phase(trial < 6 ? 0 : 3);
++      fork
++        ahb_access(1'b1, REG_ACK_TIMEOUT, value, 3'd2, data, error);
++        begin
++          // The request toggle flips at the third hclk edge from here, at the end of the data phase.
++          repeat (3) @(posedge hclk);
++          #(offset);
++          short_core_reset(0.1);
++        end
++      join
++      repeat (30) @(posedge hclk);
++      reg_read(REG_ACK_TIMEOUT, after);
++      if (error && after != 32'd3000) begin
++        tb_error($sformatf("ACK_TIMEOUT write of %08h across a 100 ps core reset %0.2f ns after the hand-over edge: ERROR, but the register then reads %08h",
++                           value, offset, after));
++      end
++      if (!error && after != value) begin
++        tb_error($sformatf("ACK_TIMEOUT write of %08h across a 100 ps core reset %0.2f ns after the hand-over edge: OKAY, but the register then reads %08h",
++                           value, offset, after));
++      end
++      errors += error;
++      repeat (8) @(posedge hclk);
++    end
++    tb_note($sformatf("writes across a short core reset: %0d of 12 got ERROR", errors));
 +  endtask
 +
 +  // One lane's blocks around a short core reset. After the block it has begun, the lane may send
@@ -428,10 +681,11 @@ diff -ruN a/tb/txs_tb.sv b/tb/txs_tb.sv
 +    reset_all();
 +    case_short_core_reset_lane();
 +    case_short_core_reset_ahb();
++    case_short_core_reset_ahb_write();
      bring_up(4'hF, 3000);
      case_n6_core_reset();
      check_port_status();
-@@ -3277,6 +3500,81 @@
+@@ -3277,6 +3543,81 @@
      end
    endtask
  
@@ -513,7 +767,7 @@ diff -ruN a/tb/txs_tb.sv b/tb/txs_tb.sv
    task automatic test_link();
      int rises;
      txs_packet big;
-@@ -3315,10 +3613,13 @@
+@@ -3315,10 +3656,13 @@
      case_r2_lost_acks(3);
      case_n4_lost_window(0);
  

@@ -100,7 +100,7 @@ reason = "each reset pin asserts its domain's synchronizer asynchronously and is
 scheme = "reset"
 modes = ["func"]
 from = ["u_core_reset_sync.stage[1]", "u_hclk_reset_sync.stage[1]", "u_pipe_reset_sync.stage[1]"]
-reason = "a domain's reset state reaches the other domains only through their own two-flop synchronizers, and the core's asserts those of the pipe and AHB domains asynchronously"
+reason = "a domain's reset state reaches the other domains only through their own two-flop synchronizers; the core's asserts those of the pipe and AHB domains asynchronously, and a second two-flop synchronizer there retimes it"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,6 +113,12 @@ scheme = "qualified"
 from = ["u_ahb_bridge.core_rdata"]
 to = ["u_ahb_bridge.hrdata"]
 reason = "read data is held in the core domain until the synchronized acknowledge toggle lets the AHB side load it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.acknowledge_error"]
+to = ["u_ahb_bridge.state", "u_ahb_bridge.hresp", "u_ahb_bridge.hreadyout", "u_ahb_bridge.hrdata"]
+reason = "the error mark of an acknowledge changes only together with the acknowledge toggle, and the AHB side reads it only once the synchronized toggle has changed"
 
 [[crossing]]
 scheme = "qualified"
