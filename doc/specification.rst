@@ -1440,7 +1440,11 @@ run a monitor checks that each transfer to an unlisted address ends in ERROR.
    * - ``+test=reset +domain=core``
      - A core reset in mid-traffic under connected far ends, AHB transfers
        during it, the first transfer after it, and the enable and retraining
-       of all ports.
+       of all ports. Before that, core resets shorter than a cycle of the
+       other clocks: between two ``pipe_clk`` edges with the lanes idle, each
+       lane's blocks checked after it, and across AHB reads and writes of
+       ACK_TIMEOUT at several phases, where ERROR must leave the register
+       untouched by the access and OKAY must show it made.
    * - ``+test=reset +domain=pipe``
      - A pipe reset in mid-traffic, the lanes' first block after it, and the
        recovery of all ports.
@@ -1478,7 +1482,9 @@ run a monitor checks that each transfer to an unlisted address ends in ERROR.
        headers whose deadlines rise and then fall with arrival.
    * - ``+test=link``
      - All port link states, timeouts, recovery and replay after
-       REPLAY_WAIT, link commands during replays.
+       REPLAY_WAIT, link commands during replays, and two-cycle falls of
+       ``link_up`` during data packets, which must end them with abort before
+       the SYNC block.
    * - ``+test=review``
      - One case for each row of the design review that names it.
    * - ``+test=murphi``

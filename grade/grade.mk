@@ -99,12 +99,16 @@ grade-early: $(GRADE_STAMPS)/$(PLACED).done
 # From the clock tree on, as in release 1.0's flow, with the grade's settings over its own
 ORFS_GRADE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/grade/backend.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
-  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" GRADE_DESIGN=$(GRADE_DESIGN)
+  NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" GRADE_DESIGN=$(GRADE_DESIGN) \
+  GRADE_CORE_SPLIT_UM=$(GRADE_CORE_SPLIT_UM)
 
-GRADE_BACKEND_INPUTS = grade/backend.mk grade/variant.mk grade/cts_finish.tcl grade/lane_tree.tcl
+# Release 1.3 splits core_clk drivers whose loads spread (grade/core_tree.tcl); release 1.2 does not.
+GRADE_CORE_SPLIT_UM ?=
+GRADE_BACKEND_INPUTS = grade/backend.mk grade/variant.mk grade/cts_finish.tcl grade/lane_tree.tcl \
+  grade/core_tree.tcl
 
 $(GRADE_STAMPS)/cts.hash: $(GRADE_STAMPS)/place.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash $(GRADE_BACKEND_INPUTS) $(CTS_INPUTS),)
+	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash $(GRADE_BACKEND_INPUTS) $(CTS_INPUTS),GRADE_CORE_SPLIT_UM=$(GRADE_CORE_SPLIT_UM))
 
 $(GRADE_STAMPS)/grt.hash: $(GRADE_STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/cts.hash $(GRT_INPUTS),)

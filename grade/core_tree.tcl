@@ -1,0 +1,48 @@
+# core_clk's upper drivers, split where their loads lie far apart
+#
+# Release 1.0's tree step groups the loads of its levels above the taps by count alone, however far
+# apart they lie. On release 1.3's placement one such driver took eight loads from port 3's hold
+# queue gates up to the DMA arbiter gates under the SRAMs, 134 um apart counted across and up, and
+# the SRAMs' clock buffers then joined it. Its stage took 53 to 70 ps where the others took 30 to
+# 53, and every sink behind it was 15 to 22 ps later than the rest of the tree (run repair-2). Here
+# a driver of the two levels above the taps and gates whose loads span more than
+# GRADE_CORE_SPLIT_UM (width plus height) is split by position, each part with a driver of its own
+# from the same net at the middle of its loads. The levels above them span the die by design.
+
+set block [ord::get_db_block]
+set core_split_limit $::env(GRADE_CORE_SPLIT_UM)
+set core_split_index 0
+
+foreach driver [$block getInsts] {
+  if {![regexp {^core_clk_l[23]_[0-9]+$} [$driver getName]]} {
+    continue
+  }
+  set loads [real_loads [[$driver findITerm Y] getNet]]
+  set points [lmap load $loads {concat [instance_centre [$load getInst]] $load}]
+  set groups [split_loads $points 1000 $core_split_limit]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set feed [[$driver findITerm A] getNet]
+  set master [$driver getMaster]
+  foreach group $groups {
+    if {$group ne [lindex $groups 0]} {
+      set driver [odb::dbInst_create $block $master core_clk_split_$core_split_index]
+      set net [odb::dbNet_create $block core_clk_split_net_$core_split_index]
+      $net setSigType CLOCK
+      incr core_split_index
+      [$driver findITerm A] connect $feed
+      [$driver findITerm Y] connect $net
+      foreach point $group {
+        set input [lindex $point 2]
+        $input disconnect
+        $input connect $net
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+    place_centred $driver $x $y
+    puts [format "core_clk: %s drives %d loads from (%.1f, %.1f)" [$driver getName] [llength $group] $x $y]
+  }
+}
+puts "core_clk: $core_split_index drivers added where loads spread over $core_split_limit um"
