@@ -51,15 +51,22 @@ before the END block with abort of a data packet in progress, so the far end see
 its end. A core reset shorter than one `pipe_clk` or `hclk` cycle can be missed by those domains,
 so an AHB read in flight can end with OKAY and stale or reset data, and a lane can send blocks from before
 the reset after the new stream has begun. Release 1.3 repairs both: the SYNC block waits for the
-payload in progress, and the core reset asserts the pipe and AHB domains' synchronizers of it
-asynchronously (specification, sections Block order and Resets). Its patch,
-`eco/release_1_3.patch`, goes over release 1.1's and carries the RTL change and the bench cases
-that find each fault, and release 1.3 is laid out by the grade's flow at 1.0 ns in 1.0's outline,
-pins and straps (`repair/repair.mk`, `make repair-final`, `signoff/txs_repair.toml`). In run
-[repair-1](runs/repair-1.rst) the new cases failed on release 1.1's RTL and passed on 1.3's,
-sign-off's bench, coverage and mutants checks passed at 1.0 ns, and the layout reached global
-routing with `core_clk` +19.2 ps and no overflow. Its detailed routing was stopped in its second
-iteration, so **release 1.3 is not yet laid out or signed off**.
+payload in progress, and the core reset is caught in the pipe and AHB domains by synchronizers
+that it asserts asynchronously and retimed there, while the bridge's core side stays in reset 11
+core cycles longer and answers a request that reaches it then with an error, so that an AHB
+transfer gets OKAY exactly when the core made it (specification, sections Block order and
+Resets). Its patch, `eco/release_1_3.patch`, goes over release 1.1's and carries the RTL change and
+the bench cases that find each fault, and release 1.3 is laid out by the grade's flow at 1.0 ns in
+1.0's outline, pins and straps (`repair/repair.mk`, `make repair-final`,
+`signoff/txs_repair.toml`). In run [repair-1](runs/repair-1.rst) the new cases failed on release
+1.1's RTL and passed on 1.3's first RTL. The review of that RTL (design review rows S1 to S4) found
+that a write could get ERROR and still be made after a short core reset, and that the caught reset
+reached many flops unretimed; run [repair-2](runs/repair-2.rst) mends both, and its new write
+case fails on the first RTL and passes now. Its layout splits one `core_clk` driver whose loads lay
+134 um apart (`grade/core_tree.tcl`), and was routed with 0 violations and a clean route check,
+with its routed trees within design review row G2's 15 ps of release 1.0's (`core_clk` 313.4 ps at
+SS and 219.0 ps at FF, +10.0 and +3.5 ps). Its ECO stage, GDS, sign-off, own checks and views have
+not yet run to their end, so **release 1.3 is not yet signed off**.
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -146,10 +153,13 @@ levels, faults and record do not apply.
   views (about 40 minutes more), an order not yet run whole. Run [route-12](runs/route-12.rst)
   (cdf9f59) was stopped in 1.0's detailed routing, on a machine where every stage took about twice
   as long as in route-11, so that a whole run of the three releases would take about eight hours.
-- Release 1.3 has not been routed to GDS or signed off, and `make signoff` does not build it yet.
-  Its RTL change (asynchronously asserted synchronizers of the core reset in the pipe and AHB
-  domains) has not been through the design review that the plan had, and the sign-off's crossings
-  check has not yet judged it.
+- Release 1.3 is not signed off. Run repair-2 routed it (0 violations, route check clean) but its
+  ECO stage, GDS, `make repair-signoff` with its checks (the crossings check of the new
+  synchronizers and the error mark among them) and `make repair-views` have not run to their
+  end, and `make signoff` has not been run with release 1.3 in it. Its frozen comparison reads
+  release 1.0's floorplan database rather than its final one (see Release 1.3 below). Design
+  review rows S2 and S3 (a caught reset read unretimed by many flops) are closed by the RTL's
+  structure alone, since a zero-delay simulation cannot show them.
   The grade's synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through
   mapping would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
   [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need.
@@ -225,8 +235,12 @@ It also builds release 1.2 (`make grade-grt`, `grade-route` with its route repai
 routing side by side, release 1.0's detailed routing runs alone, the grade's beside 1.0's last
 stages, 1.0's and the ECO's sign-offs with their checks and views side by side, and the grade's
 sign-off and views last, once 1.0's sign-off, checks and views and the whole ECO branch have
-ended. `RELEASES="1.0 1.2"` (say) builds fewer; release 1.0 is always built, since the ECO starts
-from its routed database and the grade's frozen check reads its final one. `make signoff
+ended. Release 1.3 goes to global routing beside the other flows, and takes its routing
+(`repair-final`), sign-off with its checks (`repair-signoff`) and views (`repair-views`) alone
+after everything else has ended, which adds about its own flow's time to the run (not yet run
+whole). `RELEASES="1.0 1.2"` (say) builds fewer; the default is all four, and release 1.0 is
+always built, since the ECO starts from its routed database and the grade's and 1.3's frozen
+checks read its databases. `make signoff
 RECORD=--record` also renews `runs/signoff.csv`. From a clean clone of 99d61be it took 2 hours 7
 minutes for releases 1.0 and 1.1 on 15 cores (run route-9). From a clean clone of 4f7a31e, with all
 three releases, it ran 4 hours 1 minute and ended with status 1 (run [route-11](runs/route-11.rst)):
@@ -263,10 +277,18 @@ routed again), set from the change script's count before its first sign-off run.
 
 Release 1.3 (`repair/repair.mk`) runs the grade's targets with its own build folder
 (`build/repair`), design file (`repair/design.json`), patches (`eco/release_1_1.patch`, then
-`eco/release_1_3.patch`) and sign-off configuration (`signoff/txs_repair.toml`, the grade's limits
-and frozen comparison with 1.0's final database), so `make repair-NAME` is `make grade-NAME` for
-release 1.3: `repair-bench`, `repair-final`, `repair-signoff`, `repair-checks`, `repair-views`
-and the stages between. `make signoff` does not build it yet.
+`eco/release_1_3.patch`) and sign-off configuration (`signoff/txs_repair.toml`, the grade's
+limits), so `make repair-NAME` is `make grade-NAME` for release 1.3: `repair-bench`,
+`repair-final`, `repair-checks`, `repair-views` and the stages between. `make repair-signoff` is
+the grade's sign-off step, except that its frozen comparison reads release 1.0's floorplan
+database (`2_floorplan.odb`), where 1.0's FIRM pins and M8/M9 mesh are made; its later stages
+route on M1 to M7 only, and its floorplan and globally placed databases hold the same 731 pin
+boxes and 122 M8/M9 shapes. Routing 1.0 for its final database takes the machine's memory alone
+for about two hours on a slow machine, so `make repair-signoff` builds 1.0 only to its floorplan.
+Release 1.3's flow also splits each `core_clk` driver of the two levels above the taps whose loads
+span more than 120 um, after release 1.0's tree step (`grade/core_tree.tcl`, with
+`GRADE_CORE_SPLIT_UM=120` from `repair/repair.mk`); release 1.2's flow leaves it off (run
+[repair-2](runs/repair-2.rst)).
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
@@ -285,10 +307,11 @@ sweeps every word of the map with reads and writes, IDLE and BUSY at both ends o
 back-to-back and uncancelled transfers around an ERROR, and unlisted transfers around each reset.
 On the patched RTL it gives the same coverage and mutant figures (run route-9), and its unlisted
 and registers runs fail on 1.0's RTL. Release 1.3's patch adds a short retraining in a data packet
-to the link run and short core resets across an AHB read and between `pipe_clk` edges to the core
-reset run. Both runs fail on release 1.1's RTL and pass on 1.3's, whose bench covers 99.4% of
-lines and 98.6% of branches and catches 28 of 30 mutants and 20 of 20 in control logic at 1.0 ns
-(run [repair-1](runs/repair-1.rst)).
+to the link run, and short core resets across an AHB read, across an AHB write and between
+`pipe_clk` edges to the core reset run. Both runs fail on release 1.1's RTL (run
+[repair-1](runs/repair-1.rst)), the write case also on 1.3's first RTL, and all pass on 1.3's,
+whose bench covers 99.2% of lines and 98.4% of branches and catches 28 of 30 mutants and 20 of 20
+in control logic at 1.0 ns (run [repair-2](runs/repair-2.rst)).
 
 ## Own checks
 
@@ -339,7 +362,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
 | 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 4f7a31e in route-11 | route-11: the make's grade sign-off killed for memory; run again alone on the same build SIGNOFF PASS (29 checks), `signoff run --release` SIGNOFF PASS (30 checks); every own check and view check passed; signed off |
-| 1.3 | 1.2 with the two faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair`) | repair-1: bench, coverage and mutants PASS at 1.0 ns; layout to global routing, detailed routing stopped; not signed off |
+| 1.3 | 1.2 with the two faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl`) | repair-2: bench, coverage and mutants PASS at 1.0 ns; routed, route check clean, trees within 15 ps of 1.0's; ECO, GDS and sign-off not yet run; not signed off |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
