@@ -226,13 +226,43 @@ at SS, and ``core_clk`` 219.0 ps (+3.5, skew 51.6 ps) and ``pipe_clk`` 156.7 ps 
 32.7 ps) at FF, also PASS. For this tree the offset from global routing to the routed figure was
 39.7 ps at SS and 34.0 ps at FF, more than the grade's 29.0 to 31.3 and 31.4 to 32.9 ps.
 
+ECO stage and GDS
+-----------------
+
+The ECO stage extracted the routed database and read its timing at SS and FF in the flow's own
+sessions::
+
+    ECO: 0 threshold voltage swaps, 0 nets still over a limit
+    ECO: after the swaps setup WNS 28.7 ps, hold WNS 7.1 ps, margins 5 and 2 ps; 0 ports without a buffer
+    ECO: no change
+
+(``core_clk`` setup +28.7 ps at SS, hold +7.1 ps at FF; ``pipe_clk`` +856.8 and +15.6 ps,
+``hclk`` +324.8 and +18.3 ps). The split stage had nothing to buffer, and ``make repair-final``
+ended with the final database and GDS at 05:57.
+
 .. image:: img/repair-2.png
-   :alt: Release 1.3's routed die before the filler cells, the payload SRAMs along the north edge and the keep-out in the south-east corner
+   :alt: Release 1.3's final die, the payload SRAMs along the north edge and the keep-out in the south-east corner
+
+Checks on the final database
+----------------------------
+
+``signoff run signoff/txs_repair.toml --only crossings,frozen``::
+
+    PASS  frozen       6 of 6 items passed, 149 s
+    PASS  crossings    9 of 9 items passed, 183 s
+
+so the new synchronizers, their retiming and the error mark's qualified crossing pass the
+crossings check, and ports, pins, pin order, outline and the M8 and M9 straps are those of
+release 1.0's floorplan database. ``make lane-window`` on ``6_final.odb``: data from -86.6 to
++9.4 ps at SS and -43.9 to +5.1 ps at FF around the falling edge, every lane, PASS at both corners.
+``scripts/clock_tree_report.tcl`` on the final database gave the routed database's figures again,
+PASS at both corners: ``core_clk`` 313.4 ps (+10.0 ps, skew 71.7 ps) at SS and 219.0 ps (+3.5 ps,
+skew 51.6 ps) at FF, ``pipe_clk`` 249.3 ps (-0.9 ps) and 156.7 ps (-2.1 ps).
 
 Not run
 -------
 
-The ECO stage, finishing and GDS were still running when this record was written, and sign-off
-(``make repair-signoff``), the own checks and the views had not been started. Release 1.3 is
-therefore not signed off, and sign-off's crossings, equivalence, timing, DRC and LVS checks have
-not judged this layout.
+The whole sign-off (``make repair-signoff``), the other own checks (scan shift simulation and the
+utilization, threshold voltage and electrical reports) and the views were not started, since they
+would not have ended within the session. Release 1.3 is therefore not signed off, and sign-off's
+equivalence, timing, electrical, IR, DRC and LVS checks have not judged this layout.

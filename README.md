@@ -63,10 +63,12 @@ the bench cases that find each fault, and release 1.3 is laid out by the grade's
 that a write could get ERROR and still be made after a short core reset, and that the caught reset
 reached many flops unretimed; run [repair-2](runs/repair-2.rst) mends both, and its new write
 case fails on the first RTL and passes now. Its layout splits one `core_clk` driver whose loads lay
-134 um apart (`grade/core_tree.tcl`), and was routed with 0 violations and a clean route check,
-with its routed trees within design review row G2's 15 ps of release 1.0's (`core_clk` 313.4 ps at
-SS and 219.0 ps at FF, +10.0 and +3.5 ps). Its ECO stage, GDS, sign-off, own checks and views have
-not yet run to their end, so **release 1.3 is not yet signed off**.
+134 um apart (`grade/core_tree.tcl`), and was taken to GDS: routed with 0 violations and a clean
+route check, the routed trees within design review row G2's 15 ps of release 1.0's (`core_clk`
+313.4 ps at SS and 219.0 ps at FF, +10.0 and +3.5 ps), the flow's extracted timing +28.7 ps of
+setup at SS and +7.1 ps of hold at FF at 1.0 ns, and sign-off's crossings and frozen checks and the
+lane window passing on the final database. The whole sign-off, the other own checks and the views
+have not been run, so **release 1.3 is not yet signed off**.
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -153,10 +155,10 @@ levels, faults and record do not apply.
   views (about 40 minutes more), an order not yet run whole. Run [route-12](runs/route-12.rst)
   (cdf9f59) was stopped in 1.0's detailed routing, on a machine where every stage took about twice
   as long as in route-11, so that a whole run of the three releases would take about eight hours.
-- Release 1.3 is not signed off. Run repair-2 routed it (0 violations, route check clean) but its
-  ECO stage, GDS, `make repair-signoff` with its checks (the crossings check of the new
-  synchronizers and the error mark among them) and `make repair-views` have not run to their
-  end, and `make signoff` has not been run with release 1.3 in it. Its frozen comparison reads
+- Release 1.3 is not signed off. Run repair-2 took it to GDS, and sign-off's crossings and frozen
+  checks passed on its final database, but the whole `make repair-signoff` with its checks and
+  `make repair-views` have not been run, and `make signoff` has not been run with release 1.3 in
+  it. Its frozen comparison reads
   release 1.0's floorplan database rather than its final one (see Release 1.3 below). Design
   review rows S2 and S3 (a caught reset read unretimed by many flops) are closed by the RTL's
   structure alone, since a zero-delay simulation cannot show them.
@@ -362,7 +364,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
 | 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 4f7a31e in route-11 | route-11: the make's grade sign-off killed for memory; run again alone on the same build SIGNOFF PASS (29 checks), `signoff run --release` SIGNOFF PASS (30 checks); every own check and view check passed; signed off |
-| 1.3 | 1.2 with the two faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl`) | repair-2: bench, coverage and mutants PASS at 1.0 ns; routed, route check clean, trees within 15 ps of 1.0's; ECO, GDS and sign-off not yet run; not signed off |
+| 1.3 | 1.2 with the two faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl`) | repair-2: bench, coverage and mutants PASS at 1.0 ns; GDS built, crossings and frozen PASS, trees within 15 ps of 1.0's; whole sign-off not yet run; not signed off |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
