@@ -147,8 +147,8 @@ levels, faults and record do not apply.
   [grade-2](runs/grade-2.rst), +21.2 and +24.4 ps at SS). Trees are judged after global routing
   (`make grade-tree-estimate`), whose figure read 38.9 to 43.0 ps over the routed one at SS in the
   grade's three runs.
-- One whole `make signoff` of releases 1.0, 1.1 and 1.2 from a clean clone has not yet ended with
-  status 0. In run route-11 (4f7a31e) it built all three and gave release 1.0 SIGNOFF PASS and
+- One whole `make signoff` from a clean clone has not yet ended with status 0 (now of all four
+  releases by default). In run route-11 (4f7a31e) it built all three and gave release 1.0 SIGNOFF PASS and
   release 1.1 SIGNOFF OPEN on its `tool:` row, but the grade's sign-off, started beside the ECO's
   sign-off and both releases' checks, was killed for memory; it passed when run again alone on the
   same build. Since then the grade's sign-off waits for the whole ECO branch and 1.0's checks and
