@@ -22,9 +22,9 @@ Ports
 Budgets are the delays outside the block, given against the port's clock. Each
 input is driven by a BUFx2_ASAP7_75t_R. Each output drives 5 fF, and the lane
 outputs drive 10 fF. The budgets on ``core_clk`` are given at 1.111 ns. In the
-1 GHz speed grade they follow the period: 450 ps on the west edge (45%),
-400 ps on ``rx_`` (40%), and 500 ps on ``link_up``, ``link_recover_req`` and
-the ``core_clk`` scan ports (50%).
+1 GHz speed grade and release 1.3 they follow the period: 450 ps on the west
+edge (45%), 400 ps on ``rx_`` (40%), and 500 ps on ``link_up``,
+``link_recover_req`` and the ``core_clk`` scan ports (50%).
 
 Clocks, resets and test
 -----------------------
@@ -44,7 +44,7 @@ Clocks, resets and test
      - 1
      -
      -
-     - Core clock, 1.111 ns (900 MHz), or 1.0 ns (1 GHz) in release 1.2.
+     - Core clock, 1.111 ns (900 MHz), or 1.0 ns (1 GHz) in releases 1.2 and 1.3.
    * - ``pipe_clk``
      - in
      - 1
@@ -1086,12 +1086,12 @@ Core clock and times
 --------------------
 
 Release 1.0 and release 1.1 run ``core_clk`` at 1.111 ns (900 MHz), and the
-1 GHz speed grade, release 1.2, at 1.0 ns. The grade has release 1.1's
-function and ID (0x7458_0101), so the block cannot tell software which clock
-it runs on. Software must take the core clock's frequency from the chip and
-convert every register that counts core cycles with it. For example, a
-125 us service interval is 1,758 schedule ticks at 900 MHz and 1,953 at
-1 GHz.
+1 GHz speed grade, release 1.2, and release 1.3 at 1.0 ns. The grade has release
+1.1's function and ID (0x7458_0101), so the block cannot tell software which
+clock it runs on. Release 1.3 has the same ID. Software must take the core
+clock's frequency from the chip and convert every register that counts core
+cycles with it. For example, a 125 us service interval is 1,758 schedule ticks
+at 900 MHz and 1,953 at 1 GHz.
 
 .. list-table::
    :header-rows: 1
