@@ -631,3 +631,75 @@ asynchronous-reset flops stay out of the chains. The readies still rise at the
 third core edge, a pipe reset or an ``hclk`` reset alone does not touch the
 new synchronizers, and a stopped ``pipe_clk`` only holds the lane's view of
 the core reset low while its read side is held anyway.
+
+
+Release 1.3 payload pages
+=========================
+
+Release 1.3 also keeps each payload buffer in pages of 8 beats, so that a
+payload's space is freed as soon as it is released, in any order
+(specification, section Payload buffers). Before, a buffer freed its space only
+in arrival order, and a port lost line rate when the scheduler sent later
+packets of one endpoint ahead of an older one of another. The change was
+reviewed from the requirements, the specification, the interface document and
+the RTL, by working cases through the RTL one edge at a time and with a short
+script of one buffer's page and room equations (300 random runs of 4,000
+cycles, an engine using every transfer that the room rule allows and random
+releases). It found no fault in the RTL, and two in the documents, both
+mended before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - An engine sets ``dma_wr_last`` at the end of each bus burst, or never,
+       as the port table still allowed ("used only by the discard counter").
+       With an extra flag, a 2-beat payload ends after its first beat, the
+       header's second read finds a page slot never written, and the stale
+       beat leaves with a correct CRC-32. With no flag, no payload ever
+       completes, so the class stalls with its headers queued, counting
+       nothing.
+     - medium
+     - The port table, the pairing rule and the integration notes require the
+       flag on exactly the last beat of each payload and say what a wrong
+       flag does. Interface document, sections Ports and Pairing payloads
+       with headers; integration notes, Release 1.3.
+     - the documents; every bench run sets the flag on the last beat only
+     - closed
+   * - P2
+     - The Buffer size paragraph claimed at least 27 payloads of any length,
+       but with 9-beat payloads ahead of their headers the room bit falls with
+       13 complete, and the integration notes claimed four 1024-byte payloads
+       where the room bit and the engine's 4 extra transfers stop at 221
+       beats.
+     - low
+     - The figures follow the page count: about 28 pages, 28 payloads of up
+       to 8 beats, 14 of 9 to 16 beats, three and 29 beats of 1024-byte
+       payloads. Specification, section Payload buffers; integration notes,
+       Release 1.3.
+     - the documents; ``+test=format``, case payload_room_after_flush, checks
+       the 217 beats at which the bit first falls
+     - closed
+
+The review also worked these cases and found no fault. An engine that keeps
+the room rule, with its 4 extra transfers and a beat at the same edge, always
+finds a free page, also across flushes and pages freed a cycle late. The
+committed difference stays between -8 and +31 and its flag is kept, serials
+of pages in use lie within 62 of the oldest ring entry, and a looked-up or
+released ring index always names a live entry, so 6-bit serials never alias.
+The slot's registers are loaded an edge before the builder and the hold queue
+take ``slot_start``, when the payload's pages are complete. A held payload's
+pages and links survive other payloads' releases, so a replay reads it again.
+Grants to one builder are at least 4 cycles apart, so the next page is fetched
+in time. Waits between the payload room, the header room and the rings all end
+through acknowledgements, since payloads pair in order. Line rate holds for
+1024-byte packets, the sustained workload and the two-endpoint case. The new
+unregistered paths between units (``slot_start``, ``rd_next_page`` and the
+release compare) were left to timing.

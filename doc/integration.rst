@@ -170,7 +170,8 @@ The DMA engine and the protocol engine must:
   document, section Room bits),
 * deliver the payloads of each (port, class) in the order of their data packet
   headers, with exactly ``header[31:16] / 16`` beats each, a length that is a
-  multiple of 16 from 16 to 1024 bytes, and ``dma_wr_last`` on the last beat,
+  multiple of 16 from 16 to 1024 bytes, and ``dma_wr_last`` on exactly the
+  last beat (from release 1.3 it ends the payload in its buffer),
 * before a port's enable is set, and after each core reset, abandon all
   partly delivered packets for that port, so that each header and payload
   after the enable is delivered new.
@@ -524,13 +525,14 @@ into ``build/grade/views`` and checks them as ``make views`` does for release
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2 with two faults repaired. It is laid out by the
+Release 1.3 is release 1.2 with three faults repaired. It is laid out by the
 grade's flow at 1.0 ns into the same outline, pins, pin order and M8 and M9
 straps, so that it takes release 1.0's or 1.2's place in the same way. It has
 been taken to GDS but not yet signed off (run repair-2), so these notes give no
 figures for it beyond its routed trees, which a chip's tree is balanced to:
 ``core_clk`` 313.4 ps at SS and 219.0 ps at FF, ``pipe_clk`` 249.3 and 156.7 ps,
-within 15 ps of release 1.0's. Releases 1.0, 1.1 and 1.2 carry both faults.
+within 15 ps of release 1.0's. Releases 1.0, 1.1 and 1.2 carry all three
+faults.
 
 * A port that leaves UP and passes through RECOVER to RESYNC within one block
   time, as after a fall of ``link_up`` of two core cycles, sent its SYNC block
@@ -543,6 +545,12 @@ within 15 ps of release 1.0's. Releases 1.0, 1.1 and 1.2 carry both faults.
   in the pipe and AHB domains by a synchronizer that it asserts asynchronously,
   and retimed there by a plain one, so each domain sees it two or three of its
   edges after it is asserted and four or five after the core's release.
+* A payload buffer freed its space only in the packets' arrival order, so when
+  the scheduler sent later packets of one endpoint ahead of an older one of
+  another endpoint of the same class, the port could lose line rate (24 idle
+  blocks in 32 us with 1024-byte payloads at weights 3 and 0). Each buffer is
+  now 32 pages of 8 beats, each payload takes whole pages, and its pages are
+  freed as soon as it is released, in any order.
 
 The bridge's core side stays in reset 11 core cycles longer than the core, and
 answers a request that reaches it in that time with an error, so that an AHB
@@ -553,9 +561,19 @@ never more than the same transfer without the reset. ``core_clk`` must keep
 running while ``core_rst_n`` is low, as the synchronous resets already need.
 After both resets a lane FIFO's write side waits 20 core cycles instead of 15.
 
+The DMA engine must set ``dma_wr_last`` on exactly the last beat of each
+payload, as the interface already asked, since the payload's pages now end
+there. A payload buffer holds 32 pages, and a payload of k beats takes k/8 of
+them rounded up. An engine that delivers payloads well ahead of their headers
+therefore finds the room bit low after about 28 pages: 28 payloads of up to 8
+beats, or three 1024-byte payloads and about 30 beats of a fourth, where
+releases 1.0 to 1.2 took about 250 beats of any length.
+
 ID still reads 0x7458_0101, no register or port changes, and transfers that
 start 8 ``hclk`` cycles or more after ``core_rst_n`` rises still get OKAY, so
-software and the chip need no change. The 16 scan chains keep their domains.
+software needs no change. The chip's DMA engine must be checked for the flag
+on exactly the last beat, and for not holding back headers behind more
+payloads than the pages take. The 16 scan chains keep their domains.
 The asynchronous-reset flops of the new synchronizers stay outside the chains,
 and the flops that retime the core reset in the pipe and ``hclk`` domains are
 in them.

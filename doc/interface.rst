@@ -154,7 +154,8 @@ DMA write (west)
      - 1
      - core
      - 500 ps
-     - Last beat of a packet's payload. Used only by the discard counter.
+     - Last beat of a packet's payload. It ends the payload in its buffer
+       (release 1.3), and DISCARD_COUNT counts it for a disabled port.
    * - ``dma_wr_room``
      - out
      - 8
@@ -469,7 +470,7 @@ Each queue and payload buffer has a registered room bit.
      - kinds 1 and 2
    * - Payload buffer of port p, class c
      - ``dma_wr_room[p*2+c]``
-     - 256 beats
+     - 32 pages of 8 beats
      - beats
 
 A room bit is computed at every edge as::
@@ -479,13 +480,29 @@ A room bit is computed at every edge as::
 
 where *held* counts the entries in the queue, and *in_flight* the requests for
 it in the block's input stages after the edge, including one accepted at that
-edge. For a payload buffer, *held* counts all beats accepted and not yet freed,
-which already covers the beats in flight. A payload buffer frees a packet's
-beats only after its data packet header has been acknowledged and its payload
-has been sent in full.
+edge.
+
+A payload buffer keeps each payload in whole pages, since it frees each payload
+by itself, in whatever order the packets leave. A payload of k beats takes k/8
+pages rounded up. Its bit is computed at every edge as::
+
+   room <= (free >= need + accepted)
+   need  = 4 while the payload in progress has room in its page, else 5
+
+where *free* counts the pages not in use after the edge, the page of each beat
+accepted before the edge included, and *accepted* is 1 when a beat was accepted
+at that edge. Each of 5 more beats may then start a payload of its own and
+still find a page. A payload's pages are freed only after its data packet
+header has been acknowledged and its payload has been sent in full. For
+example, after four 64-beat payloads start on an empty buffer, without their
+headers, the bit first falls after 217 beats. In releases 1.0 to 1.2 the
+capacity is 256 beats, *held* counts the beats accepted and not yet freed, a
+packet's beats are freed only after those of every older packet of its
+(port, class), and the same example gives 252 beats.
 
 The header room bit also guards the port's two descriptor rings, which hold 32
-data packet headers per class from their arrival until their beats are freed.
+data packet headers per class from their arrival until they have been released,
+each with every older one of its class.
 It is low when the header queue has fewer than 5 free places, or when either
 ring had fewer than 6 at the previous edge, each request in flight counting
 against the queue and both rings. The ring is judged a cycle late with one more
@@ -520,8 +537,11 @@ the next ``header[31:16] / 16`` beats delivered for that (port, class), after
 the beats owned by the headers before it. ``pe_req_class`` gives the header's
 class and ``dma_wr_class`` the beat's class. A payload may be delivered before
 its header, after it, or around it, and beats of different destinations may be
-interleaved. ``dma_wr_last`` plays no part in the pairing, but the engine must
-set it on the last beat of each payload.
+interleaved. The block ends a payload's pages at the beat with ``dma_wr_last``
+set, so the engine must set it on exactly the last beat of each payload. A
+flag that is missing or early is not detected: the payloads that follow take
+the wrong pages, and a header whose payload never ends stays in its queue. In
+releases 1.0 to 1.2 the flag plays no part in the pairing.
 
 The engine must give each data packet header a length ``header[31:16]`` that
 is a multiple of 16 from 16 to 1024 bytes (1 to 64 beats), and deliver exactly
@@ -537,7 +557,7 @@ is accepted and discarded, and DISCARD_COUNT counts one for each such beat with
 can drain into it.
 
 When software clears a port's enable, the port is flushed. Its link-command
-queue, header queue, pending slot, hold queue, payload buffer pointers and
+queue, header queue, pending slot, hold queue, payload buffer pages and
 descriptor rings are emptied. A payload in progress on the lane is ended at the
 next block boundary by an END block with abort set, and from then on the lane
 sends only idle blocks. Setting the enable again starts the link handshake (see
@@ -1254,8 +1274,8 @@ outcome is complete and the testbench must accept either.
      - The read goes first and the write waits in the SRAM's two-entry write
        buffer. If that buffer is full, its oldest write goes first and the read
        waits a cycle. A read never waits more than 8 cycles. The two never meet
-       on one address, because a beat can be read only once it is in the SRAM
-       and a write goes only to beats that have been freed.
+       on one address, because a payload can be read only once it is in the
+       SRAM and a write goes only to a page that has been freed.
    * - A good acknowledgement and an allocation on one port in the same cycle
      - The acknowledgement is applied first, so an entry it frees can be
        allocated in that cycle.

@@ -28,12 +28,12 @@ The traffic of one port is easiest to follow with an example. Take a 64-byte
 bulk packet for endpoint 5 on port 2.
 
 1. The DMA engine writes the payload as 4 beats tagged port 2, class 0, while
-   ``dma_wr_room[4]`` is high. ``txs_dma_in`` puts them at the write pointer of
-   the asynchronous payload buffer of port 2, an SRAM of 256 beats.
+   ``dma_wr_room[4]`` is high. ``txs_dma_in`` puts them in a free page of the
+   asynchronous payload buffer of port 2, an SRAM of 32 pages of 8 beats.
 2. The protocol engine sends the data packet header (kind 2, endpoint 5,
    class 0, length 64). ``txs_req_in`` computes its CRC-16, writes it into
    port 2's header queue, and starts an endpoint-state operation that counts
-   the packet. ``txs_dma_in`` pairs the header with the next 4 beats of the
+   the packet. ``txs_dma_in`` pairs the header with the next payload of the
    buffer and gives it a descriptor ring index.
 3. Once all 4 beats are in the SRAM and the endpoint operation has returned,
    the header is eligible. Port 2's scheduler picks it by weighted round robin
@@ -48,8 +48,8 @@ bulk packet for endpoint 5 on port 2.
 5. The gearbox takes each block into the ``pipe_clk`` domain and sends it as
    four 32-bit words.
 6. The far end acknowledges the sequence number. The hold queue retires the
-   header and tells ``txs_dma_in`` to free the 4 beats, which raises the room
-   bit again once enough space is free.
+   header and tells ``txs_dma_in`` to free the payload's page, which raises the
+   room bit again once enough pages are free.
 
 Headers of one port are sent in the order the scheduler picks them, and link
 commands go ahead of everything else. A bad acknowledgement makes the port send
@@ -78,9 +78,9 @@ Units and pipeline
    * - ``txs_dma_in``
      - 1
      - core
-     - Write input register, the eight payload SRAMs with their pointers and
-       two-entry write buffers, pairing of headers with payloads, descriptor
-       rings, payload room bits, the one-in-eight ready drop.
+     - Write input register, the eight payload SRAMs with their page tables
+       and two-entry write buffers, pairing of headers with payloads,
+       descriptor rings, payload room bits, the one-in-eight ready drop.
    * - ``txs_sched``
      - 1
      - core
@@ -160,11 +160,13 @@ and hold queue. All are registered unless noted.
    * - ``slot_body[111:0]``
      - sched
      - Header and its CRC-16, or the link command word in [15:0].
-   * - ``slot_class``, ``slot_start[7:0]``, ``slot_beats[6:0]``,
-       ``slot_ring_idx[4:0]``
+   * - ``slot_class``, ``slot_beats[6:0]``, ``slot_ring_idx[4:0]``
      - sched
-     - Payload buffer, first beat, beat count and ring index of a data packet
-       header.
+     - Payload buffer, beat count and ring index of a data packet header.
+   * - ``slot_start[7:0]``
+     - dma_in to builder and hold queue
+     - First beat of the payload of the data packet header in the slot, found
+       from ``slot_class`` and ``slot_ring_idx``. Not registered.
    * - ``slot_free``, ``dph_ok``
      - builder to sched
      - The slot is empty. A data packet header may enter the slot (no payload
@@ -184,6 +186,10 @@ and hold queue. All are registered unless noted.
    * - ``rd_req``, ``rd_addr[7:0]``
      - builder to dma_in, per class
      - Payload read request, held until granted.
+   * - ``rd_next_page[4:0]``
+     - dma_in to builder, per class
+     - The page that follows the one of ``rd_addr`` in its payload. Not
+       registered.
    * - ``rd_grant``, ``rd_valid``, ``rd_data[127:0]``
      - dma_in to builder, per class
      - Pulse when the SRAM is accessed, pulse with the read data.
@@ -230,9 +236,9 @@ remain when the bit falls. The threshold is therefore 4 + 1 = 5.
 In-flight count. The free count must include all transfers that are already
 inside the block but not yet in the queue. For a request, that is the one in
 the ``txs_req_in`` input register, which reaches its queue one edge later.
-For a payload beat, the buffer's write pointer counts a beat as soon as it is
-accepted, so beats in the input register, the column register and the write
-buffer are all counted. A rule that counted only the entries already in the
+For a payload beat, the page it needs is taken when it enters the input
+register, and one accepted at the edge is counted besides, so beats in the
+input register, the column register and the write buffer are all covered. A rule that counted only the entries already in the
 queue would let an engine that uses its 4 extra transfers overflow by the one
 in the input register.
 
@@ -248,39 +254,83 @@ link-command queue has the same size for the same reason.
 Payload buffers
 ===============
 
-Each (port, class) has a 256-beat circular buffer in its own fakeram_256x128.
-``txs_dma_in`` keeps four pointers per buffer, each 10 bits and counting beats
-modulo 1024:
+Each (port, class) has a payload buffer in its own fakeram_256x128, taken as
+32 pages of 8 beats. A payload takes whole pages, as many as its beats need,
+and its pages are freed as soon as the hold queue releases it, whatever the
+order of its release. The scheduler may send the packets of one (port, class)
+out of their arrival order (see Scheduler), so a buffer that freed its space
+only in arrival order would keep the space of packets already sent behind an
+older one that waits.
 
-* the write pointer, counting beats accepted,
-* the committed pointer, counting beats written into the SRAM,
-* the allocation pointer, counting beats given to data packet headers,
-* the free pointer, counting beats released.
+Writing. Payloads arrive one after another on a (port, class), and a payload
+ends with the beat that has ``dma_wr_last`` set. When a beat enters the input
+register and starts a payload, or its payload has filled its page, it takes the
+lowest free page. Otherwise it goes to the next beat of its payload's page.
+A page records the serial number of its payload (6 bits, counting payloads
+modulo 64), whether it is the payload's first page, and the page that follows
+it in the payload, which is written when the payload takes its next page.
+``txs_dma_in`` counts free pages, and picks the lowest free page a cycle ahead
+from the pages in use. A page freed at an edge is offered, and counted as free,
+a cycle later.
 
-A data packet header is paired with its payload when it is enqueued. It gets
-``start`` = the allocation pointer, and the allocation pointer advances by its
-beat count. Its payload is committed, that is, all its beats are in the SRAM,
-once the 10-bit difference ``committed - (start + beats)`` is zero or positive,
-so the test is the sign bit of that difference. The difference lies between
--512 and +255. The end of a payload can be up to 512 beats ahead of the
-committed pointer (seven queued headers of 64 beats whose payloads are still to
-come, and this one), and up to 255 beats behind it, because the buffer holds
-256. Ten bits cover that range, and 9 would not. The beats held for the room
-bit are ``write - free``.
+Pairing. The n-th data packet header of a (port, class) owns the n-th payload
+of that buffer, so the serial of its payload is the count of data packet
+headers paired before it. A header takes that serial when it is enqueued, and
+its descriptor ring index is the serial's low 5 bits. ``txs_dma_in`` counts
+the payloads whose last beat has been written into the SRAM. A header's payload
+is committed, that is all its beats are in the SRAM, once the 6-bit difference
+``committed - serial - 1`` is zero or positive. The difference lies between -9
+and +31. A header can be at most 8 payloads ahead of the count (its place in
+the header queue and the input register), and up to 32 behind it, because
+complete payloads whose headers have not arrived take a page each at least. The
+committed flag is kept per header-queue entry. In the cycle an entry is written
+the compare still sees the previous entry's serial, so the write masks that
+result, and a payload that is already in is found a cycle later.
 
-The committed flag is kept per header-queue entry. In the cycle an entry is
-written the compare still sees the previous entry's end, so the write masks
-that result, and a payload that is already in is found a cycle later.
+Reading. When a data packet header enters the pending slot, ``txs_dma_in``
+finds the first page of its payload among the pages in use, by the payload's
+serial, and the slot's ``slot_start`` is that page's first beat. The builder
+and the hold queue take it from there, for the payload and for its replays.
+The builder steps through a page beat by beat. At the end of a page it goes on
+at the page that follows, which it has fetched a cycle ahead from the page
+table.
 
-Buffer size. Take one class of one port sending 1024-byte packets (64 beats,
-66 blocks, 871 ns each) back to back. While packet n is on the lane, packet
-n+1 must already be complete in the SRAM, so that its header can follow
+Serials. Only the ring index (5 bits) travels with a header. A ring index
+names a live ring entry, and the live entries lie within 32 of the oldest one,
+so ``txs_dma_in`` restores the serial from the oldest entry's serial. Serials
+are 6 bits because no two pages in use can hold payloads whose serials differ
+by 64. Such a pair would need, between them, 32 payloads in the ring, or 32
+complete payloads waiting for their headers, and these hold at least 33 pages
+with the older one.
+
+Room. A room bit must guarantee space for 5 more beats (see Queues and room),
+and each of them can start a payload of one beat. So the bit of a payload
+buffer is high while at least 5 pages are free, or 4 while a payload in
+progress still has room in its page. A beat accepted at the same edge counts
+for one more page. After a flush, four 64-beat payloads without their headers
+therefore take exactly 217 beats before the bit first falls: after 216 beats
+the 27 full pages leave 5 free, and the beat at the edge may need a sixth.
+Releases 1.0 to 1.2 keep each buffer as a circular buffer of 256 beats with a
+free pointer that advances in allocation order, and their bit is high while
+at least 5 beats are free.
+
+Buffer size. Take one class of one port sending 1024-byte packets (64 beats, 8
+pages, 66 blocks, 871 ns each) back to back. While packet n is on the lane,
+packet n+1 must already be complete in the SRAM, so that its header can follow
 packet n's END directly, and the DMA engine is writing packet n+2. Packet n-1
-is freed early in packet n, since its acknowledgement returns about 250 ns
-after its header was sent. That is three packets, 192 beats. The fourth packet
-of space (64 beats) lets the DMA engine run a full packet ahead, and covers a
-round trip of up to one packet time before the oldest beats are freed. 256
-beats is also exactly one fakeram_256x128.
+was freed when the builder read its last beat, since its acknowledgement
+returned about 250 ns after its header was sent. That is three packets, 24
+pages, within the 28 that the room bit and the 4 extra transfers let the engine
+fill (221 beats), so it can take 29 beats of packet n+3 before packet n is
+freed. When the scheduler sends later packets of one endpoint ahead of an older
+one of another endpoint, as in a weighted round-robin turn, their pages are
+freed all the same, and the older packet keeps only its own 8. With shorter
+payloads a buffer holds fewer beats, since a payload of k beats takes k/8 pages
+rounded up. Ahead of their headers it takes about 28 divided by that many
+payloads, 28 of up to 8 beats and 14 of 9 to 16 beats. Line rate needs far
+less: the payloads of the ``HOLD_DEPTH`` packets awaiting acknowledgement, the
+one on the lane and the next one or two, which for 64-byte packets is about 8
+pages. 256 beats is also exactly one fakeram_256x128.
 
 Write buffer and SRAM arbitration
 ---------------------------------
@@ -311,9 +361,9 @@ even if all beats go to the same SRAM, and reads take at most one per block,
 the buffer empties between two reads, and the second entry covers two reads
 close together, as at the start of a replay.
 
-The two never meet on one address. A beat becomes readable only when the
-committed pointer has passed it, which is after it has left the write buffer,
-and a write goes only to beats behind the free pointer.
+The two never meet on one address. A payload becomes readable only when its
+last beat has left the write buffer, and a write goes only to a page that was
+free when the beat took it.
 
 The idle cycle is what makes the buffer work. Without it, a DMA burst to one
 SRAM would either starve the builder's reads (write priority) or overflow the
@@ -331,19 +381,24 @@ two blocks queued in the lane's FIFO (26.4 ns).
 Descriptor rings
 ================
 
-Space in a payload buffer must be freed in allocation order, although the
-scheduler may send, and the far end acknowledge, the packets of one
-(port, class) out of order. A descriptor ring per (port, class) handles this.
-It has 32 entries of {beats[6:0], done}.
+The scheduler may send, and the far end acknowledge, the packets of one
+(port, class) out of order. A descriptor ring per (port, class) keeps the
+serials of the data packet headers from their enqueue to their release in
+order, so that a 5-bit ring index names one of them. It has 32 entries of one
+done flag each.
 
 * At enqueue, a data packet header gets ``ring_idx`` = the ring's allocation
-  index, which then advances by one.
+  index, which then advances by one. The index with its wrap bit is the
+  payload's serial.
 * When the header retires from the hold queue, ``release(class, ring_idx)``
-  marks the entry done.
-* While the oldest entry is done, the free pointer advances by its beats and
-  the entry is retired, one per cycle.
+  marks the entry done and frees the payload's pages at once.
+* While the oldest entry is done, it is retired, one per cycle.
 
-Ring size. An entry lives from enqueue until its beats are freed. A port has at
+Releases 1.0 to 1.2 keep each entry's beat count, and their free pointer
+advances by it as the oldest entry retires, so a payload's space is freed only
+after every older payload's.
+
+Ring size. An entry lives from enqueue until it retires. A port has at
 most 8 headers in its queue, one in the input register and ``HOLD_DEPTH`` in
 its hold queue, 17 at most. Entries that are done but wait behind an older one
 that is not are not bounded by that count. With many short packets of one
@@ -1473,13 +1528,17 @@ run a monitor checks that each transfer to an unlisted address ends in ERROR.
      - Block format, CRCs and scrambler, header-only packets and link commands
        inside 1024-byte payloads, END with abort, a full header queue with
        header-only packets at both ends inserted oldest first into a payload,
-       and the 252 beats that an idle payload buffer takes after a flush
-       before its room bit falls.
+       and the 217 beats of 64-beat payloads without headers that an idle
+       payload buffer takes after a flush before its room bit first falls
+       (252 in releases 1.0 to 1.2).
    * - ``+test=schedule``
      - Deadline and weighted round-robin order (weights 0 to 3, each first
        turn exactly weight plus one packets), order within an endpoint,
        endpoint-state updates, and two rounds of a full queue of periodic
-       headers whose deadlines rise and then fall with arrival.
+       headers whose deadlines rise and then fall with arrival. In release 1.3
+       also line rate with no idle block while a port sends 1024-byte packets
+       of two endpoints at weights 3 and 0 out of their arrival order, with
+       acknowledgements 20 ns after each HEADER (case out_of_order_reclaim).
    * - ``+test=link``
      - All port link states, timeouts, recovery and replay after
        REPLAY_WAIT, link commands during replays, and two-cycle falls of
