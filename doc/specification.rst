@@ -269,9 +269,10 @@ lowest free page. Otherwise it goes to the next beat of its payload's page.
 A page records the serial number of its payload (6 bits, counting payloads
 modulo 64), whether it is the payload's first page, and the page that follows
 it in the payload, which is written when the payload takes its next page.
-``txs_dma_in`` counts free pages, and picks the lowest free page a cycle ahead
-from the pages in use. A page freed at an edge is offered, and counted as free,
-a cycle later.
+``txs_dma_in`` counts free pages. It picks the lowest free page a cycle ahead,
+both for the case that the next beat takes a page and for the case that it
+does not, so that the beat only selects. A release is registered, clears its
+payload's pages at the next edge, and they are counted as free an edge later.
 
 Pairing. The n-th data packet header of a (port, class) owns the n-th payload
 of that buffer, so the serial of its payload is the count of data packet

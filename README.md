@@ -45,30 +45,32 @@ design review row G2 sets. **Release 1.2 is signed off** on that build, with the
 outside the make as said; the make's order was fixed after it and has not yet been run whole (see
 Open items).
 
-**Releases 1.0, 1.1 and 1.2 carry two faults.** A port that passes through RECOVER to RESYNC
+**Releases 1.0, 1.1 and 1.2 carry three faults.** A port that passes through RECOVER to RESYNC
 within one block time (a fall of `link_up` of two core cycles is enough) sends its SYNC block
 before the END block with abort of a data packet in progress, so the far end sees a packet without
 its end. A core reset shorter than one `pipe_clk` or `hclk` cycle can be missed by those domains,
-so an AHB read in flight can end with OKAY and stale or reset data, and a lane can send blocks from before
-the reset after the new stream has begun. Release 1.3 repairs both: the SYNC block waits for the
-payload in progress, and the core reset is caught in the pipe and AHB domains by synchronizers
-that it asserts asynchronously and retimed there, while the bridge's core side stays in reset 11
-core cycles longer and answers a request that reaches it then with an error, so that an AHB
-transfer gets OKAY exactly when the core made it (specification, sections Block order and
-Resets). Its patch, `eco/release_1_3.patch`, goes over release 1.1's and carries the RTL change and
-the bench cases that find each fault, and release 1.3 is laid out by the grade's flow at 1.0 ns in
-1.0's outline, pins and straps (`repair/repair.mk`, `make repair-final`,
-`signoff/txs_repair.toml`). In run [repair-1](runs/repair-1.rst) the new cases failed on release
-1.1's RTL and passed on 1.3's first RTL. The review of that RTL (design review rows S1 to S4) found
-that a write could get ERROR and still be made after a short core reset, and that the caught reset
-reached many flops unretimed; run [repair-2](runs/repair-2.rst) mends both, and its new write
-case fails on the first RTL and passes now. Its layout splits one `core_clk` driver whose loads lay
-134 um apart (`grade/core_tree.tcl`), and was taken to GDS: routed with 0 violations and a clean
-route check, the routed trees within design review row G2's 15 ps of release 1.0's (`core_clk`
-313.4 ps at SS and 219.0 ps at FF, +10.0 and +3.5 ps), the flow's extracted timing +28.7 ps of
-setup at SS and +7.1 ps of hold at FF at 1.0 ns, and sign-off's crossings and frozen checks and the
-lane window passing on the final database. The whole sign-off, the other own checks and the views
-have not been run, so **release 1.3 is not yet signed off**.
+so an AHB read in flight can end with OKAY and stale or reset data, and a lane can send blocks from
+before the reset after the new stream has begun. And a payload buffer frees its space only in the
+packets' arrival order, so a port loses line rate when the scheduler sends later packets of one
+endpoint ahead of an older one of another (24 idle blocks in 32 us with 1024-byte payloads at
+weights 3 and 0). Release 1.3 repairs all three: the SYNC block waits for the payload in progress;
+the core reset is caught in the pipe and AHB domains by synchronizers that it asserts
+asynchronously and retimed there, while the bridge's core side stays in reset 11 core cycles
+longer and answers a request that reaches it then with an error, so that an AHB transfer gets OKAY
+exactly when the core made it; and each payload buffer is 32 pages of 8 beats, a payload takes
+whole pages, and its pages are freed as soon as it is released, in any order (specification,
+sections Block order, Resets and Payload buffers). Its patch, `eco/release_1_3.patch`, goes over
+release 1.1's and carries the RTL change and the bench cases that find each fault, and release 1.3
+is laid out by the grade's flow at 1.0 ns in 1.0's outline, pins and straps (`repair/repair.mk`,
+`make repair-final`, `signoff/txs_repair.toml`). In run [repair-1](runs/repair-1.rst) the first two
+faults' cases failed on release 1.1's RTL and passed on 1.3's first RTL. The review of that RTL
+(design review rows S1 to S4) found that a write could get ERROR and still be made after a short
+core reset, and that the caught reset reached many flops unretimed; run
+[repair-2](runs/repair-2.rst) mended both and took that RTL to GDS, and its whole sign-off gave 28
+checks passed with the rtl check failed (synthesis had merged the lanes' reset synchronizers
+crosswise, which the check's register pairing cannot follow) and every own check passed. Run
+[repair-3](runs/repair-3.rst) adds the paged payload buffers, whose case out_of_order_reclaim
+fails on repair-2's RTL and passes now, and keeps the lanes' synchronizers apart.
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
