@@ -50,8 +50,12 @@ $(GRADE_STAMPS)/synth.hash: $(GRADE_STAMPS)/netlist.hash FORCE
 $(GRADE_STAMPS)/floorplan.hash: $(GRADE_STAMPS)/synth.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/synth.hash $(FLOORPLAN_INPUTS),)
 
+# Placement regions for the lanes' FIFOs and gearboxes, bottom and top in um (release 1.3 only; empty
+# leaves release 1.2's hashes and placement as they were)
+GRADE_LANE_BAND ?=
+
 $(GRADE_STAMPS)/place.hash: $(GRADE_STAMPS)/floorplan.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/floorplan.hash $(PLACE_INPUTS),)
+	$(call content_hash,$@,$(GRADE_STAMPS)/floorplan.hash $(PLACE_INPUTS)$(if $(GRADE_LANE_BAND), grade/lane_regions.tcl),$(if $(GRADE_LANE_BAND),GRADE_LANE_BAND=$(GRADE_LANE_BAND)))
 
 $(GRADE_STAMPS)/trial.hash: $(GRADE_STAMPS)/place.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash grade/trial_report.tcl grade/trial_repair.tcl grade/trial_image.tcl,)
@@ -74,6 +78,8 @@ $(GRADE_STAMPS)/floorplan.done: $(GRADE_STAMPS)/floorplan.hash $(GRADE_STAMPS)/s
 	touch $@
 
 $(GRADE_STAMPS)/gp.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/floorplan.done
+	$(if $(GRADE_LANE_BAND),ODB=$(GRADE_RESULTS)/2_floorplan.odb LANE_BAND="$(GRADE_LANE_BAND)" \
+	  openroad -no_splash -exit grade/lane_regions.tcl)
 	$(ORFS_GRADE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 

@@ -70,7 +70,11 @@ core reset, and that the caught reset reached many flops unretimed; run
 checks passed with the rtl check failed (synthesis had merged the lanes' reset synchronizers
 crosswise, which the check's register pairing cannot follow) and every own check passed. Run
 [repair-3](runs/repair-3.rst) adds the paged payload buffers, whose case out_of_order_reclaim
-fails on repair-2's RTL and passes now, and keeps the lanes' synchronizers apart.
+fails on repair-2's RTL and passes now, and keeps the lanes' synchronizers apart. Its function
+checks pass at 1.0 ns, and its layout reached global routing with no overflow and -15.5 ps of
+setup at SS; it was not routed, because lane 0's FIFO and gearbox were placed beside their builder,
+80 um from their pins, which put `pipe_clk` 81 ps later than in repair-2. **Release 1.3 is not yet
+signed off, and no layout of its present RTL has been routed.**
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -157,13 +161,22 @@ levels, faults and record do not apply.
   views (about 40 minutes more), an order not yet run whole. Run [route-12](runs/route-12.rst)
   (cdf9f59) was stopped in 1.0's detailed routing, on a machine where every stage took about twice
   as long as in route-11, so that a whole run of the three releases would take about eight hours.
-- Release 1.3 is not signed off. Run repair-2 took it to GDS, and sign-off's crossings and frozen
-  checks passed on its final database, but the whole `make repair-signoff` with its checks and
-  `make repair-views` have not been run, and `make signoff` has not been run with release 1.3 in
-  it. Its frozen comparison reads
-  release 1.0's floorplan database rather than its final one (see Release 1.3 below). Design
-  review rows S2 and S3 (a caught reset read unretimed by many flops) are closed by the RTL's
-  structure alone, since a zero-delay simulation cannot show them.
+- Release 1.3 is not signed off. Its present RTL (run repair-3, with the payload pages) reached
+  global routing, with `core_clk` at -15.5 ps of setup at SS and no overflow, and was not routed:
+  lane 0's FIFO and gearbox were placed beside port 0's builder, 80 um north of their pins, and
+  the `pipe_clk` tree then read 368.9 ps at SS after global routing against repair-2's 288.1 ps,
+  and `core_clk` 366.1 ps against 353.1 ps, which would leave both outside design review row G2's
+  15 ps of release 1.0's once routed. The flow needs a placement region for each lane's FIFO and
+  gearbox above its pins. Release 1.3's floorplan utilization is 55.9%, since it keeps release
+  1.0's outline with a 5.5% larger netlist. This misses the specification's 53% and the
+  floorplan check's 51.5 to 54.5%; it is not in `signoff/pending`, whose rows the locked list
+  must name first (sign-off's lock check fails on a new one). Run repair-2 took the RTL before
+  the payload pages to GDS; its whole sign-off gave every check but rtl, whose register pairing
+  could not follow the lanes' reset synchronizers that synthesis had merged crosswise (they are
+  now kept per lane, and rtl passes on repair-3's placed database), and every own check passed.
+  Its frozen comparison reads release 1.0's floorplan database rather than its final one (see
+  Release 1.3 below). Design review rows S2 and S3 (a caught reset read unretimed by many flops)
+  are closed by the RTL's structure alone, since a zero-delay simulation cannot show them.
   The grade's synthesis is flat like 1.0's. Keeping the builders and gearboxes as modules through
   mapping would leave them byte-identical after a one-bit change elsewhere, for 4.4% more cells (run
   [synth-2](runs/synth-2.rst)), which a later ECO's equivalence check may need.
@@ -366,7 +379,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
 | 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 4f7a31e in route-11 | route-11: the make's grade sign-off killed for memory; run again alone on the same build SIGNOFF PASS (29 checks), `signoff run --release` SIGNOFF PASS (30 checks); every own check and view check passed; signed off |
-| 1.3 | 1.2 with the two faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl`) | repair-2: bench, coverage and mutants PASS at 1.0 ns; GDS built, crossings and frozen PASS, trees within 15 ps of 1.0's; whole sign-off not yet run; not signed off |
+| 1.3 | 1.2 with the three faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl`) | repair-3: bench, coverage and mutants PASS at 1.0 ns; layout to global routing only; not signed off. repair-2's layout of the RTL before the payload pages passed every sign-off check but rtl, and every own check |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
