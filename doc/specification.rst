@@ -1819,3 +1819,29 @@ after the pass (run grid-1). The M2 rails stay, so no M2 track is freed. On
 the grade's own layout the router peaked at 33.2 GB over its whole run, and
 sign-off read 2.47% on VDD and 2.24% on VSS (run grade-1; 33.4 GB and 2.47% in
 run grade-3).
+
+
+Release 1.3
+===========
+
+Release 1.3 is the grade's function with three faults repaired: the SYNC block
+waits for the END block of a payload in progress (section Block order), a core
+reset of any length reaches the pipe and ``hclk`` domains (section Resets), and
+each payload buffer frees a payload's pages as soon as it is released (section
+Payload buffers). It runs ``core_clk`` at 1.0 ns with the grade's constraints
+and takes release 1.0's place in a chip in the same way as the grade.
+
+Its netlist is larger: 106,416 cells, 27,064 flops and 27,933.1 um2 by
+yosys's count (run repair-3), against the grade's 96,679 cells. The page
+tables, their registered picks and the lanes' own reset synchronizers make the
+difference. In release 1.0's outline that is 55.9% utilization at the
+floorplan, above the 53% that the outline was sized for.
+
+Its flow is the grade's with two steps of its own. The ``core_clk`` tree step
+splits a driver of the two levels above the taps whose loads span more than
+120 um, since one such driver left the tree 25 ps late (run repair-2). Before
+global placement each lane's FIFO and gearbox is held in a region 36 um wide
+above the lane's data pins, from 20 to 60 um up (lane 3's above the keep-out),
+since the FIFO is written 132 bits wide from its builder and the placer once
+drew lane 0's up beside the builder, 80 um from its pins, where its
+``pipe_clk`` branch put the tree 81 ps late (run repair-3).
