@@ -1839,9 +1839,10 @@ floorplan, above the 53% that the outline was sized for.
 
 Its flow is the grade's with two steps of its own. The ``core_clk`` tree step
 splits a driver of the two levels above the taps whose loads span more than
-120 um, since one such driver left the tree 25 ps late (run repair-2). Before
-global placement each lane's FIFO and gearbox is held in a region 36 um wide
-above the lane's data pins, from 20 to 60 um up (lane 3's above the keep-out),
+120 um, since one such driver left the tree 25 ps late (run repair-2). Global
+placement holds each lane's FIFO and gearbox in a region 36 um wide above the
+lane's data pins, from 20 to 60 um up (lane 3's above the keep-out), and the
+regions are removed before detailed placement,
 since the FIFO is written 132 bits wide from its builder and the placer once
 drew lane 0's up beside the builder, 80 um from its pins, where its
 ``pipe_clk`` branch put the tree 81 ps late (run repair-3).

@@ -81,6 +81,8 @@ $(GRADE_STAMPS)/gp.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/floorplan.do
 	$(if $(GRADE_LANE_BAND),ODB=$(GRADE_RESULTS)/2_floorplan.odb LANE_BAND="$(GRADE_LANE_BAND)" \
 	  openroad -no_splash -exit grade/lane_regions.tcl)
 	$(ORFS_GRADE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(if $(GRADE_LANE_BAND),ODB=$(GRADE_RESULTS)/3_3_place_gp.odb LANE_BAND= \
+	  openroad -no_splash -exit grade/lane_regions.tcl)
 	touch $@
 
 $(GRADE_STAMPS)/place.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/gp.done

@@ -2,22 +2,32 @@
 # the region's bottom and top in um, from the environment). The FIFO is written 132 bits wide from
 # its builder and read 37 bits wide towards the pins, so the placer can draw it and the gearbox up to
 # the builder, far from the rest of the pipe_clk tree (run repair-3). Each region is 36 um wide,
-# centred on the lane's data pins, and starts above any hard blockage that it would cross.
+# centred on the lane's data pins, and starts above any hard blockage that it would cross. An empty
+# LANE_BAND removes the regions again after global placement: the detailed placer's improvement
+# passes moved 63 cells out of them and then failed its own region check (DPL-0033, run repair-3).
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-lassign $::env(LANE_BAND) band_bottom band_top
 
 foreach lane {0 1 2 3} {
-  set name lane${lane}_region
   set old_group [$block findGroup lane${lane}_group]
   if {$old_group ne "NULL"} {
     odb::dbGroup_destroy $old_group
   }
-  set old [$block findRegion $name]
+  set old [$block findRegion lane${lane}_region]
   if {$old ne "NULL"} {
     odb::dbRegion_destroy $old
   }
+}
+if {$::env(LANE_BAND) eq ""} {
+  puts "lane regions removed"
+  write_db $::env(ODB)
+  exit
+}
+lassign $::env(LANE_BAND) band_bottom band_top
+
+foreach lane {0 1 2 3} {
+  set name lane${lane}_region
 
   # Centre of the lane's data pins
   set xs {}

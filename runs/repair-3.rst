@@ -187,4 +187,14 @@ centred on the lane's data pins, from 20 to 60 um up, and lane 3's region above 
     lane 0: 764 cells of its FIFO and gearbox in (89.4, 20.0) to (125.4, 60.0)
     lane 3: 764 cells of its FIFO and gearbox in (232.8, 36.0) to (268.8, 76.0)
 
-The flow was started again from global placement with them.
+The flow was started again from global placement with them. Global placement kept every lane's
+FIFO and gearbox inside its region (lane 0's at a mean height of 33 um, ports 1 and 2 at 31 to 35
+um, port 3 at 57 um), but detailed placement stopped::
+
+    [WARNING DPL-0008] Region placement check failed (63).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Its improvement passes had moved 63 cells of port 3's FIFO out of their region, after its own
+check before them had found none in a wrong region. The regions are meant only to guide global
+placement, so the flow now removes them from the globally placed database, and was started again
+from global placement.
