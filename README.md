@@ -73,8 +73,9 @@ crosswise, which the check's register pairing cannot follow) and every own check
 fails on repair-2's RTL and passes now, and keeps the lanes' synchronizers apart. Its function
 checks pass at 1.0 ns, and its layout reached global routing with no overflow and -15.5 ps of
 setup at SS; it was not routed, because lane 0's FIFO and gearbox were placed beside their builder,
-80 um from their pins, which put `pipe_clk` 81 ps later than in repair-2. **Release 1.3 is not yet
-signed off, and no layout of its present RTL has been routed.**
+80 um from their pins, which put `pipe_clk` 81 ps later than in repair-2; its flow now places
+each lane's FIFO and gearbox in a region above its pins during global placement. **Release 1.3 is
+not yet signed off, and no layout of its present RTL has been routed.**
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -166,8 +167,10 @@ levels, faults and record do not apply.
   lane 0's FIFO and gearbox were placed beside port 0's builder, 80 um north of their pins, and
   the `pipe_clk` tree then read 368.9 ps at SS after global routing against repair-2's 288.1 ps,
   and `core_clk` 366.1 ps against 353.1 ps, which would leave both outside design review row G2's
-  15 ps of release 1.0's once routed. The flow needs a placement region for each lane's FIFO and
-  gearbox above its pins. Release 1.3's floorplan utilization is 55.9%, since it keeps release
+  15 ps of release 1.0's once routed. Release 1.3's flow now guides global placement with a
+  region for each lane's FIFO and gearbox above its pins (`grade/lane_regions.tcl`), which kept
+  lane 0's at 33 um instead of 87 um above its pins; the layout with them has not yet reached
+  global routing, so neither tree has been judged with them. Release 1.3's floorplan utilization is 55.9%, since it keeps release
   1.0's outline with a 5.5% larger netlist. This misses the specification's 53% and the
   floorplan check's 51.5 to 54.5%; it is not in `signoff/pending`, whose rows the locked list
   must name first (sign-off's lock check fails on a new one). Run repair-2 took the RTL before
@@ -210,7 +213,11 @@ for its own hold path too, so the bit flips on every core cycle until stage 3 ta
 write is right or wrong by the slot phase at which the command arrives. At exactly 1.0 ns hclk is
 two core periods and the bench releases the core reset at a fixed offset from an hclk edge, so
 every register command arrives in the phase that hides it; at 0.999 and 1.001 ns the hclk reset
-case catches it (run [mutant-1](runs/mutant-1.rst)). The locked bench is not changed for it.
+case catches it (run [mutant-1](runs/mutant-1.rst)). The locked bench is not changed for it. Release 1.3's bench runs take 55 s together at 1.0 ns
+(sign-off's note, run repair-3), over the 40 s aimed at, mostly in the two long cases that find
+the payload buffer's faults (out_of_order_reclaim, page_link_under_release). A DMA engine that
+sets `dma_wr_last` on a wrong beat is not detected in release 1.3: its payloads take the wrong
+pages (design review row P1).
 
 ## Testing
 
