@@ -527,11 +527,12 @@ Release 1.3
 
 Release 1.3 is release 1.2 with three faults repaired. It is laid out by the
 grade's flow at 1.0 ns into the same outline, pins, pin order and M8 and M9
-straps, so that it takes release 1.0's or 1.2's place in the same way. It has
-been taken to GDS but not yet signed off (run repair-2), so these notes give no
-figures for it beyond its routed trees, which a chip's tree is balanced to:
-``core_clk`` 313.4 ps at SS and 219.0 ps at FF, ``pipe_clk`` 249.3 and 156.7 ps,
-within 15 ps of release 1.0's. Releases 1.0, 1.1 and 1.2 carry all three
+straps, so that it takes release 1.0's or 1.2's place in the same way. Its
+present RTL has not yet been routed (run repair-3), so these notes give no
+figures for it. Run repair-2 routed the RTL before the payload pages with its
+trees within 15 ps of release 1.0's (``core_clk`` 313.4 ps at SS and 219.0 ps
+at FF, ``pipe_clk`` 249.3 and 156.7 ps), and a chip's tree is to be balanced to
+the figures of the routed release 1.3 once they exist. Releases 1.0, 1.1 and 1.2 carry all three
 faults.
 
 * A port that leaves UP and passes through RECOVER to RESYNC within one block
