@@ -198,3 +198,30 @@ Its improvement passes had moved 63 cells of port 3's FIFO out of their region, 
 check before them had found none in a wrong region. The regions are meant only to guide global
 placement, so the flow now removes them from the globally placed database, and was started again
 from global placement.
+
+With the regions removed after global placement, detailed placement passed, and every lane's FIFO
+and gearbox stayed above its pins (lane 0's at a mean height of 32 um, ports 1 and 2 at 29 to 33
+um, port 3 at 58 um). But setup at placement, with ideal clocks (``grade/trial_report.tcl`` on
+``3_place.odb``), was now much worse than without the regions (-41.1 ps)::
+
+    core_clk setup at SS: worst slack -211.2 ps, TNS -7348.7 ps, 152 failing endpoints
+    header                            89     -211.2      -5510.2  u_req_in.gen_port[2].slot_ring_idx_q[1]$_DFF_P_/QN -> port2_builder.slot_start_q[4]$_DFFE_PP_/D
+    other u_dma_in                    22     -164.4      -1496.6  u_dma_in.gen_buffer[4].release_q[9]$_SDFF_PN0_/QN -> u_dma_in.gen_buffer[4].free_page_q[1]$_SDFF_PN0_/D
+    other u_sched                     23      -17.1       -177.0  u_sched.rank_index_q[3]$_SDFF_PN0_/QN -> u_sched.gen_port[3].order_q[2][7]$_DFFE_PP_/D
+    west                               1      -67.0        -67.0  dma_wr_valid -> u_dma_in.dma_wr_room[7]$_SDFF_PN0_/D
+
+The worst paths are the slot's first page lookup, from the slot's ring index in ``txs_req_in``
+through the serial's wrap bit, 32 six-bit compares and the page encoding into the builder's slot
+register, 25 levels, and the free page pick after a registered release. With the FIFOs held at the
+south edge the builders sit further from the west strip, and these two paths, which crossed the die
+in one cycle already, now miss. We stopped the flow in the clock tree step.
+
+Not done
+========
+
+Release 1.3's present RTL has not been routed. The lane regions fix the lanes' placement, but the
+slot lookup and the free page pick need fewer levels or a register before the layout can close at
+1.0 ns; for example, the serial's wrap bit could be compared against a flag kept per page, and the
+lookup could start from the entry that the scheduler picks a cycle earlier. The ``core_clk`` tree's
+13 ps over repair-2's at global routing is to be judged again after that. The whole sign-off, the
+own checks and the views have not been run on this RTL, and release 1.3 is not signed off.

@@ -169,8 +169,11 @@ levels, faults and record do not apply.
   and `core_clk` 366.1 ps against 353.1 ps, which would leave both outside design review row G2's
   15 ps of release 1.0's once routed. Release 1.3's flow now guides global placement with a
   region for each lane's FIFO and gearbox above its pins (`grade/lane_regions.tcl`), which kept
-  lane 0's at 33 um instead of 87 um above its pins; the layout with them has not yet reached
-  global routing, so neither tree has been judged with them. Release 1.3's floorplan utilization is 55.9%, since it keeps release
+  lane 0's at 32 um instead of 87 um above its pins. With the FIFOs held there the builders sit
+  further from the west strip, and setup at placement fell from -41.1 to -211.2 ps, in the slot's
+  first page lookup (25 levels from the slot's ring index to the builder's slot register) and the
+  free page pick after a release. Both need fewer levels or a register before the layout can close;
+  the layout was stopped in the clock tree step. Release 1.3's floorplan utilization is 55.9%, since it keeps release
   1.0's outline with a 5.5% larger netlist. This misses the specification's 53% and the
   floorplan check's 51.5 to 54.5%; it is not in `signoff/pending`, whose rows the locked list
   must name first (sign-off's lock check fails on a new one). Run repair-2 took the RTL before
