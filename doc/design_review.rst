@@ -10,8 +10,9 @@ whose hazards are reviewed in the section Release 1.1 register port. Rows G1
 to G5 are the findings of the review of the 1 GHz speed grade's plan (release
 1.2), made before its testbench is frozen and its layout begins. Rows S1 to
 S4 are the findings of the review of release 1.3's change, in the section
-Release 1.3 reset crossings. Each row
-gives the failing case, its severity, the fix now in the specification or the
+Release 1.3 reset crossings, and rows P1, P2 and H1 to H6 those of its payload
+pages and header room, in the sections that follow it. Each row gives the
+failing case, its severity, the fix now in the specification or the
 interface document, and the test or run that covers it.
 
 The column "Covered by" names the testbench runs by their plusargs, the cases
@@ -691,15 +692,124 @@ mended before the layout.
 The review also worked these cases and found no fault. An engine that keeps
 the room rule, with its 4 extra transfers and a beat at the same edge, always
 finds a free page, also across flushes and pages freed a cycle late. The
-committed difference stays between -8 and +31 and its flag is kept, serials
-of pages in use lie within 62 of the oldest ring entry, and a looked-up or
-released ring index always names a live entry, so 6-bit serials never alias.
-The slot's registers are loaded an edge before the builder and the hold queue
-take ``slot_start``, when the payload's pages are complete. A held payload's
+committed difference stays between -8 and +31 and its flag is kept. A held payload's
 pages and links survive other payloads' releases, so a replay reads it again.
 Grants to one builder are at least 4 cycles apart, so the next page is fetched
-in time. Waits between the payload room, the header room and the rings all end
-through acknowledgements, since payloads pair in order. Line rate holds for
-1024-byte packets, the sustained workload and the two-endpoint case. The new
-unregistered paths between units (``slot_start``, ``rd_next_page`` and the
-release compare) were left to timing.
+in time. Waits between the payload room and the header room end through
+acknowledgements, since payloads pair in order. Line rate holds for 1024-byte
+packets, the sustained workload and the two-endpoint case. The new
+unregistered paths between units (``rd_next_page`` and the release compare)
+were left to timing. What that review found of the descriptor rings, which
+the pages still used then, is left out here, since the rings are gone (see
+below).
+
+
+Release 1.3 header room
+=======================
+
+Release 1.3 then removed the descriptor rings, which retired data packet
+headers only in arrival order and held a port's header room bit low while an
+older packet waited behind many newer ones (specification, section Header
+room). A payload is now named by its first page from its pairing on, which a
+header takes from a table of the payloads not yet paired, or from the
+payload's start event when the header came first. The change was reviewed from
+the specification, the interface document, the integration notes and the RTL,
+by working cases one edge at a time and with a scratch testbench of
+``txs_req_in`` and ``txs_dma_in``. That testbench has a random engine that
+keeps the room rule with its 4 extra transfers, a model scheduler that leaves
+some headers waiting long, a reader that follows the page links, releases in
+random order and random flushes, and it checks every page, count, pick, first
+page and read beat each cycle. It ran 12 times for 100,000 to 300,000 cycles,
+about 80,000 payloads, without an error, and caught three planted faults. The
+review found no fault in the RTL, four in the documents and one in the RTL's
+text, and noted that the bench had no case for the fault. All were mended
+before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - The integration notes quoted an idle-block count for releases 1.0 to
+       1.2 that no case in the tree gave, and the bench had no case for the
+       fault, so the repair could not be seen to work.
+     - medium
+     - The bench case periodic_short_overtake: on port 2, two rounds of one
+       packet of endpoint 96 (next interval) and 40 of endpoint 97 (this
+       interval, burst 48), 64-byte payloads, 200 ns round trip. It gave 31
+       idle blocks at 1.111 ns and 30 at 1.0 ns on the RTL with the rings and
+       none after. The notes quote it.
+     - ``+test=schedule``
+     - closed
+   * - H2
+     - The interface's room-bit table still gave the header queue's capacity
+       as 8 requests and 32 data packet headers per class, so a checker built
+       from it expects the bit to fall with two headers held behind 40 newer
+       ones.
+     - medium
+     - The capacity is 8 requests. Interface document, section Room bits.
+     - the documents; case periodic_short_overtake keeps the bit high
+     - closed
+   * - H3
+     - The first page was said to arrive before the last beat is in the SRAM,
+       but for a one-beat payload the start event comes at the edge that
+       writes the beat.
+     - low
+     - Stated as no later than that edge, a cycle before the header can be
+       found committed. Specification, section Payload buffers, and the
+       comment in ``txs_req_in``.
+     - the documents
+     - closed
+   * - H4
+     - Releases 1.0 to 1.2 were said to stop a port's headers behind more than
+       26 newer packets, while the bit falls with 26.
+     - low
+     - "26 or more". Specification, section Header room; integration notes,
+       Release 1.3.
+     - the documents
+     - closed
+   * - H5
+     - The specification's Release 1.3 section still named three faults and
+       the previous RTL's size, and the section above still stated facts of
+       the rings.
+     - low
+     - Four faults and the new size, and the rings' facts taken out above.
+     - the documents
+     - closed
+   * - H6
+     - A payload serial register in ``txs_dma_in`` was counted and never read,
+       and a comment still said the shared port enable kept pairing and flush
+       together.
+     - low
+     - The register is removed, and the comment names the discard count.
+     - lint
+     - closed
+
+The review also worked these cases and found no fault. A freed page is taken
+again no sooner than two edges after it is cleared, when no release for it is
+in flight, and a release never matches a page taken in the same cycle. A
+release after a flush finds no page. A place of the first-page table is never
+overwritten before its header reads it, since 32 unpaired payloads hold every
+page, and the table's bounded difference is right from 8 headers ahead to 32
+payloads ahead. Pairing at a payload's start and during its start event,
+back-to-back start events of one-beat payloads, and the write buffer's delays
+all leave the first page known at least a cycle before the header is
+committed. The first page travels through the slot and the hold queue, so a
+replay, a bad acknowledgement that empties the slot, RECOVER and both resets
+keep it, and each retirement releases once. The 6-bit windows hold, and the
+figures of the Buffer size paragraph (217, 25 and 36 beats) match the RTL. The
+review did not run synthesis or the four-state check, and it checked the
+builder's and hold queue's replay paths and a flush with beats in flight by
+hand only.
+
+After the review, the free page pick, the count of released pages and the
+first page of the next header to pair were restructured for timing (run
+repair-4). The scratch testbench ran again on that RTL, four runs of 3,000 to
+300,000 cycles and about 27,000 payloads, without an error, and every run of
+the project's bench passed at 1.0 and 1.111 ns.

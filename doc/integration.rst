@@ -525,15 +525,15 @@ into ``build/grade/views`` and checks them as ``make views`` does for release
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2 with three faults repaired. It is laid out by the
+Release 1.3 is release 1.2 with four faults repaired. It is laid out by the
 grade's flow at 1.0 ns into the same outline, pins, pin order and M8 and M9
 straps, so that it takes release 1.0's or 1.2's place in the same way. Its
 present RTL has not yet been routed (run repair-3), so these notes give no
 figures for it. Run repair-2 routed the RTL before the payload pages with its
 trees within 15 ps of release 1.0's (``core_clk`` 313.4 ps at SS and 219.0 ps
 at FF, ``pipe_clk`` 249.3 and 156.7 ps), and a chip's tree is to be balanced to
-the figures of the routed release 1.3 once they exist. Releases 1.0, 1.1 and 1.2 carry all three
-faults.
+the figures of the routed release 1.3 once they exist. Releases 1.0, 1.1 and
+1.2 carry all four faults.
 
 * A port that leaves UP and passes through RECOVER to RESYNC within one block
   time, as after a fall of ``link_up`` of two core cycles, sent its SYNC block
@@ -552,6 +552,14 @@ faults.
   blocks in 32 us with 1024-byte payloads at weights 3 and 0). Each buffer is
   now 32 pages of 8 beats, each payload takes whole pages, and its pages are
   freed as soon as it is released, in any order.
+* The header room bit also stayed low while a descriptor ring of 32 headers
+  per class, retired only in arrival order, had fewer than 6 free entries. A
+  packet that waited behind 26 or more newer ones of its class, as a periodic
+  packet due in the next service interval does behind the packets of the
+  current one, stopped the port's headers until it had been acknowledged (31
+  idle blocks in two rounds of one such packet and 40 short ones, 12.64 core
+  cycles per block at 900 MHz). The rings are gone. A header keeps its payload's first page, and the header room bit
+  follows the header queue alone.
 
 The bridge's core side stays in reset 11 core cycles longer than the core, and
 answers a request that reaches it in that time with an error, so that an AHB
@@ -567,8 +575,8 @@ payload, as the interface already asked, since the payload's pages now end
 there. A payload buffer holds 32 pages, and a payload of k beats takes k/8 of
 them rounded up. An engine that delivers payloads well ahead of their headers
 therefore finds the room bit low after about 28 pages: 28 payloads of up to 8
-beats, or three 1024-byte payloads and about 30 beats of a fourth, where
-releases 1.0 to 1.2 took about 250 beats of any length.
+beats, or three 1024-byte payloads and 25 beats of a fourth, where releases
+1.0 to 1.2 took about 250 beats of any length.
 
 ID still reads 0x7458_0101, no register or port changes, and transfers that
 start 8 ``hclk`` cycles or more after ``core_rst_n`` rises still get OKAY, so

@@ -466,7 +466,7 @@ Each queue and payload buffer has a registered room bit.
      - kind 0
    * - Header queue of port p
      - ``pe_req_header_room[p]``
-     - 8 requests, and 32 data packet headers per class
+     - 8 requests
      - kinds 1 and 2
    * - Payload buffer of port p, class c
      - ``dma_wr_room[p*2+c]``
@@ -500,16 +500,12 @@ capacity is 256 beats, *held* counts the beats accepted and not yet freed, a
 packet's beats are freed only after those of every older packet of its
 (port, class), and the same example gives 252 beats.
 
-The header room bit also guards the port's two descriptor rings, which hold 32
-data packet headers per class from their arrival until they have been released,
-each with every older one of its class.
-It is low when the header queue has fewer than 5 free places, or when either
-ring had fewer than 6 at the previous edge, each request in flight counting
-against the queue and both rings. The ring is judged a cycle late with one more
-place kept, which is safe because a ring fills by at most one place a cycle,
-and keeps the ring arithmetic off the room bit's path. The rings matter only
-when many short packets of one class are acknowledged out of order behind an
-older one (see the specification, section Descriptor rings).
+The header room bit follows the header queue alone, whatever the order in which
+the port's packets are sent and acknowledged. In releases 1.0 to 1.2 it also
+guards two descriptor rings of 32 data packet headers per class, held from
+their arrival until they have been released with every older one of their
+class, and is low while either ring had fewer than 6 free places at the
+previous edge.
 
 The engine may transfer to a destination at any edge at which it finds its room
 bit high. Once it finds the bit low at an edge, it may make at most 4 more
@@ -557,8 +553,8 @@ is accepted and discarded, and DISCARD_COUNT counts one for each such beat with
 can drain into it.
 
 When software clears a port's enable, the port is flushed. Its link-command
-queue, header queue, pending slot, hold queue, payload buffer pages and
-descriptor rings are emptied. A payload in progress on the lane is ended at the
+queue, header queue, pending slot, hold queue and payload buffer pages are
+emptied. A payload in progress on the lane is ended at the
 next block boundary by an END block with abort set, and from then on the lane
 sends only idle blocks. Setting the enable again starts the link handshake (see
 Link handshake) and is subject to the rule in Enabling a port.

@@ -34,7 +34,7 @@ bulk packet for endpoint 5 on port 2.
    class 0, length 64). ``txs_req_in`` computes its CRC-16, writes it into
    port 2's header queue, and starts an endpoint-state operation that counts
    the packet. ``txs_dma_in`` pairs the header with the next payload of the
-   buffer and gives it a descriptor ring index.
+   buffer, and the header takes that payload's first page.
 3. Once all 4 beats are in the SRAM and the endpoint operation has returned,
    the header is eligible. Port 2's scheduler picks it by weighted round robin
    among the asynchronous endpoints and loads it into the port's pending slot.
@@ -80,7 +80,7 @@ Units and pipeline
      - core
      - Write input register, the eight payload SRAMs with their page tables
        and two-entry write buffers, pairing of headers with payloads,
-       descriptor rings, payload room bits, the one-in-eight ready drop.
+       payload room bits, the one-in-eight ready drop.
    * - ``txs_sched``
      - 1
      - core
@@ -160,13 +160,10 @@ and hold queue. All are registered unless noted.
    * - ``slot_body[111:0]``
      - sched
      - Header and its CRC-16, or the link command word in [15:0].
-   * - ``slot_class``, ``slot_beats[6:0]``, ``slot_ring_idx[4:0]``
+   * - ``slot_class``, ``slot_beats[6:0]``, ``slot_start[7:0]``
      - sched
-     - Payload buffer, beat count and ring index of a data packet header.
-   * - ``slot_start[7:0]``
-     - dma_in to builder and hold queue
-     - First beat of the payload of the data packet header in the slot, found
-       from ``slot_class`` and ``slot_ring_idx``. Not registered.
+     - Payload buffer, beat count and first beat of the payload of a data
+       packet header. The first beat is that of the payload's first page.
    * - ``slot_free``, ``dph_ok``
      - builder to sched
      - The slot is empty. A data packet header may enter the slot (no payload
@@ -193,9 +190,10 @@ and hold queue. All are registered unless noted.
    * - ``rd_grant``, ``rd_valid``, ``rd_data[127:0]``
      - dma_in to builder, per class
      - Pulse when the SRAM is accessed, pulse with the read data.
-   * - ``release_valid``, ``release_class``, ``release_ring_idx[4:0]``
+   * - ``release_valid``, ``release_class``, ``release_page[4:0]``
      - hold queue to dma_in
-     - A retiring data packet header frees its ring entry.
+     - A retiring data packet header frees the pages of its payload, named by
+       the first page.
    * - ``wr_en``, ``wr_block[131:0]``
      - builder to FIFO
      - One block, {sync header, payload}.
@@ -266,43 +264,50 @@ Writing. Payloads arrive one after another on a (port, class), and a payload
 ends with the beat that has ``dma_wr_last`` set. When a beat enters the input
 register and starts a payload, or its payload has filled its page, it takes the
 lowest free page. Otherwise it goes to the next beat of its payload's page.
-A page records the serial number of its payload (6 bits, counting payloads
-modulo 64), whether it is the payload's first page, and the page that follows
-it in the payload, which is written when the payload takes its next page.
-``txs_dma_in`` counts free pages. It picks the lowest free page a cycle ahead,
-both for the case that the next beat takes a page and for the case that it
-does not, so that the beat only selects. A release is registered, clears its
-payload's pages at the next edge, and they are counted as free an edge later.
+A page records the first page of its payload, which names the payload while
+its pages are in use, and the page that follows it in the payload, which is
+written when the payload takes its next page. ``txs_dma_in`` counts free pages.
+It picks the lowest free page a cycle ahead, both for the case that the next
+beat takes a page and for the case that it does not, so that the beat only
+selects. A release is registered and clears its payload's pages at the next
+edge. They are counted as free, and can be picked, an edge after that.
 
 Pairing. The n-th data packet header of a (port, class) owns the n-th payload
 of that buffer, so the serial of its payload is the count of data packet
-headers paired before it. A header takes that serial when it is enqueued, and
-its descriptor ring index is the serial's low 5 bits. ``txs_dma_in`` counts
-the payloads whose last beat has been written into the SRAM. A header's payload
-is committed, that is all its beats are in the SRAM, once the 6-bit difference
-``committed - serial - 1`` is zero or positive. The difference lies between -9
-and +31. A header can be at most 8 payloads ahead of the count (its place in
+headers paired before it. A header takes that serial when it is enqueued.
+``txs_dma_in`` counts the payloads whose last beat has been written into the
+SRAM. A header's payload is committed, that is all its beats are in the SRAM,
+once the 6-bit difference ``committed - serial - 1`` is zero or positive. The
+difference lies between -9 and +31. A header can be at most 8 payloads ahead of the count (its place in
 the header queue and the input register), and up to 32 behind it, because
 complete payloads whose headers have not arrived take a page each at least. The
 committed flag is kept per header-queue entry. In the cycle an entry is written
 the compare still sees the previous entry's serial, so the write masks that
 result, and a payload that is already in is found a cycle later.
 
-Reading. When a data packet header enters the pending slot, ``txs_dma_in``
-finds the first page of its payload among the pages in use, by the payload's
-serial, and the slot's ``slot_start`` is that page's first beat. The builder
-and the hold queue take it from there, for the payload and for its replays.
-The builder steps through a page beat by beat. At the end of a page it goes on
-at the page that follows, which it has fetched a cycle ahead from the page
-table.
+First page. A header-queue entry also keeps its payload's first page. Each
+buffer keeps the first pages of the payloads that have started and are not yet
+paired, 32 places indexed by the serial's low 5 bits, and a register with the
+place of the next header to pair. A header paired after its payload started
+takes the page from there as it is written. A header paired earlier takes it
+from the payload's start event a cycle after the payload's first beat enters
+the input register. That is no later than the edge that writes the payload's
+last beat, a cycle before the header can be found committed. A place is never overwritten while it is waiting, since 32 payloads
+waiting for their headers already hold every page. After pairing, a payload is
+known only by its first page, which no other payload can have while its pages
+are in use, so a header may wait behind any number of newer packets.
 
-Serials. Only the ring index (5 bits) travels with a header. A ring index
-names a live ring entry, and the live entries lie within 32 of the oldest one,
-so ``txs_dma_in`` restores the serial from the oldest entry's serial. Serials
-are 6 bits because no two pages in use can hold payloads whose serials differ
-by 64. Such a pair would need, between them, 32 payloads in the ring, or 32
-complete payloads waiting for their headers, and these hold at least 33 pages
-with the older one.
+Reading. When a data packet header enters the pending slot, its first page
+goes with it, and ``slot_start`` is that page's first beat. The builder and the
+hold queue take it from there, for the payload and for its replays, and the
+hold queue's release names the payload by it. The builder steps through a
+page beat by beat. At the end of a page it goes on at the page that follows,
+which it has fetched a cycle ahead from the page table.
+
+Serials. The serial only pairs a header with its payload and tells when the
+payload is complete. Serials that are compared lie less than 33 apart, so 6
+bits are enough. A header that waits long relies on its committed flag and its
+first page, not on its serial.
 
 Room. A room bit must guarantee space for 5 more beats (see Queues and room),
 and each of them can start a payload of one beat. So the bit of a payload
@@ -321,9 +326,9 @@ packet n+1 must already be complete in the SRAM, so that its header can follow
 packet n's END directly, and the DMA engine is writing packet n+2. Packet n-1
 was freed when the builder read its last beat, since its acknowledgement
 returned about 250 ns after its header was sent. That is three packets, 24
-pages, within the 28 that the room bit and the 4 extra transfers let the engine
-fill (221 beats), so it can take 29 beats of packet n+3 before packet n is
-freed. When the scheduler sends later packets of one endpoint ahead of an older
+pages (192 beats), within the 217 beats that the engine can deliver before the
+room bit first falls, so it can take 25 beats of packet n+3 before packet n is
+freed, and up to 36 with the 4 extra transfers. When the scheduler sends later packets of one endpoint ahead of an older
 one of another endpoint, as in a weighted round-robin turn, their pages are
 freed all the same, and the older packet keeps only its own 8. With shorter
 payloads a buffer holds fewer beats, since a payload of k beats takes k/8 pages
@@ -379,39 +384,22 @@ beat ahead. It requests beat k+1 as soon as beat k is staged, so the worst read,
 two blocks queued in the lane's FIFO (26.4 ns).
 
 
-Descriptor rings
-================
+Header room
+===========
 
-The scheduler may send, and the far end acknowledge, the packets of one
-(port, class) out of order. A descriptor ring per (port, class) keeps the
-serials of the data packet headers from their enqueue to their release in
-order, so that a 5-bit ring index names one of them. It has 32 entries of one
-done flag each.
+A port's header room bit follows its header queue alone (see Queues and room).
+Nothing else holds data packet headers in arrival order. A header keeps its
+place only while it is in the queue, the pending slot or the hold queue, and
+its payload's pages are freed by its first page once it is released. So a
+packet that the scheduler sends after many newer ones of its class, such as a
+periodic packet due in the next service interval behind the packets of the
+current one, holds back nothing but its own pages.
 
-* At enqueue, a data packet header gets ``ring_idx`` = the ring's allocation
-  index, which then advances by one. The index with its wrap bit is the
-  payload's serial.
-* When the header retires from the hold queue, ``release(class, ring_idx)``
-  marks the entry done and frees the payload's pages at once.
-* While the oldest entry is done, it is retired, one per cycle.
-
-Releases 1.0 to 1.2 keep each entry's beat count, and their free pointer
-advances by it as the oldest entry retires, so a payload's space is freed only
-after every older payload's.
-
-Ring size. An entry lives from enqueue until it retires. A port has at
-most 8 headers in its queue, one in the input register and ``HOLD_DEPTH`` in
-its hold queue, 17 at most. Entries that are done but wait behind an older one
-that is not are not bounded by that count. With many short packets of one
-endpoint sent ahead of an older one of another endpoint (a high weight, or an
-earlier deadline), they could fill any ring. So the header room bit of a port
-also falls when either of its rings had fewer than 6 free entries at the
-previous edge, counting each request in flight against both rings (see the
-interface document, section Room bits). Judging the ring a cycle late with one
-more place kept is safe, since a ring fills by at most one place a cycle, and
-it takes the pairing arithmetic off the room bit's path (run place-6). The
-older packet is already queued, so it is still sent, and its release frees the
-ring. 32 entries leave the room bit high in all ordinary traffic.
+Releases 1.0 to 1.2 keep a descriptor ring of 32 entries per (port, class),
+from a header's enqueue until its release and every older one's, and lower the
+header room bit while either ring has fewer than 6 free entries. There, 26 or
+more packets of one class sent ahead of an older one stop the port's headers
+until the older one has been acknowledged.
 
 
 Scheduler
@@ -627,8 +615,7 @@ Hold queue and replay
 =====================
 
 Each port's ``txs_hold_queue`` keeps ``HOLD_DEPTH`` entries of
-{header[95:0], crc16[15:0], is_data, class, start[7:0], beats[6:0],
-ring_idx[4:0]}. Sequence numbers are 4 bits, and the sequence number of an
+{header[95:0], crc16[15:0], is_data, class, start[7:0], beats[6:0]}. Sequence numbers are 4 bits, and the sequence number of an
 entry is the oldest held number plus its position.
 
 Allocation
@@ -663,7 +650,8 @@ RESYNC acknowledgements and credits are ignored. The receive side drops those
 of a link that goes down, so none should arrive there.
 
 Acknowledged entries retire from the oldest end, one per cycle. A retiring data
-packet header sends ``release(class, ring_idx)`` to ``txs_dma_in``. An
+packet header sends ``release(class, start[7:3])`` to ``txs_dma_in``, the
+first page of its payload. An
 acknowledged data packet header whose payload the builder is still reading
 waits until the builder has read its last beat, and the entries behind it wait
 with it. Retirement also waits while the builder has a data packet header
@@ -1309,7 +1297,7 @@ trip). The count is about twice the plan, and the hold queues are not the
 cause, since each two entries of depth move it by only about 2,200 cells. The
 flops sit in the header queues of ``txs_req_in`` (about 7,000), in the write
 buffers, read capture registers and descriptor rings of ``txs_dma_in`` (about
-6,400), and in the builders and FIFOs.
+6,400 in release 1.0), and in the builders and FIFOs.
 
 The outline was computed from the depth-6 netlist and placed at that depth.
 At depth 4 the cells are about 470 um2 smaller before scan, so the same outline
@@ -1824,18 +1812,20 @@ run grade-3).
 Release 1.3
 ===========
 
-Release 1.3 is the grade's function with three faults repaired: the SYNC block
+Release 1.3 is the grade's function with four faults repaired: the SYNC block
 waits for the END block of a payload in progress (section Block order), a core
-reset of any length reaches the pipe and ``hclk`` domains (section Resets), and
+reset of any length reaches the pipe and ``hclk`` domains (section Resets),
 each payload buffer frees a payload's pages as soon as it is released (section
-Payload buffers). It runs ``core_clk`` at 1.0 ns with the grade's constraints
+Payload buffers), and the header room bit follows the header queue alone
+(section Header room). It runs ``core_clk`` at 1.0 ns with the grade's constraints
 and takes release 1.0's place in a chip in the same way as the grade.
 
-Its netlist is larger: 106,416 cells, 27,064 flops and 27,933.1 um2 by
-yosys's count (run repair-3), against the grade's 96,679 cells. The page
-tables, their registered picks and the lanes' own reset synchronizers make the
-difference. In release 1.0's outline that is 55.9% utilization at the
-floorplan, above the 53% that the outline was sized for.
+Its netlist is larger: 106,738 cells, 27,792 flops and 28,018.6 um2 by
+yosys's count (run repair-4), against the grade's 96,679 cells. The page
+tables, their registered picks, the first pages kept per payload and per
+header and the lanes' own reset synchronizers make the difference. In release
+1.0's outline that is 56.2% utilization at the floorplan, above the 53% that
+the outline was sized for.
 
 Its flow is the grade's with two steps of its own. The ``core_clk`` tree step
 splits a driver of the two levels above the taps whose loads span more than

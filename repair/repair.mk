@@ -1,5 +1,6 @@
-# Release 1.3, release 1.2 with the SYNC block held behind a payload in progress and the core reset
-# asserted asynchronously in the pipe and AHB domains. It is the grade's flow (grade/grade.mk) run on
+# Release 1.3, release 1.2 with the SYNC block held behind a payload in progress, the core reset
+# asserted asynchronously in the pipe and AHB domains, and payload buffers and header room freed in
+# any order of release. It is the grade's flow (grade/grade.mk) run on
 # release 1.1's RTL and testbench with eco/release_1_3.patch over them, in a build folder of its own,
 # so every grade-NAME target but grade-signoff has a repair-NAME twin here. Release 1.0, 1.1 and 1.2
 # are not touched.
