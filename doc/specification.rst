@@ -1829,10 +1829,12 @@ the outline was sized for.
 
 Its flow is the grade's with two steps of its own. The ``core_clk`` tree step
 splits a driver of the two levels above the taps whose loads span more than
-120 um, since one such driver left the tree 25 ps late (run repair-2). Global
-placement holds each lane's FIFO and gearbox in a region 36 um wide above the
-lane's data pins, from 20 to 60 um up (lane 3's above the keep-out), and the
-regions are removed before detailed placement,
-since the FIFO is written 132 bits wide from its builder and the placer once
-drew lane 0's up beside the builder, 80 um from its pins, where its
-``pipe_clk`` branch put the tree 81 ps late (run repair-3).
+120 um, since one such driver left the tree 25 ps late (run repair-2). Before
+global placement each lane's FIFO and gearbox cells are put in rows at 70% fill
+in a block 36 um wide above the lane's data pins, from 20 um up (lane 3's above
+the keep-out), and held there while the rest is placed. Detailed placement may
+then move them. The FIFO is written 132 bits wide from its builder, and the
+placer once drew lane 0's up beside the builder, 80 um from its pins, where its
+``pipe_clk`` branch put the tree 81 ps late (run repair-3). Placement regions
+kept the lanes at their pins too, but the placer kept every other cell out of
+each region, and the wire grew by 27% (run repair-4).

@@ -50,12 +50,14 @@ $(GRADE_STAMPS)/synth.hash: $(GRADE_STAMPS)/netlist.hash FORCE
 $(GRADE_STAMPS)/floorplan.hash: $(GRADE_STAMPS)/synth.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/synth.hash $(FLOORPLAN_INPUTS),)
 
-# Placement regions for the lanes' FIFOs and gearboxes, bottom and top in um (release 1.3 only; empty
-# leaves release 1.2's hashes and placement as they were)
+# The lanes' FIFOs and gearboxes held above their pins during global placement (release 1.3 only):
+# GRADE_LANE_BAND gives regions, bottom and top in um, and GRADE_LANE_BLOCK fixed blocks, bottom in
+# um and row fill. Both empty leave release 1.2's hashes and placement as they were.
 GRADE_LANE_BAND ?=
+GRADE_LANE_BLOCK ?=
 
 $(GRADE_STAMPS)/place.hash: $(GRADE_STAMPS)/floorplan.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/floorplan.hash $(PLACE_INPUTS)$(if $(GRADE_LANE_BAND), grade/lane_regions.tcl),$(if $(GRADE_LANE_BAND),GRADE_LANE_BAND=$(GRADE_LANE_BAND)))
+	$(call content_hash,$@,$(GRADE_STAMPS)/floorplan.hash $(PLACE_INPUTS)$(if $(GRADE_LANE_BAND), grade/lane_regions.tcl)$(if $(GRADE_LANE_BLOCK), grade/lane_blocks.tcl),$(if $(GRADE_LANE_BAND),GRADE_LANE_BAND=$(GRADE_LANE_BAND))$(if $(GRADE_LANE_BLOCK),GRADE_LANE_BLOCK=$(GRADE_LANE_BLOCK)))
 
 $(GRADE_STAMPS)/trial.hash: $(GRADE_STAMPS)/place.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash grade/trial_report.tcl grade/trial_repair.tcl grade/trial_image.tcl,)
@@ -80,9 +82,13 @@ $(GRADE_STAMPS)/floorplan.done: $(GRADE_STAMPS)/floorplan.hash $(GRADE_STAMPS)/s
 $(GRADE_STAMPS)/gp.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/floorplan.done
 	$(if $(GRADE_LANE_BAND),ODB=$(GRADE_RESULTS)/2_floorplan.odb LANE_BAND="$(GRADE_LANE_BAND)" \
 	  openroad -no_splash -exit grade/lane_regions.tcl)
+	$(if $(GRADE_LANE_BLOCK),ODB=$(GRADE_RESULTS)/2_floorplan.odb LANE_BLOCK="$(GRADE_LANE_BLOCK)" \
+	  openroad -no_splash -exit grade/lane_blocks.tcl)
 	$(ORFS_GRADE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(if $(GRADE_LANE_BAND),ODB=$(GRADE_RESULTS)/3_3_place_gp.odb LANE_BAND= \
 	  openroad -no_splash -exit grade/lane_regions.tcl)
+	$(if $(GRADE_LANE_BLOCK),ODB=$(GRADE_RESULTS)/3_3_place_gp.odb LANE_BLOCK= \
+	  openroad -no_splash -exit grade/lane_blocks.tcl)
 	touch $@
 
 $(GRADE_STAMPS)/place.done: $(GRADE_STAMPS)/place.hash $(GRADE_STAMPS)/gp.done
