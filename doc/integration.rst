@@ -528,7 +528,7 @@ Release 1.3
 Release 1.3 is release 1.2 with four faults repaired. It is laid out by the
 grade's flow at 1.0 ns into the same outline, pins, pin order and M8 and M9
 straps, so that it takes release 1.0's or 1.2's place in the same way. Its
-present RTL has not yet been routed (run repair-3), so these notes give no
+present RTL has not yet been routed (run repair-4), so these notes give no
 figures for it. Run repair-2 routed the RTL before the payload pages with its
 trees within 15 ps of release 1.0's (``core_clk`` 313.4 ps at SS and 219.0 ps
 at FF, ``pipe_clk`` 249.3 and 156.7 ps), and a chip's tree is to be balanced to

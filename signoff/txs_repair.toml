@@ -1,6 +1,6 @@
-# Release 1.3: release 1.2 with its SYNC block and core reset crossings repaired, laid out again by
-# the grade's flow from release 1.1's RTL with the patch of release 1.3, at 1.0 ns, in release 1.0's
-# outline, pins and supply straps
+# Release 1.3: release 1.2 with its SYNC block, core reset crossings, payload buffers and header room
+# repaired, laid out again by the grade's flow from release 1.1's RTL with the patch of release 1.3,
+# at 1.0 ns, in release 1.0's outline, pins and supply straps
 include = "signoff/txs_1ghz.limits.toml"
 name = "txs_repair"
 design = "repair/design.json"

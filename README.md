@@ -45,37 +45,44 @@ design review row G2 sets. **Release 1.2 is signed off** on that build, with the
 outside the make as said; the make's order was fixed after it and has not yet been run whole (see
 Open items).
 
-**Releases 1.0, 1.1 and 1.2 carry three faults.** A port that passes through RECOVER to RESYNC
+**Releases 1.0, 1.1 and 1.2 carry four faults.** A port that passes through RECOVER to RESYNC
 within one block time (a fall of `link_up` of two core cycles is enough) sends its SYNC block
 before the END block with abort of a data packet in progress, so the far end sees a packet without
 its end. A core reset shorter than one `pipe_clk` or `hclk` cycle can be missed by those domains,
 so an AHB read in flight can end with OKAY and stale or reset data, and a lane can send blocks from
-before the reset after the new stream has begun. And a payload buffer frees its space only in the
+before the reset after the new stream has begun. A payload buffer frees its space only in the
 packets' arrival order, so a port loses line rate when the scheduler sends later packets of one
 endpoint ahead of an older one of another (24 idle blocks in 32 us with 1024-byte payloads at
-weights 3 and 0). Release 1.3 repairs all three: the SYNC block waits for the payload in progress;
-the core reset is caught in the pipe and AHB domains by synchronizers that it asserts
-asynchronously and retimed there, while the bridge's core side stays in reset 11 core cycles
-longer and answers a request that reaches it then with an error, so that an AHB transfer gets OKAY
-exactly when the core made it; and each payload buffer is 32 pages of 8 beats, a payload takes
-whole pages, and its pages are freed as soon as it is released, in any order (specification,
-sections Block order, Resets and Payload buffers). Its patch, `eco/release_1_3.patch`, goes over
-release 1.1's and carries the RTL change and the bench cases that find each fault, and release 1.3
-is laid out by the grade's flow at 1.0 ns in 1.0's outline, pins and straps (`repair/repair.mk`,
-`make repair-final`, `signoff/txs_repair.toml`). In run [repair-1](runs/repair-1.rst) the first two
-faults' cases failed on release 1.1's RTL and passed on 1.3's first RTL. The review of that RTL
-(design review rows S1 to S4) found that a write could get ERROR and still be made after a short
-core reset, and that the caught reset reached many flops unretimed; run
-[repair-2](runs/repair-2.rst) mended both and took that RTL to GDS, and its whole sign-off gave 28
-checks passed with the rtl check failed (synthesis had merged the lanes' reset synchronizers
-crosswise, which the check's register pairing cannot follow) and every own check passed. Run
-[repair-3](runs/repair-3.rst) adds the paged payload buffers, whose case out_of_order_reclaim
-fails on repair-2's RTL and passes now, and keeps the lanes' synchronizers apart. Its function
-checks pass at 1.0 ns, and its layout reached global routing with no overflow and -15.5 ps of
-setup at SS; it was not routed, because lane 0's FIFO and gearbox were placed beside their builder,
-80 um from their pins, which put `pipe_clk` 81 ps later than in repair-2; its flow now places
-each lane's FIFO and gearbox in a region above its pins during global placement. **Release 1.3 is
-not yet signed off, and no layout of its present RTL has been routed.**
+weights 3 and 0). And the header room bit also guards two descriptor rings per port that retire
+headers only in arrival order, so a packet waiting behind 26 or more newer ones of its class (a
+periodic packet due in the next service interval) stops the port's headers until it has been
+acknowledged (31 idle blocks in two rounds of one such packet and 40 short ones at 900 MHz).
+Release 1.3 repairs all four: the SYNC block waits for the payload in progress; the core reset is
+caught in the pipe and AHB domains by synchronizers that it asserts asynchronously and retimed
+there, while the bridge's core side stays in reset 11 core cycles longer and answers a request
+that reaches it then with an error, so that an AHB transfer gets OKAY exactly when the core made
+it; each payload buffer is 32 pages of 8 beats, a payload takes whole pages, and its pages are
+freed as soon as it is released, in any order; and a payload is named by its first page from its
+pairing on, so the rings are gone and the header room bit follows the header queue alone
+(specification, sections Block order, Resets, Payload buffers and Header room). Its patch,
+`eco/release_1_3.patch`, goes over release 1.1's and carries the RTL change and the bench cases
+that find each fault, and release 1.3 is laid out by the grade's flow at 1.0 ns in 1.0's outline,
+pins and straps (`repair/repair.mk`, `make repair-final`, `signoff/txs_repair.toml`). In run
+[repair-1](runs/repair-1.rst) the first two faults' cases failed on release 1.1's RTL and passed on
+1.3's first RTL. The review of that RTL (design review rows S1 to S4) found that a write could get
+ERROR and still be made after a short core reset, and that the caught reset reached many flops
+unretimed; run [repair-2](runs/repair-2.rst) mended both and took that RTL to GDS, and its whole
+sign-off gave 28 checks passed with the rtl check failed (synthesis had merged the lanes' reset
+synchronizers crosswise, which the check's register pairing cannot follow) and every own check
+passed. Run [repair-3](runs/repair-3.rst) added the paged payload buffers (case
+out_of_order_reclaim) and kept the lanes' synchronizers apart. Run [repair-4](runs/repair-4.rst)
+removed the rings (case periodic_short_overtake, which fails on repair-3's RTL and passes now);
+its function checks pass at 1.0 ns. Its layout, with each lane's FIFO and gearbox held in a region
+above its pins during global placement, reached global routing with no overflow and -49.4 ps of
+setup at SS on one endpoint, but with `core_clk` at 441.0 ps of insertion delay and 153.9 ps of
+skew there, since the regions leave most of their area empty and pack the rest of the logic
+27% longer in wire; it was not routed. **Release 1.3 is not signed off, and no layout of its
+present RTL has been routed.**
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
@@ -162,24 +169,27 @@ levels, faults and record do not apply.
   views (about 40 minutes more), an order not yet run whole. Run [route-12](runs/route-12.rst)
   (cdf9f59) was stopped in 1.0's detailed routing, on a machine where every stage took about twice
   as long as in route-11, so that a whole run of the three releases would take about eight hours.
-- Release 1.3 is not signed off. Its present RTL (run repair-3, with the payload pages) reached
-  global routing, with `core_clk` at -15.5 ps of setup at SS and no overflow, and was not routed:
+- Release 1.3 is not signed off, and its present RTL (run repair-4, with the payload pages and
+  without the descriptor rings) has not been routed. Without placement guidance (run repair-3)
   lane 0's FIFO and gearbox were placed beside port 0's builder, 80 um north of their pins, and
-  the `pipe_clk` tree then read 368.9 ps at SS after global routing against repair-2's 288.1 ps,
-  and `core_clk` 366.1 ps against 353.1 ps, which would leave both outside design review row G2's
-  15 ps of release 1.0's once routed. Release 1.3's flow now guides global placement with a
-  region for each lane's FIFO and gearbox above its pins (`grade/lane_regions.tcl`), which kept
-  lane 0's at 32 um instead of 87 um above its pins. With the FIFOs held there the builders sit
-  further from the west strip, and setup at placement fell from -41.1 to -211.2 ps, in the slot's
-  first page lookup (25 levels from the slot's ring index to the builder's slot register) and the
-  free page pick after a release. Both need fewer levels or a register before the layout can close;
-  the layout was stopped in the clock tree step. Release 1.3's floorplan utilization is 55.9%, since it keeps release
-  1.0's outline with a 5.5% larger netlist. This misses the specification's 53% and the
-  floorplan check's 51.5 to 54.5%; it is not in `signoff/pending`, whose rows the locked list
-  must name first (sign-off's lock check fails on a new one). Run repair-2 took the RTL before
-  the payload pages to GDS; its whole sign-off gave every check but rtl, whose register pairing
-  could not follow the lanes' reset synchronizers that synthesis had merged crosswise (they are
-  now kept per lane, and rtl passes on repair-3's placed database), and every own check passed.
+  `pipe_clk` read 368.9 ps with 108.4 ps of skew at SS after global routing. With a region for
+  each lane's FIFO and gearbox above its pins during global placement (`grade/lane_regions.tcl`,
+  run repair-4) `pipe_clk` read 270.8 ps with 42.4 ps of skew, but `core_clk` read 441.0 ps with
+  153.9 ps of skew, and the wire was 27% longer: the global placer keeps every other cell out of
+  each 1,440 um2 region, of which the lane's cells fill about a fifth. Regions sized to the cells
+  stopped the placer (GPL-0305). Fixing the lane cells in blocks above their pins during global
+  placement instead, first tried outside the flow's make, gave 15% less wire than the regions,
+  +19.5 ps of setup at SS after global routing, `pipe_clk` at 263.9 ps with 38.7 ps of skew and
+  `core_clk` at 398.7 ps with 119.2 ps of skew (run repair-4). The flow now does this
+  (`grade/lane_blocks.tcl`), but `core_clk` is still about 50 ps over its limit at global routing,
+  with the latest sinks in port 2's header queue entries, and its tree has not yet been examined
+  stage by stage. Release 1.3's floorplan utilization is 56.2%, since it keeps release 1.0's outline
+  with a larger netlist; this misses the specification's 53% and the floorplan check's 51.5 to
+  54.5%, and stands in `signoff/pending` (`repair_utilization`), which alone leaves release 1.3
+  not signed off. Run repair-2 took the RTL before the payload pages to GDS; its whole sign-off
+  gave every check but rtl, whose register pairing could not follow the lanes' reset
+  synchronizers that synthesis had merged crosswise (they are now kept per lane, and rtl passed
+  on repair-3's placed database), and every own check passed.
   Its frozen comparison reads release 1.0's floorplan database rather than its final one (see
   Release 1.3 below). Design review rows S2 and S3 (a caught reset read unretimed by many flops)
   are closed by the RTL's structure alone, since a zero-delay simulation cannot show them.
@@ -216,9 +226,10 @@ for its own hold path too, so the bit flips on every core cycle until stage 3 ta
 write is right or wrong by the slot phase at which the command arrives. At exactly 1.0 ns hclk is
 two core periods and the bench releases the core reset at a fixed offset from an hclk edge, so
 every register command arrives in the phase that hides it; at 0.999 and 1.001 ns the hclk reset
-case catches it (run [mutant-1](runs/mutant-1.rst)). The locked bench is not changed for it. Release 1.3's bench runs take 55 s together at 1.0 ns
-(sign-off's note, run repair-3), over the 40 s aimed at, mostly in the two long cases that find
-the payload buffer's faults (out_of_order_reclaim, page_link_under_release). A DMA engine that
+case catches it (run [mutant-1](runs/mutant-1.rst)). The locked bench is not changed for it. Release 1.3's bench runs took 87 s together at 1.0 ns
+(sign-off's note, run repair-4, beside the layout; 55 s alone in run repair-3), over the 40 s aimed
+at, mostly in the three long cases that find the payload buffer's and the header room's faults
+(out_of_order_reclaim, page_link_under_release, periodic_short_overtake). A DMA engine that
 sets `dma_wr_last` on a wrong beat is not detected in release 1.3: its payloads take the wrong
 pages (design review row P1).
 
@@ -315,7 +326,11 @@ for about two hours on a slow machine, so `make repair-signoff` builds 1.0 only 
 Release 1.3's flow also splits each `core_clk` driver of the two levels above the taps whose loads
 span more than 120 um, after release 1.0's tree step (`grade/core_tree.tcl`, with
 `GRADE_CORE_SPLIT_UM=120` from `repair/repair.mk`); release 1.2's flow leaves it off (run
-[repair-2](runs/repair-2.rst)).
+[repair-2](runs/repair-2.rst)). It also puts each lane's FIFO and gearbox cells in a block above
+the lane's pins and holds them there during global placement (`grade/lane_blocks.tcl`, with
+`GRADE_LANE_BLOCK="20 0.7"`, run [repair-4](runs/repair-4.rst)); `grade/lane_regions.tcl`
+(`GRADE_LANE_BAND`), which did the same with placement regions, stays in the tree unused; it runs
+with `GRADE_LANE_BAND="20 60"` as at commit 3860854 (runs repair-3 and repair-4).
 
 Other targets: `make bench` (the bench alone through sign-off), `make model` (the Murphi models,
 outside CI, with Debian's rumur), the flow's stages `make synth`, `floorplan`, `place`, `cts`,
@@ -336,9 +351,12 @@ On the patched RTL it gives the same coverage and mutant figures (run route-9), 
 and registers runs fail on 1.0's RTL. Release 1.3's patch adds a short retraining in a data packet
 to the link run, and short core resets across an AHB read, across an AHB write and between
 `pipe_clk` edges to the core reset run. Both runs fail on release 1.1's RTL (run
-[repair-1](runs/repair-1.rst)), the write case also on 1.3's first RTL, and all pass on 1.3's,
-whose bench covers 99.2% of lines and 98.4% of branches and catches 28 of 30 mutants and 20 of 20
-in control logic at 1.0 ns (run [repair-2](runs/repair-2.rst)).
+[repair-1](runs/repair-1.rst)), the write case also on 1.3's first RTL, and all pass on 1.3's.
+It also adds out_of_order_reclaim and page_link_under_release to the schedule and format runs (run
+[repair-3](runs/repair-3.rst)) and periodic_short_overtake to the schedule run (run
+[repair-4](runs/repair-4.rst)), each failing on the RTL before its repair. On release 1.3's
+present RTL the bench covers 99.2% of lines and 98.5% of branches and catches 28 of 30 mutants and
+20 of 20 in control logic at 1.0 ns (run repair-4).
 
 ## Own checks
 
@@ -389,7 +407,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
 | 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 4f7a31e in route-11 | route-11: the make's grade sign-off killed for memory; run again alone on the same build SIGNOFF PASS (29 checks), `signoff run --release` SIGNOFF PASS (30 checks); every own check and view check passed; signed off |
-| 1.3 | 1.2 with the three faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl`) | repair-3: bench, coverage and mutants PASS at 1.0 ns; layout to global routing only; not signed off. repair-2's layout of the RTL before the payload pages passed every sign-off check but rtl, and every own check |
+| 1.3 | 1.2 with the four faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl` and `grade/lane_regions.tcl`) | repair-4: bench, coverage and mutants PASS at 1.0 ns; layout to global routing only (`core_clk` 441.0 ps there); utilization 56.2% listed in `signoff/pending`; not signed off. repair-2's layout of the RTL before the payload pages and rings passed every sign-off check but rtl, and every own check |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
