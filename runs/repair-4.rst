@@ -172,7 +172,15 @@ Not done
 
 Release 1.3's present RTL is not routed. The function checks pass, but no layout of it has met the
 trees: ``core_clk`` read 441.0 ps at global routing with the lane regions and 398.7 ps with the
-lane blocks, whose placement was made outside the flow's own make; the flow was started again with
-the blocks and had not reached global routing when this record was written. The whole sign-off,
+lane blocks. The flow, started again with the blocks (``make repair-grt``), reproduced the
+experiment exactly: the same global placement (558,566,502 units), the same setup after the
+clock tree (-115.7 ps, 13 failing endpoints), and after global routing the same 1,047,595 um and
++19.5 ps. Its global-routed database stays in the build for the tree work that comes next. On the blocks'
+global-routed database the latest ``core_clk`` sink is reached through the trunk, a level-4
+driver with 72.3 fF of load (72.5 ps), a level-3 driver on a long wire (62.2 ps), the entry clock
+gate of port 2's header queue entry 0 in ``txs_req_in`` (ICGx5, 36.5 fF, 87.2 ps of slew) and two
+buffers behind it, while the earliest, a ``txs_regs`` weight word, sits behind a lightly loaded
+gate of its own. The next step is to shorten and balance the gated branches of ``core_clk``,
+judged at global routing, before the layout is routed. The whole sign-off,
 the own checks and the views have not been run on this RTL, and release 1.3 is not signed off.
 Its utilization at the floorplan is 56.2% in release 1.0's outline, against 53% +- 1.5%.

@@ -81,8 +81,11 @@ its function checks pass at 1.0 ns. Its layout, with each lane's FIFO and gearbo
 above its pins during global placement, reached global routing with no overflow and -49.4 ps of
 setup at SS on one endpoint, but with `core_clk` at 441.0 ps of insertion delay and 153.9 ps of
 skew there, since the regions leave most of their area empty and pack the rest of the logic
-27% longer in wire; it was not routed. **Release 1.3 is not signed off, and no layout of its
-present RTL has been routed.**
+27% longer in wire; it was not routed. The flow now holds the lane cells in fixed blocks above
+their pins instead, which gave 15% less wire, +19.5 ps of setup and `core_clk` at 398.7 ps with
+119.2 ps of skew at global routing, still over its limits. Its utilization at the floorplan,
+56.2%, misses the specification's 53% and stands in `signoff/pending`. **Release 1.3 is not
+signed off, and no layout of its present RTL has been routed.**
 
 RTL freeze: release 1.0's RTL is frozen as of commit cf63fd8, unchanged since, and `rtl/` holds it
 byte for byte. Release 1.1's RTL and testbench changes are the patch `eco/release_1_1.patch`, which
