@@ -180,7 +180,11 @@ global-routed database the latest ``core_clk`` sink is reached through the trunk
 driver with 72.3 fF of load (72.5 ps), a level-3 driver on a long wire (62.2 ps), the entry clock
 gate of port 2's header queue entry 0 in ``txs_req_in`` (ICGx5, 36.5 fF, 87.2 ps of slew) and two
 buffers behind it, while the earliest, a ``txs_regs`` weight word, sits behind a lightly loaded
-gate of its own. The next step is to shorten and balance the gated branches of ``core_clk``,
-judged at global routing, before the layout is routed. The whole sign-off,
+gate of its own. Of the 2,000 latest sinks (353 to 399 ps), 1,500 are the header queue entries'
+registers in ``txs_req_in`` (``header_q``, ``crc_q``, ``endpoint_q``, ``serial_q``), each entry
+behind one large clock gate, and most of the rest are port 3's builder and the SRAM read capture
+registers. The next step is to shorten and balance these gated branches of ``core_clk``, in a
+step of release 1.3's own after release 1.0's tree script, judged at global routing, before the
+layout is routed. The whole sign-off,
 the own checks and the views have not been run on this RTL, and release 1.3 is not signed off.
 Its utilization at the floorplan is 56.2% in release 1.0's outline, against 53% +- 1.5%.
