@@ -46,3 +46,30 @@ foreach driver [$block getInsts] {
   }
 }
 puts "core_clk: $core_split_index drivers added where loads spread over $core_split_limit um"
+
+# core_clk's upper drivers, moved halfway towards their feed
+#
+# Release 1.0's tree step puts each driver at the centre of its loads. Above the level-2 drivers a
+# group spans a quarter of the die, so a load near the die's centre was fed from a driver out in
+# its quadrant and back again. On release 1.3's placement the entry gates of port 2's header queue
+# in txs_req_in sat 8 um from the level-5 driver but were clocked through a level-4 driver 106 um
+# away and a level-3 driver 108 um back. They were the latest sinks, 399 ps at global routing against
+# a median of 332 ps (run repair-5). A driver
+# halfway between its feed and its loads shortens the longest path through it to about the direct
+# distance from the feed. The levels at and below the level-2 drivers stay at their loads' centres.
+set core_pull 0.5
+set core_pulled 0
+foreach driver [$block getInsts] {
+  if {![regexp {^core_clk_(l[0-9]+|split)_[0-9]+$} [$driver getName]]} {
+    continue
+  }
+  set feed_driver [net_driver [[$driver findITerm A] getNet]]
+  if {$feed_driver eq "NULL" || ![regexp {^core_clk_(trunk|l[4-9])_[0-9]+$} [$feed_driver getName]]} {
+    continue
+  }
+  lassign [instance_centre $driver] x y
+  lassign [instance_centre $feed_driver] feed_x feed_y
+  place_centred $driver [expr {$x + $core_pull * ($feed_x - $x)}] [expr {$y + $core_pull * ($feed_y - $y)}]
+  incr core_pulled
+}
+puts "core_clk: $core_pulled drivers above the level-2 drivers moved halfway towards their feed"

@@ -114,15 +114,17 @@ grade-early: $(GRADE_STAMPS)/$(PLACED).done
 ORFS_GRADE_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/grade/backend.mk WORK_HOME=$(CURDIR)/$(GRADE_WORK)/flow FLOW_VARIANT=1ghz \
   NUM_CORES=8 HOLD_DEPTH=$(HOLD_DEPTH) DONT_USE_CELLS="$(FLOW_DONT_USE)" GRADE_DESIGN=$(GRADE_DESIGN) \
-  GRADE_CORE_SPLIT_UM=$(GRADE_CORE_SPLIT_UM)
+  GRADE_CORE_SPLIT_UM=$(GRADE_CORE_SPLIT_UM) GRADE_PIPE_DELAY="$(GRADE_PIPE_DELAY)"
 
-# Release 1.3 splits core_clk drivers whose loads spread (grade/core_tree.tcl); release 1.2 does not.
+# Release 1.3 splits and moves core_clk drivers (grade/core_tree.tcl) and delays pipe_clk's root by
+# the cells in GRADE_PIPE_DELAY (grade/pipe_delay.tcl); release 1.2 does neither.
 GRADE_CORE_SPLIT_UM ?=
+GRADE_PIPE_DELAY ?=
 GRADE_BACKEND_INPUTS = grade/backend.mk grade/variant.mk grade/cts_finish.tcl grade/lane_tree.tcl \
-  grade/core_tree.tcl
+  grade/core_tree.tcl$(if $(GRADE_PIPE_DELAY), grade/pipe_delay.tcl)
 
 $(GRADE_STAMPS)/cts.hash: $(GRADE_STAMPS)/place.hash FORCE
-	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash $(GRADE_BACKEND_INPUTS) $(CTS_INPUTS),GRADE_CORE_SPLIT_UM=$(GRADE_CORE_SPLIT_UM))
+	$(call content_hash,$@,$(GRADE_STAMPS)/place.hash $(GRADE_BACKEND_INPUTS) $(CTS_INPUTS),GRADE_CORE_SPLIT_UM=$(GRADE_CORE_SPLIT_UM)$(if $(GRADE_PIPE_DELAY), GRADE_PIPE_DELAY=$(GRADE_PIPE_DELAY)))
 
 $(GRADE_STAMPS)/grt.hash: $(GRADE_STAMPS)/cts.hash FORCE
 	$(call content_hash,$@,$(GRADE_STAMPS)/cts.hash $(GRT_INPUTS),)
