@@ -172,25 +172,25 @@ levels, faults and record do not apply.
   views (about 40 minutes more), an order not yet run whole. Run [route-12](runs/route-12.rst)
   (cdf9f59) was stopped in 1.0's detailed routing, on a machine where every stage took about twice
   as long as in route-11, so that a whole run of the three releases would take about eight hours.
-- Release 1.3 is not signed off, and its present RTL (run repair-4, with the payload pages and
-  without the descriptor rings) has not been routed. Without placement guidance (run repair-3)
-  lane 0's FIFO and gearbox were placed beside port 0's builder, 80 um north of their pins, and
-  `pipe_clk` read 368.9 ps with 108.4 ps of skew at SS after global routing. With a region for
-  each lane's FIFO and gearbox above its pins during global placement (`grade/lane_regions.tcl`,
-  run repair-4) `pipe_clk` read 270.8 ps with 42.4 ps of skew, but `core_clk` read 441.0 ps with
-  153.9 ps of skew, and the wire was 27% longer: the global placer keeps every other cell out of
-  each 1,440 um2 region, of which the lane's cells fill about a fifth. Regions sized to the cells
-  stopped the placer (GPL-0305). Fixing the lane cells in blocks above their pins during global
-  placement instead, first tried outside the flow's make, gave 15% less wire than the regions,
-  +19.5 ps of setup at SS after global routing, `pipe_clk` at 263.9 ps with 38.7 ps of skew and
-  `core_clk` at 398.7 ps with 119.2 ps of skew (run repair-4). The flow now does this
-  (`grade/lane_blocks.tcl`), but `core_clk` is still about 50 ps over its limit at global routing,
-  with the latest sinks in port 2's header queue entries, and its tree has not yet been examined
-  stage by stage. Release 1.3's floorplan utilization is 56.2%, since it keeps release 1.0's outline
-  with a larger netlist; this misses the specification's 53% and the floorplan check's 51.5 to
-  54.5%, and stands in `signoff/pending` (`repair_utilization`), which alone leaves release 1.3
-  not signed off. Run repair-2 took the RTL before the payload pages to GDS; its whole sign-off
-  gave every check but rtl, whose register pairing could not follow the lanes' reset
+- Release 1.3 is not signed off. Its present RTL (payload pages, no descriptor rings) was routed
+  in run [repair-5](runs/repair-5.rst) with no violation, but its clock trees miss design review
+  row G2: `core_clk` reads 323.5 ps at SS and 236.2 ps at FF, 20.1 and 20.7 ps over release 1.0's,
+  with 90.4 ps of skew at SS, and `pipe_clk` 276.5 ps at SS, 26.3 ps over (169.0 ps at FF, within
+  15 ps). The flow's tree step for 1.3 moves `core_clk`'s drivers of levels 3 and up halfway
+  towards their feed (`grade/core_tree.tcl`), which took the tree from 398.7 to 341.7 ps after
+  global routing, and adds three small buffers after the `pipe_clk` port (`grade/pipe_delay.tcl`).
+  Both were sized with the grades' offset of about 40 ps from global routing to the routed tree,
+  but this layout's trees read only 18 ps less once routed, since the moved drivers and the lane
+  blocks left few of the long clock wires whose delay global routing overstates. The next step is
+  to take out the trunk repeater, which the moved top driver no longer needs, and two of the three
+  `pipe_clk` buffers, and to slow the earliest `core_clk` branches by threshold voltage, on this
+  routed database or in the tree step. Before the lane blocks, lane 0's FIFO and gearbox were
+  placed beside port 0's builder, 80 um north of their pins (run repair-3), and placement regions
+  for them lengthened the wire by 27% (run repair-4). Release 1.3's floorplan utilization is
+  56.2%, since it keeps release 1.0's outline with a larger netlist; this misses the
+  specification's 53% and the floorplan check's 51.5 to 54.5%, and stands in `signoff/pending`
+  (`repair_utilization`). Run repair-2 took the RTL before the payload pages to GDS; its whole
+  sign-off gave every check but rtl, whose register pairing could not follow the lanes' reset
   synchronizers that synthesis had merged crosswise (they are now kept per lane, and rtl passed
   on repair-3's placed database), and every own check passed.
   Its frozen comparison reads release 1.0's floorplan database rather than its final one (see
@@ -329,8 +329,10 @@ boxes and 122 M8/M9 shapes. Routing 1.0 for its final database takes the machine
 for about two hours on a slow machine, so `make repair-signoff` builds 1.0 only to its floorplan.
 Release 1.3's flow also splits each `core_clk` driver of the two levels above the taps whose loads
 span more than 120 um, after release 1.0's tree step (`grade/core_tree.tcl`, with
-`GRADE_CORE_SPLIT_UM=120` from `repair/repair.mk`); release 1.2's flow leaves it off (run
-[repair-2](runs/repair-2.rst)). It also puts each lane's FIFO and gearbox cells in a block above
+`GRADE_CORE_SPLIT_UM=120` from `repair/repair.mk`), then moves the drivers of levels 3 and up
+halfway towards their feed, and delays `pipe_clk`'s root by the buffers in `GRADE_PIPE_DELAY`
+(`grade/pipe_delay.tcl`); release 1.2's flow leaves these off (runs [repair-2](runs/repair-2.rst)
+and [repair-5](runs/repair-5.rst)). It also puts each lane's FIFO and gearbox cells in a block above
 the lane's pins and holds them there during global placement (`grade/lane_blocks.tcl`, with
 `GRADE_LANE_BLOCK="20 0.7"`, run [repair-4](runs/repair-4.rst)); `grade/lane_regions.tcl`
 (`GRADE_LANE_BAND`), which did the same with placement regions, stays in the tree unused; it runs
@@ -411,7 +413,7 @@ of fakeram7_128x64 in `tb/models/` is the project's own, since the kit ships an 
 | 1.0 | RTL, constraints and flow of commit c2552c0; at 99d61be only comments and options with 1.0's defaults changed, and route-9 rebuilt the same netlist and DEF | route-8: `make signoff` SIGNOFF PASS, `signoff run --release` SIGNOFF PASS (29 checks); route-9 rebuilt it with the same layout and figures, SIGNOFF PASS |
 | 1.1 | 1.0 with the ECO of commit 99d61be (`eco/`) | route-9: SIGNOFF OPEN, equivalence pending as a fault of the command (see Open items); not signed off |
 | 1.2 | 1 GHz speed grade of 1.1's function (`grade/`), built at 4f7a31e in route-11 | route-11: the make's grade sign-off killed for memory; run again alone on the same build SIGNOFF PASS (29 checks), `signoff run --release` SIGNOFF PASS (30 checks); every own check and view check passed; signed off |
-| 1.3 | 1.2 with the four faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl` and `grade/lane_regions.tcl`) | repair-4: bench, coverage and mutants PASS at 1.0 ns; layout to global routing only (`core_clk` 441.0 ps there); utilization 56.2% listed in `signoff/pending`; not signed off. repair-2's layout of the RTL before the payload pages and rings passed every sign-off check but rtl, and every own check |
+| 1.3 | 1.2 with the four faults repaired (`eco/release_1_3.patch` over 1.1's, laid out by the grade's flow in `build/repair` with `grade/core_tree.tcl`, `grade/pipe_delay.tcl` and `grade/lane_blocks.tcl`) | repair-5: bench, coverage and mutants PASS at 1.0 ns; routed with no violation, but the clock trees miss design review row G2 (`core_clk` +20.1 ps at SS with 90.4 ps of skew, `pipe_clk` +26.3 ps); utilization 56.2% listed in `signoff/pending`; not signed off. repair-2's layout of the RTL before the payload pages and rings passed every sign-off check but rtl, and every own check |
 
 A release is named by its commit; the repository holds no tags. The hand-off views (GDS, LEF,
 Liberty abstracts of both modes at SS, TT and FF, the scan-inserted netlist, SPEF at each corner,
