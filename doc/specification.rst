@@ -1827,29 +1827,31 @@ header and the lanes' own reset synchronizers make the difference. In release
 1.0's outline that is 56.2% utilization at the floorplan, above the 53% that
 the outline was sized for.
 
-Its flow is the grade's with four steps of its own. The ``core_clk`` tree step
-splits a driver of the two levels above the taps whose loads span more than
-120 um, since one such driver left the tree 25 ps late (run repair-2). It then
-moves each driver of levels 3 and up halfway from the centre of its loads
+Its flow is the grade's with three steps of its own. The ``core_clk`` tree
+step splits a driver of the two levels above the taps whose loads span more
+than 120 um, since one such driver left the tree 25 ps late (run repair-2). It
+then moves each driver of levels 3 and up halfway from the centre of its loads
 towards the driver that feeds it. A group at those levels spans a quarter of
 the die, and at the centre of its loads a level-4 driver in the north-east
 clocked the entry gates of port 2's header queue, which lie near the middle of
 the die, from 106 um away and back. Release 1.3's tree read 398.7 ps at SS
 after global routing that way and 341.7 ps with the drivers moved (runs
-repair-4 and repair-5). A chain of three BUFx2_ASAP7_75t_SL right after the
-``pipe_clk`` port adds about 33 ps at SS and 22 ps at FF to every ``pipe_clk``
-sink. The lane windows do not move, because each lane's data and forwarded
-clock are both behind the chain. The routed trees of run repair-5 are still
-over design review row G2 (section 1 GHz speed grade above): ``core_clk`` by
-20.1 ps at SS and 20.7 ps at FF with 90.4 ps of skew, and ``pipe_clk`` by
-26.3 ps at SS. They came out only about 18 ps under their figures after global
-routing, against about 40 ps for the grade's trees, whose long clock wires
-global routing's estimate overstates more. Before
-global placement each lane's FIFO and gearbox cells are put in rows at 70% fill
-in a block 36 um wide above the lane's data pins, from 20 um up (lane 3's above
-the keep-out), and held there while the rest is placed. Detailed placement may
+repair-4 and repair-5). The trunk repeaters, which release 1.0's step places
+every 120 um towards the top driver's first place, are then spaced again for
+its new place. A BUFx2_ASAP7_75t_SL right after the ``pipe_clk`` port adds
+about 11 ps at SS and 7 ps at FF to every ``pipe_clk`` sink. The lane windows
+do not move, because each lane's data and forwarded clock are both behind it.
+The routed trees of run repair-5, with three such buffers and the old trunk,
+are still over design review row G2 (section 1 GHz speed grade above):
+``core_clk`` by 20.1 ps at SS and 20.7 ps at FF with 90.4 ps of skew, and
+``pipe_clk`` by 26.3 ps at SS. They came out only about 18 ps under their
+figures after global routing, against about 40 ps for the grade's trees, whose
+long clock wires global routing's estimate overstates more. Before global
+placement each lane's FIFO and gearbox cells are put in rows at 70% fill in a
+block 36 um wide above the lane's data pins, from 20 um up (lane 3's above the
+keep-out), and held there while the rest is placed. Detailed placement may
 then move them. The FIFO is written 132 bits wide from its builder, and the
-placer once drew lane 0's up beside the builder, 80 um from its pins, where its
-``pipe_clk`` branch put the tree 81 ps late (run repair-3). Placement regions
-kept the lanes at their pins too, but the placer kept every other cell out of
-each region, and the wire grew by 27% (run repair-4).
+placer once drew lane 0's up beside the builder, 80 um from its pins, where
+its ``pipe_clk`` branch put the tree 81 ps late (run repair-3). Placement
+regions kept the lanes at their pins too, but the placer kept every other cell
+out of each region, and the wire grew by 27% (run repair-4).

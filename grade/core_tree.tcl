@@ -73,3 +73,59 @@ foreach driver [$block getInsts] {
   incr core_pulled
 }
 puts "core_clk: $core_pulled drivers above the level-2 drivers moved halfway towards their feed"
+
+# Trunk repeaters spaced again for the top driver's new place
+#
+# Release 1.0's step strings a repeater every 120 um from the root buffer to the top driver, on the
+# way to the top driver's first place. Moved, the top driver may need fewer: on release 1.3's
+# placement it stood 97 um from the root buffer, yet kept a repeater whose stage took 35 ps (run
+# repair-5).
+set trunk_step 120.0
+set root [[lindex [real_loads [[$block findBTerm core_clk] getNet]] 0] getInst]
+set trunk_net [[$root findITerm Y] getNet]
+set old_repeaters 0
+while {1} {
+  set loads [real_loads $trunk_net]
+  set next [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![regexp {^core_clk_trunk_[0-9]+$} [$next getName]]} {
+    break
+  }
+  set next_net [[$next findITerm Y] getNet]
+  foreach iterm [real_loads $next_net] {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  [$next findITerm A] disconnect
+  odb::dbInst_destroy $next
+  odb::dbNet_destroy $next_net
+  incr old_repeaters
+}
+set top_input [lindex [real_loads $trunk_net] 0]
+lassign [instance_centre $root] start_x start_y
+lassign [instance_centre [$top_input getInst]] top_x top_y
+set length [expr {abs($start_y - $top_y) + abs($start_x - $top_x)}]
+set repeaters [expr {max(0, int(ceil($length / $trunk_step)) - 1)}]
+set feed $trunk_net
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set along [expr {$index * $length / ($repeaters + 1)}]
+  if {$along <= abs($start_y - $top_y)} {
+    set x $start_x
+    set y [expr {$start_y + ($top_y < $start_y ? -1 : 1) * $along}]
+  } else {
+    set x [expr {$start_x + ($top_x < $start_x ? -1 : 1) * ($along - abs($start_y - $top_y))}]
+    set y $top_y
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_cell] core_clk_retrunk_$index]
+  set net [odb::dbNet_create $block core_clk_retrunk_${index}_net]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect $feed
+  [$repeater findITerm Y] connect $net
+  place_centred $repeater $x $y
+  set feed $net
+}
+if {$repeaters} {
+  $top_input disconnect
+  $top_input connect $feed
+}
+puts [format "core_clk: %d trunk repeaters in place of %d, %.1f um from the root buffer to the top driver" \
+  $repeaters $old_repeaters $length]

@@ -1,10 +1,10 @@
 # pipe_clk's root delay
 #
 # With the lane blocks of release 1.3 each lane's launch flops sit right above its pins, and the
-# pipe_clk tree came out about 25 ps shorter than release 1.0's at both corners once routing offsets
-# are allowed for (run repair-5), outside design review row G2's 15 ps. A chain of small buffers
-# after the port adds the difference to every pipe_clk sink alike, so the lane windows, which
-# compare each lane's data with its own forwarded clock, do not move.
+# pipe_clk tree read 264 ps at SS after global routing against 299 ps for the grade's (runs grade-3 and
+# repair-4). Buffers right after the port add the same delay to every pipe_clk sink, so the lane
+# windows, which compare each lane's data with its own forwarded clock, do not move. Three of them
+# left the routed tree 26 ps over release 1.0's at SS (run repair-5), so repair/repair.mk names one.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

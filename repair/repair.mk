@@ -9,7 +9,7 @@ REPAIR_WORK     := build/repair
 REPAIR_SETTINGS := GRADE_WORK=$(REPAIR_WORK) GRADE_DESIGN=repair/design.json \
   GRADE_PATCHES="eco/release_1_1.patch eco/release_1_3.patch" \
   GRADE_SIGNOFF="signoff run signoff/txs_repair.toml" GRADE_CORE_SPLIT_UM=120 GRADE_LANE_BLOCK="20 0.7" \
-  GRADE_PIPE_DELAY="BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL"
+  GRADE_PIPE_DELAY="BUFx2_ASAP7_75t_SL"
 
 REPAIR_TARGETS = sources synth floorplan gp place trial cts grt route eco split final checks views \
   tree-estimate check-floorplan early bench

@@ -253,6 +253,41 @@ So no final database, GDS or sign-off came out of this run. Setup at SS is +0.2 
 .. image:: img/repair-5.png
    :alt: Release 1.3 routed in run repair-5, the payload SRAMs along the north edge, the lane blocks above the south edge and the keep-out in the south-east corner
 
+Trial after the run
+===================
+
+From the same placement, in a scratch folder, the tree step was run again with two changes that the
+routed figures called for: the trunk repeaters are spaced again for the top driver's new place
+(none now, since it stands 97.4 um from the root buffer), and ``GRADE_PIPE_DELAY`` holds one
+BUFx2_ASAP7_75t_SL instead of three. After global routing (``make repair-tree-estimate`` on the
+scratch database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing
+     - repair-5
+     - trial
+   * - ``core_clk`` latest sink and skew, SS
+     - 341.7 ps, 94.1 ps
+     - 326.9 ps, 93.5 ps
+   * - ``core_clk`` latest sink and skew, FF
+     - 249.6 ps, 79.9 ps
+     - 240.8 ps, 79.3 ps
+   * - ``pipe_clk`` latest sink, SS and FF
+     - 294.2 ps, 179.9 ps
+     - 261.5 ps, 161.8 ps
+   * - setup at SS, hold at FF (``core_clk``)
+     - +9.2 ps, +15.0 ps
+     - +10.4 ps, +15.0 ps
+
+With repair-5's offsets to the routed tree (18 ps at SS, 13 ps at FF) that puts ``core_clk`` about
+6 ps over release 1.0's at SS and 12 ps at FF, and ``pipe_clk`` about 6 and 10 ps under, all within
+G2's 15 ps, but the skew stays at about 90 ps at SS. The root buffer's longer wire took back about
+half of the repeater's stage. Both changes are now in the flow (``grade/core_tree.tcl``,
+``repair/repair.mk``). The trial was not routed, and the skew still needs the early branches
+slowed.
+
 Not done
 ========
 
@@ -261,10 +296,8 @@ is 20.1 ps over release 1.0's at SS and 20.7 ps at FF with 90.4 ps of skew at SS
 26.3 ps over at SS. The whole sign-off, the own checks other than the tree report and the views
 were not run on it. What the next layout needs, from the figures above:
 
-- The trunk repeater goes. It was placed by release 1.0's step for the top driver's first position;
-  moved halfway, the top driver stands 97 um from the root buffer, under that step's 120 um. The
-  repeater's stage took 35.4 ps at SS after global routing.
-- Two of the three ``pipe_clk`` buffers go, about 22 ps at SS and 15 ps at FF from the trials.
+- The trunk repeater and two of the three ``pipe_clk`` buffers go, as in the trial above, which
+  was not routed.
 - The branches with short wires near the die's centre, the earliest by 90 ps at SS, are slowed by
   threshold voltage (a swap keeps each cell's footprint, so it needs no new routing), or the tree
   step balances by wire length.

@@ -181,10 +181,14 @@ levels, faults and record do not apply.
   global routing, and adds three small buffers after the `pipe_clk` port (`grade/pipe_delay.tcl`).
   Both were sized with the grades' offset of about 40 ps from global routing to the routed tree,
   but this layout's trees read only 18 ps less once routed, since the moved drivers and the lane
-  blocks left few of the long clock wires whose delay global routing overstates. The next step is
-  to take out the trunk repeater, which the moved top driver no longer needs, and two of the three
-  `pipe_clk` buffers, and to slow the earliest `core_clk` branches by threshold voltage, on this
-  routed database or in the tree step. Before the lane blocks, lane 0's FIFO and gearbox were
+  blocks left few of the long clock wires whose delay global routing overstates. The flow now also
+  spaces the trunk repeaters again for the moved top driver (none are left) and keeps one
+  `pipe_clk` buffer. A trial of that from the same placement, not routed, read `core_clk` 326.9 ps
+  and `pipe_clk` 261.5 ps at SS after global routing, which the run's offsets put within G2's 15 ps
+  at both corners, but the `core_clk` skew stays at about 90 ps, and the earliest branches, near
+  the die's centre, still need slowing. The ECO stage's routing of hold cells from its extracted
+  session did not finish (2.3 million violations at 45 GB) and the split stage does not take hold
+  cells, so the run has no final database. Before the lane blocks, lane 0's FIFO and gearbox were
   placed beside port 0's builder, 80 um north of their pins (run repair-3), and placement regions
   for them lengthened the wire by 27% (run repair-4). Release 1.3's floorplan utilization is
   56.2%, since it keeps release 1.0's outline with a larger netlist; this misses the
@@ -330,7 +334,7 @@ for about two hours on a slow machine, so `make repair-signoff` builds 1.0 only 
 Release 1.3's flow also splits each `core_clk` driver of the two levels above the taps whose loads
 span more than 120 um, after release 1.0's tree step (`grade/core_tree.tcl`, with
 `GRADE_CORE_SPLIT_UM=120` from `repair/repair.mk`), then moves the drivers of levels 3 and up
-halfway towards their feed, and delays `pipe_clk`'s root by the buffers in `GRADE_PIPE_DELAY`
+halfway towards their feed and spaces the trunk repeaters again, and delays `pipe_clk`'s root by the buffers in `GRADE_PIPE_DELAY`
 (`grade/pipe_delay.tcl`); release 1.2's flow leaves these off (runs [repair-2](runs/repair-2.rst)
 and [repair-5](runs/repair-5.rst)). It also puts each lane's FIFO and gearbox cells in a block above
 the lane's pins and holds them there during global placement (`grade/lane_blocks.tcl`, with
