@@ -1,8 +1,8 @@
 # pipe_clk's root delay
 #
 # With the lane blocks of release 1.3 each lane's launch flops sit right above its pins, and the
-# pipe_clk tree read 264 ps at SS after global routing against 299 ps for the grade's (runs grade-3 and
-# repair-4). Buffers right after the port add the same delay to every pipe_clk sink, so the lane
+# pipe_clk tree read 264 ps at SS after global routing against 299 ps for the grade's (runs grade-3
+# and repair-4). Buffers right after the port add the same delay to every pipe_clk sink, so the lane
 # windows, which compare each lane's data with its own forwarded clock, do not move. Three of them
 # left the routed tree 26 ps over release 1.0's at SS (run repair-5), so repair/repair.mk names one.
 

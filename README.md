@@ -263,8 +263,9 @@ placement on 8 threads each, and at e1735d1 in 15.3 minutes (918 s) beside three
 trials. With the grade's flow added it passed at bf705a0 in 18.3 minutes (1,097 s), beside a
 routing repair trial of the grade on 8 threads. At 4504445, with release 1.3's bench added, it
 passed in 30.9 minutes (6 passed) with nothing beside it, on the machine of run route-12, where
-every flow stage takes about twice as long as before, and at 96e1cd9 in 27.5 minutes (1,648 s, 6
-passed) from a clean clone with an empty home and nothing beside it. Synthesis,
+every flow stage takes about twice as long as before, at 96e1cd9 in 27.5 minutes (1,648 s, 6
+passed) from a clean clone with an empty home and nothing beside it, and at d19d16d in 30.2
+minutes (1,814 s, 6 passed) the same way, beside a clock tree trial on 8 threads. Synthesis,
 floorplan and global placement take most of it, with the early sign-off after them, and the
 benches, coverage and mutants run beside the flow. Stages are redone when the content of their
 inputs changes.
