@@ -293,8 +293,9 @@ Not done
 
 Release 1.3 is not signed off, and this layout does not meet design review row G2: ``core_clk``
 is 20.1 ps over release 1.0's at SS and 20.7 ps at FF with 90.4 ps of skew at SS, and ``pipe_clk``
-26.3 ps over at SS. The whole sign-off, the own checks other than the tree report and the views
-were not run on it. What the next layout needs, from the figures above:
+26.3 ps over at SS. The lane windows pass on the routed database (``make lane-window``, data from
+-80.9 to +37.6 ps around the falling edge at SS and -31.0 to +21.0 ps at FF, every lane). The
+whole sign-off, the other own checks and the views were not run on it. What the next layout needs, from the figures above:
 
 - The trunk repeater and two of the three ``pipe_clk`` buffers go, as in the trial above, which
   was not routed.
